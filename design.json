@@ -1,0 +1,45 @@
+{
+  "top": "mukdahan_fdr",
+  "files": [
+    "rtl/fdr_clock_gate.sv",
+    "rtl/fdr_sync.sv",
+    "rtl/fdr_reset_sync.sv",
+    "rtl/fdr_ring_ram.sv",
+    "rtl/fdr_table_ram.sv",
+    "rtl/fdr_framer.sv",
+    "rtl/fdr_reader.sv",
+    "rtl/fdr_timing_acc.sv",
+    "rtl/fdr_bin_ctrl.sv",
+    "rtl/fdr_rotator_lane.sv",
+    "rtl/fdr_stall.sv",
+    "rtl/fdr_link_out.sv",
+    "rtl/fdr_xbus.sv",
+    "rtl/fdr_ahb_regs.sv",
+    "rtl/fdr_cdc.sv",
+    "rtl/fdr_core_ctrl.sv",
+    "rtl/mukdahan_fdr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "mukdahan_fdr_tb",
+    "files": ["tb/mukdahan_fdr_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fdr_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_reader_block_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,320 @@
+==========================
+Mukdahan-FDR design review
+==========================
+
+Before design work, the plan was reviewed against the requirements alone. The
+reviewers worked concrete cases through it step by step, recomputed its
+budgets, and reported only faults that they could show with a failing case.
+The plan was then fixed for each of them. The specification and the interface
+notes give the plan as fixed.
+
+The review recomputed the timing budgets and found no failing setup path for
+the stall, the ring read, the table read, the crossing bus or the port
+budgets. It did not check the IR drop numerically, the SLVT share, the skew at
+port registers with gated clock branches, or a LANES = 2 build.
+
+Apart from the model's unit test of LF-1, no test named below has been run
+yet. The testbench runs are given by their plusargs.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 27 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - Core reset with a held stall. ``eq_ready`` stays low, so stall_q is 1,
+       while ``te_bin_valid`` is high, and ``rst_n`` falls alone. If stall_q
+       is reset, ``te_bin_ready`` rises in reset, bins are taken and lost,
+       and the first bin after the reset has no delay. If it is not, the
+       stall-gated clocks keep the synchronous reset from clearing the held
+       valids, and old beats leave on ``eq`` after the reset.
+     - serious
+     - ``te_bin_ready`` is low in reset and while the delay FIFO is empty. The
+       synchronized reset forces every clock-gate enable on. The transform
+       engine is reset with ``rst_n``.
+     - ``+test=core_reset``: a core reset alone with ``eq_ready`` low across
+       it and ``te_bin_valid`` high. No ``te_bin`` transfer in reset or
+       before the first new block, and no ``eq_valid`` before its bins. The
+       same run on both netlists in sign-off's gate simulation.
+     - planned
+   * - DR-2
+     - AHB transfers lost after ``hresetn``. ``hresetn`` rises
+       synchronously, and the master writes DRIFT in the first cycle and
+       reads ID in the second. A two-flop reset synchronizer keeps the slave
+       in reset for both, and both end OKAY with nothing done.
+     - serious
+     - The slave and the register file use ``hresetn`` directly as a
+       synchronous reset, timed as an AHB input. No synchronizer stands on
+       the fabric side.
+     - ``+test=fabric_reset``: a write and a read in the first two ``hclk``
+       cycles after ``hresetn`` rises, read back, at power-up and after a
+       fabric-only reset in mid-traffic.
+     - planned
+   * - DR-3
+     - Configuration across a reset of one domain. With ENABLE and DRIFT
+       set, a core-only reset clears the core's copies while the registers
+       still read the old values, and nothing sends them again. A core reset
+       just after the acknowledge of a table read-back lets the fabric
+       return OKAY with a cleared answer.
+     - serious
+     - The fabric sends CTRL and DRIFT again after a core reset, and its
+       reset values after a fabric reset. Only the request, the acknowledge
+       and the state are reset, the answer register is written only as the
+       acknowledge rises, and a command pending across a core reset ends in
+       ERROR.
+     - ``+test=core_reset``: slips resume at the programmed drift and CTRL
+       matches the behaviour. ``+test=core_reset_table_read``: ``rst_n``
+       swept from 0 to 8 ns after the acknowledge of a table read-back, which
+       must give the right word or ERROR.
+     - planned
+   * - DR-4
+     - Table load with blocks outstanding. ENABLE is cleared with two
+       blocks' delays in the FIFO and R1 to R9 empty. A table load starts,
+       and the two blocks come back during it and are rotated with a
+       half-written table, or lose a read to a write on the single-port
+       macro. Every response is OKAY.
+     - serious
+     - Clearing ENABLE stops block starts. A table access needs ENABLE 0 and
+       the delay FIFO, R1 to R9 and the ``eq`` link stage empty, else it ends
+       in ERROR. ``te_bin_ready`` is low while a table command is in the
+       core.
+     - ``+test=table_load``: ENABLE cleared with two blocks outstanding in
+       the testbench's engine model, then a table load. The outstanding
+       blocks use the old table, and accesses end in ERROR until the FIFO
+       drains.
+     - planned
+   * - DR-5
+     - Insertions at full input rate overflow the ring, a conflict in the
+       requirements. At full rate with D = +0.25 sample a block, ``te_smp``
+       cannot carry more than one block in 64 cycles, so each hop of 191
+       leaves one more sample in the ring until its slack of 560 samples is
+       gone and beats are dropped. A 100 ppm offset gets there in
+       about 1.7 ms.
+     - serious
+     - None in the design, because no 128-bit link can win the samples back.
+       The requirement stands and the interface notes state the sustained
+       input bound. Blocks start back to back, and OVERFLOW_BEATS reports any
+       excess. The README must state the limit as well.
+     - ``+test=full_rate_insert``: OVERFLOW_BEATS equal to the model's.
+       ``+test=stall_drift``: random stalls and drift in both slip
+       directions within the bound, OVERFLOW_BEATS 0. ``+test=workload``:
+       full rate with D = 0 and no gap between blocks.
+     - planned
+   * - DR-6
+     - SRAM read data during a stall. The table reads bin b's word at the
+       edge where stall_q rises. With ``ce_in`` low in the stalled cycle, the
+       kit's model of ``fakeram7_256x32`` drives X, and R5 takes X when the
+       stall ends. Reading the held address again returns bin b + 1's word.
+       The same model ORs writes into the word, and the kit has no 1R1W model
+       of ``fakeregfile_128x64`` with its Liberty pins. A write could also
+       reach the word being read at a block start with p mod 8 of 4 or more.
+     - serious
+     - A stall gates the macros' read clocks, and the design never relies on
+       an output holding while its enable is low. We use our own models of
+       both macros, written from their Liberty pins, with writes that replace
+       the word. The ring write limit is w + 8 - p <= 1,024.
+     - ``+test=stall_offsets``: drops of ``eq_ready`` of one and more cycles
+       at every offset from 0 to 10 cycles after a bin is taken, and of
+       ``te_smp_ready`` at every beat, on RTL and both netlists. A directed
+       fill to the ring limit while the reader is held at beat 0 with p mod
+       8 of 4 or more.
+     - planned
+   * - DR-7
+     - Stall from ready alone deadlocks. The equalizer holds ``eq_ready`` low
+       until it sees ``eq_valid``, which valid/ready allows. A stall set from
+       ready alone is then 1 from reset, no block is read, no bins come back
+       and nothing moves. An engine that waits for ``te_smp_valid`` does the
+       same.
+     - serious
+     - The stall is set only by a low ready on a link whose head holds a
+       beat.
+     - ``+test=valid_first``: testbench sinks on both links that raise ready
+       only after they see valid, from reset.
+     - planned
+   * - DR-8
+     - The first floorplan did not fit. In a 150 x 107 um core, the
+       north-east quarter (75 x 53.5 um) cannot hold four 8.36 x 42 um tables
+       with their 15 um channels and the rotator lanes, which are about half
+       of the cells. The placer would push the lanes into the middle, onto
+       the stall and the accumulator.
+     - serious
+     - The floorplan is redrawn to scale. Ring and tables stand as two
+       columns of facing pairs flush with the north edge, the lanes take the
+       full height east of the tables, and the crossing bus runs through the
+       south band.
+     - A floorplan run held to macro orientation, channel widths and
+       keep-outs by the CI floorplan script, then global placement with the
+       density map and the wire lengths from the tables to the fold
+       registers.
+     - planned
+   * - DR-9
+     - Scan shift hold is never repaired. With ``scan_en`` held at 1,
+       OpenSTA passes no edge through an ICG whose SE is 1, so a flow that
+       fixes ``scan_en`` leaves nearly every gated flop untimed in shift.
+       SDFHx1 clock to QN at FF is about 40 ps against the scan-in hold, the
+       8 ps uncertainty and the skew between gated branches, so on the order
+       of a thousand chain links miss hold.
+     - serious
+     - The flow's repair SDC leaves ``scan_en`` free at the functional
+       periods, so every shift path gets hold repair. Only sign-off's func
+       and shift modes fix ``scan_en``.
+     - The review named sign-off's hold check in shift at the fast corner,
+       after the first routed run. SR-2 shows that this mode does not time
+       the gated flops, so the covering check is the own timing script of
+       SR-2.
+     - planned
+   * - DR-10
+     - A short fabric reset pairs a new request with the old acknowledge. A
+       TABLE_DATA read waits with the request at 1 and the core has just
+       raised the acknowledge. ``hresetn`` is low for two ``hclk`` cycles,
+       so the request falls. The core drops the acknowledge about 3.6 ns
+       later, but the first access after the reset raises the request 5 ns
+       after it fell, while the synchronizer still shows the old 1. The new
+       access completes with the old read's data, and the core's answer to
+       the new request then completes the next access as well.
+     - serious
+     - The ack synchronizer is not reset by ``hresetn``, and after a fabric
+       reset the fabric raises the request only once the synchronized
+       acknowledge reads 0. SR-3 adds a hold before that wait.
+     - ``+test=fabric_reset``: fabric resets of one and two ``hclk`` cycles
+       during a table read, each followed by a table read in the first cycle
+       after the reset, over several ``clk`` and ``hclk`` phases.
+     - planned
+
+Second review
+=============
+
+After these fixes, a second review of the plan found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 27 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - SR-1
+     - The ring is full when the block is enabled. Tables can be loaded only
+       with ENABLE at 0, and meanwhile the front end streams and the framer
+       writes every beat until w stops at p + 1,020. Once ENABLE is set,
+       every block end finds the ring full, so the slack of 560 samples is
+       not there, and a 20-cycle equalizer stall loses about 60 samples.
+     - serious
+     - While ENABLE is 0 and no block is being read, input beats are
+       discarded without counting and p follows w, so the ring is empty when
+       ENABLE rises.
+     - ``+test=table_load``: full-rate input through a table load with
+       ENABLE at 0, then ENABLE set and ``eq_ready`` low for 20 cycles.
+       OVERFLOW_BEATS stays 0.
+     - planned
+   * - SR-2
+     - No sign-off mode checks scan-shift hold on clock-gated flops. With SE
+       at 1, OpenSTA passes no edge through an ICG. The shift mode fixes
+       ``scan_en`` at 1, which leaves the gated flops untimed, and the func
+       mode fixes it at 0, which disables the scan-in paths. Only the flow's
+       repair SDC sees these paths.
+     - serious
+     - An own timing script on the routed database, with ``scan_en`` free,
+       at the slow and fast corners. It is not written yet.
+     - Part of the test plan for the routed design.
+     - planned
+   * - SR-3
+     - The fix of DR-10 alone still pairs a new request with the old
+       acknowledge after a one-cycle fabric reset. With ``hclk`` edges at 0,
+       2.5, 5.0 and 7.5 ns and ``clk`` edges at 0.3 + 0.888n ns, the request
+       rises at 0 and the core raises the acknowledge at 2.08 ns.
+       ``hresetn`` is low only at the 2.5 ns edge, where the request falls.
+       At 5.0 ns the synchronized acknowledge still reads 0, because the 1
+       that the synchronizer took at 2.5 ns has not reached its output, so
+       the fabric raises the next request. At 7.5 ns it reads 1 and
+       completes the new request with the old answer.
+     - serious
+     - After a fabric reset, the fabric holds the request low for 16
+       ``hclk`` cycles, which covers the core's longest command (8 ``clk``
+       cycles) and both synchronizers, and then waits until the
+       synchronized acknowledge reads 0.
+     - ``+test=fabric_reset``, with a one-cycle ``hresetn`` at the phases
+       of this case followed by a table read in the first cycle after the
+       reset.
+     - planned
+   * - SR-4
+     - Resetting one chain's block clears the shared engine. The transform
+       engine is shared by both chains and is reset with ``rst_n``. If one
+       chain's reset clears the whole engine, the other chain's block keeps
+       delays for blocks that the engine has dropped. Its later bins are
+       then paired with the wrong delays, and with four such delays its
+       reader never starts another block.
+     - serious
+     - A rule of the specification. ``rst_n`` of this block clears only this
+       chain's blocks in the shared engine, and a reset of the whole engine
+       must also reset both resampler blocks (the interface notes, section
+       Resets).
+     - None in this block's testbench, whose engine model serves one chain.
+       The rule is checked at chip integration.
+     - integration
+   * - SR-5
+     - The fabric misses a short core reset. ``rst_n`` is low for two
+       ``clk`` cycles, about 1.8 ns, between two ``hclk`` edges, so the
+       fabric never sees the core in reset and sends no configuration. The
+       core stops with its enable at 0 while CTRL reads enabled.
+     - serious
+     - The core sets a restart flag in reset and clears it only when it
+       executes a configuration. The fabric synchronizes the flag, not the
+       reset level, and sends CTRL and DRIFT while it reads 1. Until then the
+       core answers every other command with ERROR.
+     - ``+test=core_reset``: a two-cycle ``rst_n`` pulse between two
+       ``hclk`` edges in mid-traffic, after which blocks resume at the
+       programmed drift and CTRL matches the behaviour.
+     - planned
+
+Later findings
+==============
+
+One more case was found while the interface notes were written, after both
+reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 27 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - LF-1
+     - A ring write addresses the word that beat 63 reads. With the start
+       condition w - p_next >= 256, a block can start with p = 4 and
+       w = 260. If no beat comes in until the edge that reads beat 63
+       (samples 256 to 259), the beat written at that edge (samples 260 to
+       263) goes to the same word of lane 0, and of every other lane, on the
+       other half. For p mod 8 from 1 to 3, some of the lanes meet the same
+       way. The kit's Liberty says nothing about a read and a write of one
+       address at one edge.
+     - serious
+     - The start condition is w - p_next >= 264, one spare ring word past the
+       block's last sample. Every write while the block is read then lands at
+       least 9 samples past that sample, in a later word, and the limit
+       w + 8 - p <= 1,024 keeps the wrap side apart. The slack falls from
+       568 to 560 samples.
+     - The model's unit test ``test_write_at_beat_63_misses_its_word``: each
+       block starts on the fewest beats and the next beat is written at beat
+       63's edge, for p mod 8 from 0 to 7, and the write must be in another
+       word in every lane. It fails with the old condition at p = 1,532 (p
+       mod 8 = 4). ``+test=overflow`` checks the full-rate block starts
+       against the model's vectors, and ``+test=stalls`` and
+       ``+test=stall_drops`` run random stalls and held readers. The bench
+       runs do not check the ring addresses themselves.
+     - model test passes, bench planned

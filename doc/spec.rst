@@ -1,0 +1,607 @@
+==========================
+Mukdahan-FDR specification
+==========================
+
+Mukdahan-FDR is the frequency-domain fractional resampler and timing
+interpolator of one receive chain of the E-band backhaul modem. The modem has
+two chains, one per polarization, and each has one of these blocks around the
+receiver's shared transform engine. The engine runs FFT, equalization and IFFT
+on overlap-save blocks of 256 samples with 64 of overlap.
+
+On the way in, the block stores the front end's samples in a ring and reads
+them out as blocks of 256 samples with a hop of 192. When the timing
+accumulator crosses half a sample, the hop becomes 191 or 193, which inserts or
+deletes one sample. On the way back, it rotates every bin by the block's
+fractional delay and hands the bins to the equalizer. The other polarization's
+sample bus crosses the block in exactly two register stages on its way to the
+cross-polarization canceller.
+
+The block is one flat level, ``mukdahan_fdr``, on ASAP7 at 1.125 GHz. Its
+sizing parameter is LANES, planned 4. The RTL accepts 2 and 4, since 3 divides
+neither 256 nor 1,024. Every figure here is for LANES = 4. What is seen at the
+ports and registers is given in the interface notes.
+
+Function
+========
+
+- The framer takes four samples a cycle on a valid-only link, valid three
+  cycles in four at full rate, and writes them into a ring of four 1R1W
+  128 x 64 SRAMs, one per lane, two samples a word, 1,024 samples deep.
+- The block reader starts a block once 264 samples past its start are in,
+  which is the block and one spare ring word, and sends it to the transform
+  engine as 64 beats on a 128-bit valid/ready link.
+  Reads are unaligned, so the lanes pass a 4:4 rotator.
+- The timing accumulator steps once a block by the programmed drift rate plus
+  the equalizer's timing corrections. Its value before the step is the block's
+  delay mu, which waits in a four-entry delay FIFO for the block's bins.
+- The phase-ramp rotator multiplies bin k by exp(-j 2 pi k mu / 256) in four
+  lanes, with cosine and sine from four single-port 256 x 32 quarter-wave
+  tables that software loads.
+- The control port is 32-bit AHB-Lite on the fabric clock. It carries the
+  enable, the drift rate, table loads and four event counters.
+
+Throughput is one block per 64 cycles in each direction, which is 3.375 GS/s
+of input.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Unit
+     - Modules
+     - Job
+   * - framer
+     - ``fdr_framer``
+     - input register, write pointer, ring write, overflow drop
+   * - ring
+     - ``fdr_ring_ram`` x4 (``fakeregfile_128x64``)
+     - 1R1W, 128 words of two samples, one per lane
+   * - reader
+     - ``fdr_reader``
+     - block start, hop, per-lane read address, half select, 4:4 lane
+       rotator
+   * - accumulator
+     - ``fdr_timing_acc``
+     - drift and correction sum, slip decision, delay FIFO
+   * - bin control
+     - ``fdr_bin_ctrl``
+     - beat count, framing check, ``te_bin_ready``, delay pairing
+   * - rotator
+     - ``fdr_rotator_lane`` x4, ``fdr_table_ram`` x4 (``fakeram7_256x32``)
+     - phase index, quarter-wave table, fold, complex multiply, rounding
+   * - link stages
+     - ``fdr_link_out`` x2
+     - two-entry output stage of ``te_smp`` and ``eq``
+   * - stall
+     - ``fdr_stall``
+     - one registered stall from both readies
+   * - crossing bus
+     - ``fdr_xbus``
+     - two flop stages, west and east
+   * - control
+     - ``fdr_ahb_regs``, ``fdr_cdc``, ``fdr_core_ctrl``
+     - AHB-Lite slave and registers, handshake, core side of the commands and
+       the counters
+   * - wrappers
+     - ``fdr_clock_gate``, ``fdr_sync``, ``fdr_reset_sync``
+     - kit clock gate, two-flop synchronizer, core reset synchronizer
+
+Pipeline
+========
+
+Input side
+----------
+
+The framer registers each front-end beat and writes it into the ring at the
+next edge. A write is never held by the stall. The reader issues one read a
+cycle while it is busy and not stalled. Each lane reads its own word address,
+takes the half that it needs, and the 4:4 rotator puts the lanes in order
+before the ``te_smp`` link stage. Every register from the ring's read port to
+the link stage is held by the stall, and so is the ring's read clock, so the
+SRAM output holds during a stall. Beat 0 of a block reaches the ``te_smp``
+output registers at most 8 edges after the block starts.
+
+Bin side
+--------
+
+A bin taken at edge t is loaded into R1 at that edge. Each stage below is one
+register stage, held by the stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Stage
+     - Loaded at
+     - Work
+   * - R1
+     - t
+     - bin register, ks, copy of mu
+   * - R2
+     - t + 1
+     - phase product ks x mu, carry-save
+   * - R3
+     - t + 2
+     - phase add and rounding, table address and enable
+   * - R4
+     - t + 3
+     - table read in the SRAM
+   * - R5
+     - t + 4
+     - table word register
+   * - R6
+     - t + 5
+     - quadrant fold
+   * - R7
+     - t + 6
+     - partial products, carry-save
+   * - R8
+     - t + 7
+     - final sums
+   * - R9
+     - t + 8
+     - rounding and saturation
+   * - ``eq`` head
+     - t + 9
+     - output register of the ``eq`` link stage
+
+Pipeline depth
+--------------
+
+The requirement allows at most 11 cycles from an accepted bin to its output
+without stall. The nine stages and the link stage put the result on ``eq`` at
+edge t + 9, so two stages are spare. We keep them in reserve for timing, for
+example to split the phase product or the final sums if the first synthesis
+misses there. The exact count of the RTL is given in the interface notes,
+section Exact latencies.
+
+The stall holds every stage, and the table's clock is gated with it, so the
+table output holds for as long as R5 does. The design never relies on a macro
+output holding while its enable is low, because the kit's model of
+``fakeram7_256x32`` drives X then.
+
+Throughput and ring slack
+=========================
+
+``te_smp`` carries at most one block in 64 cycles, which is exactly the full
+input rate of 192 new samples a block. Whatever the link cannot take must wait
+in the ring, so its slack sets how long a stall the block can ride out at full
+rate.
+
+A block starts once w - p_next reaches 264, the block's 256 samples and 8
+spare ones, which is one ring word in each lane. Without the spare word, a
+block could start with p = 4 and w = 260. If no beat came in until the edge
+that reads beat 63 (samples 256 to 259), the beat written at that edge
+(samples 260 to 263) would go to the same word in every lane, on the other
+half. The kit's Liberty says nothing about a read and a write of one address
+at one edge, so we keep the two apart. With the spare word, every write while
+a block is read lands at least 9 samples past the block's last sample, in a
+later word.
+
+A write of the beat at w is allowed while w + 8 - p <= 1,024, so the fill
+w - p seen by a write is at most 1,016. This limit keeps the write out of the
+word that holds sample p. At full rate and without stall, each block starts as
+soon as the start condition holds. Just before that edge, p is still the
+previous block's start, one hop behind p_next, so the fill seen by writes
+peaks at
+
+::
+
+    264 + 192 = 456 samples
+
+The slack is therefore
+
+::
+
+    1,016 - 456 = 560 samples
+    (that is 1,024 - 256 for the block being read - 8 for its spare word
+     - 192 for the hop that arrives while it is read - 8 for the write guard)
+
+At 3 samples a cycle this is 560 / 3, about 187 stall cycles in a row. The
+reference model at full rate with D = 0 rides out a stall of 188 cycles, and
+one of 189 cycles drops a beat. Its blocks start in the one cycle of four that
+has no write, which leaves 4 samples more. Each inserted sample (hop 191) uses
+one sample of the slack, and each deleted sample gives one back. At full rate
+the link has no rate to spare for winning samples back, so sustained
+insertions fill the ring. A 100 ppm offset inserts 3.375 GS/s x 100 ppm =
+337,500 samples a second, which uses up 560 samples in about 1.7 ms. In the
+model's full-rate case (D = +0.25 sample a block), the first beat is dropped
+once 565 samples have been inserted, which is the slack, the 4 samples of the
+start phase and one more. The interface notes, section Throughput and the ring
+bound, give the sustained input rate that the block can take.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 14 42
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Logic
+   * - core
+     - ``clk``
+     - 888 ps (1.125 GHz)
+     - 10 ns
+     - framer, ring, reader, accumulator, bin control, rotator, link stages,
+       stall, crossing bus, core side of control
+   * - fabric
+     - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB-Lite slave, register file, fabric side of the handshake
+
+- The clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty
+  8 ps on both.
+- Every crossing goes through ``fdr_sync`` or the handshake. Core to fabric,
+  the restart flag, the core's reset state, CORE_IDLE and the acknowledge are
+  synchronized. Fabric to core, the request is synchronized, and the command
+  registers are read only while the synchronized request is high, during which
+  they are stable. The answer is read only while the synchronized acknowledge
+  is high. Every crossing path gets a maximum delay of 888 ps with its hold
+  check removed.
+- ``rst_n`` is asynchronous and active low. ``fdr_reset_sync`` (two flops)
+  synchronizes it, and every core register with a reset uses the synchronized
+  reset synchronously. The core leaves reset two ``clk`` edges after ``rst_n``
+  rises.
+- ``hresetn`` is released synchronously to ``hclk``. The AHB slave and the
+  register file use it directly as a synchronous reset, timed as an AHB input,
+  so that a transfer in the first cycle after reset is taken. It does not
+  reach the core. After a fabric reset the core learns of it from the
+  configuration with ENABLE = 0 that the fabric sends first.
+- No flop has an asynchronous reset, because no ASAP7 scan flop has one.
+- Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``fdr_clock_gate``,
+  with SE tied to ``scan_en``. Datapath stages take their clock from a gate
+  whose enable is the stage's valid and not the stall. The stall therefore
+  reaches a few dozen gate enables instead of thousands of flop enables. The
+  synchronized core reset forces every gate enable on, so that a reset clears
+  the stage valids even while the block is stalled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - ``scan_en``
+     - Use
+   * - func
+     - 0
+     - functional timing at 888 ps and 2.5 ns
+   * - shift
+     - 1
+     - scan shift at 10 ns on both clocks
+
+The per-domain reset behaviour and the first transfer after each reset are
+given in the interface notes, section Resets.
+
+Floorplan
+=========
+
+Size
+----
+
+The outline is a rectangle of 1.4:1 with its long edges north and south, at a
+starting utilization of 52%, which is fixed at RTL freeze. We size it from
+
+::
+
+    core area = (cell area + macro area) / 0.52
+    width     = sqrt(1.4 x core area)
+    height    = width / 1.4
+
+with the cell area including the tap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Source
+   * - cell area
+     - 5,500 um2
+     - first estimate, replaced by the first synthesis
+   * - macro area
+     - 2,528 um2
+     - four 8.36 x 33.6 um ring SRAMs and four 8.36 x 42.0 um tables (LEF)
+   * - core area
+     - 15,440 um2
+     - (5,500 + 2,528) / 0.52
+   * - core width
+     - 147.0 um
+     - sqrt(1.4 x 15,440)
+   * - core height
+     - 105.0 um
+     - 147.0 / 1.4
+
+The figures in the last three rows follow from the cell area, and the first
+synthesis's cell area will replace the estimate. The outline joins the locked
+targets at RTL freeze.
+
+Placement
+---------
+
+The macros stay N or FN. Their pins are all on one long edge, so each pin edge
+faces a logic channel at least 15 um wide, since shorter rows get no tap. Two
+macros face each other across one channel as a pair about 32 um wide
+(8.36 + 15 + 8.36 um). A macro that is not against another stands flush with
+the core's edge or at least 15 um from it. The macros obstruct M1 to M4, so
+signals cross them on M5 to M7.
+
+Coordinates run from the south-west corner, x east and y north. The macro
+columns are tied to the west and north edges, so only the lanes region and the
+south band change with the core size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Region
+     - x (um)
+     - Contents
+   * - west strip
+     - 0 to 15
+     - framer near the ``fe`` pins, west stage of the crossing bus at the
+       south end
+   * - ring column
+     - 15 to 47
+     - two facing pairs of ring SRAMs, about 32 x 72 um, flush with the north
+       edge
+   * - middle
+     - 47 to 80
+     - reader, lane rotator and ``te_smp`` link stage under the ``te_smp``
+       pins, and at mid-height the stall register, the accumulator and the
+       delay FIFO
+   * - table column
+     - 80 to 112
+     - two facing pairs of tables, about 32 x 88 um, flush with the north
+       edge. The northern pair serves lanes 0 and 1, the southern pair lanes
+       2 and 3
+   * - lanes
+     - 112 to the east edge
+     - rotator lanes 0 to 3 from north to south, R1 and the phase products
+       just below the ``te_bin`` pins
+   * - south band
+     - full width, below the table column
+     - crossing bus on horizontal layers, control and handshake at x of
+       about 47 to 112 next to the AHB pins
+
+The pins follow the data flow.
+
+- North: ``te_smp`` above the middle region, ``te_bin`` above the lanes.
+- West: ``fe`` on the northern part next to the framer, ``xbi`` on the
+  southern part.
+- East: ``eq`` next to the lanes, ``xbo`` on the southern part, and ``tc``,
+  whose single 24-bit bus runs to the accumulator.
+- South: AHB-Lite, clocks, resets and scan.
+
+The drawing is to scale for the first estimate (147 x 105 um), with one
+character 2 um across and one line 5 um down. ``#`` marks a macro.
+
+::
+
+    ----------------------------------------------------------------------------
+    |       :####       ####:                ####        ####:                 |
+    |fe     :####       ####:reader          ####        ####:R1 registers     |
+    |framer :####ring   ####:rotator         ####lane    ####:                 |
+    |       :####       ####:te_smp          ####0, 1    ####:lane 0           |
+    |       :####       ####:link            ####        ####:                 |
+    |       :####       ####:                ####        ####:                 |
+    |       :####       ####:                ####        ####:                 |
+    |       :               :                ####        ####:lane 1           |
+    |       :####       ####:                :               :                 |
+    |       :####ring   ####:stall           ####        ####:                 |
+    |       :####       ####:accumulator     ####        ####:                 |
+    |       :####       ####:delay           ####lane    ####:lane 2           |
+    |       :####       ####:FIFO            ####2, 3    ####:                 |
+    |       :####       ####:                ####        ####:                 |
+    |       :               :                ####        ####:                 |
+    |       :               :                ####        ####:lane 3           |
+    |       :               :                ####        ####:                 |
+    |.......:...............:................####........####:.................|
+    |xbus   :               :                :               :      xbus       |
+    |west   :               :   control, handshake           :      east       |
+    |       :crossing bus, south band        :               :                 |
+    ----------------------------------------------------------------------------
+
+Margins
+-------
+
+- Height. The table column (about 88 um) and a 15 um south band need a core
+  height of at least 103 um, that is a core of at least 14,850 um2 and, at
+  52%, at least about 5,200 um2 of cells. The first estimate leaves 2 um. If
+  the first synthesis comes out smaller, the tables end less than 15 um from
+  the south edge, which the placement rule forbids, and the tables must move
+  or the pairs must abut.
+- Lanes. The lanes region is 147.0 - 111.7 = 35.3 um wide, so about
+  35.3 x 105 = 3,710 um2, plus 1,260 um2 in the two table channels. The
+  multipliers and phase products are about half of the cells, about
+  2,750 um2, which is about 55% of that area.
+- Stall and delay. The stall register and the delay FIFO sit at about
+  (63, 52) um, so the farthest lane register (the south-east corner) is about
+  84 + 52 = 136 um of Manhattan wire away and the reader about 53 um.
+
+Power grid
+==========
+
+Signals route on M1 to M7. The grid has M1 and M2 rails along the cell rows,
+straps on M5 to M7, and top straps on M8 and M9, which are the block's supply
+pins. The macros' supply pins are on M4, so M5 straps cross every macro to
+reach them.
+
+The static drop must stay within 3% of each rail. We take 3 mW for each ring
+SRAM and 1.5 mW for each table, 18 mW in all (estimates), plus the logic power
+from the activity of the testbench's workload run, which that run will give.
+The block is one flat level, so the whole 3% belongs to it and no share goes
+to another level. The drop figure will be given by the first routed run's
+static IR analysis.
+
+Scan
+====
+
+Full scan uses the kit's SDFH flops, swapped and stitched by the flow's own
+script after synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 6
+     - ``clk``
+     - every core flop
+   * - 7
+     - ``hclk``
+     - every fabric flop
+
+- No chain crosses a clock domain, so none needs a lockup latch.
+- No chain ends on a synchronizer's first stage.
+- The shift frequency is 100 MHz on both clocks, and the scan ports have 30%
+  of the 10 ns period.
+- The chain lengths will be given by the scan insertion run. The plan's
+  estimate is about 5,300 flops before scan.
+
+With SE held at 1, OpenSTA passes no clock edge through an ICG. Sign-off's
+shift mode fixes ``scan_en`` at 1, which leaves the gated flops untimed, and
+its func mode fixes it at 0, which disables the scan-in paths. Neither mode
+therefore checks shift hold on the clock-gated flops. The flow's repair SDC
+leaves ``scan_en`` free at the functional periods, so every shift path gets
+hold repair, and an own timing script must check the routed database with
+``scan_en`` free at the slow and fast corners. That script is not written yet
+and is part of the test plan for the routed design.
+
+Timing budgets
+==============
+
+We recompute the plan's budgets at the SS corner (0.63 V, 100 C) from the
+kit's Liberty, with these figures for RVT cells at about 20 ps input slew and
+3 fF of load.
+
+- SDFHx1 clock to QN about 93 ps, setup about 35 ps.
+- ICGx1 enable setup about 60 ps.
+- SRAM clock to output 218 ps in the typical-only view, 240 ps with the 10%
+  derate, and input setup 50 ps, 55 ps with the derate. Every figure that rests
+  on the SRAM views is an estimate.
+
+A core path has 888 - 27 = 861 ps before the capturing register's setup. The
+figures are before the 5% OCV of sign-off and before clock skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Path
+     - Plan estimate
+     - Recomputed
+   * - ``eq_ready`` (400 ps in) to stall_q
+     - about 430 ps left for wire and one gate
+     - 861 - 400 - 35 = 426 ps (466 ps from ``te_smp_ready``)
+   * - stall_q to every ICG enable
+     - about 300 ps for 150 um of fanout, against 760 ps
+     - 861 - 93 - 60 = 708 ps, less the clock insertion delay below the ICGs,
+       which the clock tree sets
+   * - ring SRAM to the rotator register
+     - about 420 ps
+     - 861 - 240 - 35 = 586 ps for half select, 4:1 rotator and wire
+   * - read address to ring SRAM
+     - not given
+     - 861 - 93 - 55 = 713 ps
+   * - table SRAM to R5
+     - about 300 ps
+     - 861 - 240 - 35 = 586 ps of wire
+   * - R2 through the phase add to the table address
+     - not given
+     - 861 - 93 - 55 = 713 ps
+   * - one stage of the 16 x 16 products, then rounding
+     - about 550 ps a stage
+     - 861 - 93 - 35 = 733 ps a stage
+   * - crossing bus, west flop to east flop
+     - about 150 ps of wire and buffers
+     - 733 ps for about 130 um
+
+Read as the delay after the SRAM output or the launching flop, the plan's
+figures for the ring read, the table read and a multiplier stage leave 166,
+286 and 183 ps of that room before OCV.
+
+The port budgets leave the following inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Port
+     - Budget
+     - Left inside
+   * - ``fe`` in
+     - 320 ps
+     - 861 - 320 - 35 = 506 ps
+   * - ``xbi`` in
+     - 450 ps
+     - 376 ps
+   * - ``te_bin``, ``te_smp_ready`` in
+     - 360 ps
+     - 466 ps
+   * - ``eq_ready``, ``tc`` in
+     - 400 ps
+     - 426 ps
+   * - ``te_smp``, ``te_bin_ready`` out
+     - 360 ps
+     - 861 - 93 - 360 = 408 ps
+   * - ``eq`` out
+     - 400 ps
+     - 368 ps
+   * - ``xbo`` out
+     - 440 ps
+     - 328 ps
+   * - AHB-Lite in
+     - 1,125 ps
+     - 2,473 - 1,125 - 35 = 1,313 ps
+   * - AHB-Lite out
+     - 1,125 ps
+     - 2,473 - 93 - 1,125 = 1,255 ps
+
+No path may run from an input port to an output port. On the core side it
+would have 861 - 360 - 360 = 141 ps, and on AHB-Lite 223 ps, so every output,
+``te_bin_ready`` and ``ahb_hreadyout`` included, comes from registers.
+
+Sign-off levels
+===============
+
+The block is signed off as one flat level. No other level's timing or IR drop
+is added to it, so the project has no flat-timing script across a hierarchy.
+
+Known risks
+===========
+
+- The stall and the per-block delay must reach every lane and the reader
+  within one cycle, and the requirement allows no multicycle or false-path
+  exception on the stall. We register the stall once and send it only to a
+  few dozen gate enables, and place the stall register, the accumulator and
+  the delay FIFO at mid-height between the macro columns. The recomputed
+  budget is 708 ps, less the gated branches' insertion delay.
+- The stall, the delay and the 128-bit crossing bus share the block's middle.
+  The crossing bus runs through the south band on horizontal layers, away
+  from the lanes, with its two flop stages at the west and east edges.
+- Unaligned ring reads through the lane rotator and table reads into the
+  multipliers are the critical paths near the macros. The ring read has one
+  full cycle after the SRAM for half select and rotator, and the table word is
+  registered (R5) before the fold. Both macro columns stand next to the logic
+  they feed.
+- The SRAM views are typical only. Every figure that rests on them is an
+  estimate with a 10% derate.
+- Insertions at full input rate overflow the ring, which no design with this
+  link rate can avoid. The interface notes state the sustained input bound,
+  and OVERFLOW_BEATS counts any excess.
+- The table column leaves 2 um of height at the first estimate (section
+  Floorplan, Margins).
+- Shift hold on the clock-gated flops is not checked by any sign-off mode. The
+  flow repairs it with ``scan_en`` free, and an own script on the routed
+  database must check it (section Scan).
