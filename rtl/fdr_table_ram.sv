@@ -1,0 +1,20 @@
+// Quarter-wave cosine and sine table of one rotator lane.
+module fdr_table_ram (
+  input  logic        clk,     // gated by the lane, no edge while stalled
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
