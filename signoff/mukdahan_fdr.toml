@@ -25,6 +25,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS
+# hresetn is the AHB-Lite reset, released synchronously to hclk, so it takes
+# the AHB budget of 45% of the fabric period.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_pct = [0, 45]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
