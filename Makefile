@@ -1,0 +1,44 @@
+# Mukdahan-FDR: make targets for tests, the flow and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD   ?= build
+THREADS ?= 8
+SIGNOFF := signoff run signoff/mukdahan_fdr.toml
+
+export THREADS
+
+include model/model.mk
+include flow/flow.mk
+
+.PHONY: help test ci lint bench signoff-bench signoff-early check-floorplan
+
+help:
+	@echo "make test        CI's test command: model tests, sign-off function groups, flow to global placement, early sign-off"
+	@echo "make bench       the testbench through signoff (lock, design, bench)"
+	@echo "make flow-ci     synthesis, floorplan, scan swap and global placement"
+	@echo "make dplace      the flow through detailed placement"
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Irtl -Itb/models -Itb/cells \
+	  --top-module mukdahan_fdr $$(python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/models/*.sv tb/cells/*.sv
+
+# SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants
+
+signoff-early: $(BUILD)/mukdahan_fdr/4_place.odb
+	$(SIGNOFF) --early $(BUILD)/mukdahan_fdr/4_place.odb
+
+test: ci
+ci:
+	$(MAKE) model-test
+	$(MAKE) signoff-function
+	$(MAKE) flow-ci
+	$(MAKE) check-floorplan
+	$(MAKE) signoff-early

@@ -1,0 +1,153 @@
+DESIGN   := mukdahan_fdr
+BUILD    ?= build
+THREADS  ?= 8
+RESULT   := $(BUILD)/$(DESIGN)
+REPORTS  := $(RESULT)/reports
+LOGS     := $(RESULT)/logs
+STAMPS   := $(RESULT)/stamps
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR  := $(PLATFORM)/lib/NLDM
+
+# SOURCES
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC  := constraints/flow.sdc
+SDC_FILES := constraints/func.sdc constraints/flow.sdc
+
+# LIBRARIES AT THE SLOW CORNER
+THRESHOLDS := LVT RVT SLVT
+CELL_LIBS  := $(foreach vt,$(THRESHOLDS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS     := fakeregfile_128x64 fakeram7_256x32
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(MACROS:%=$(PLATFORM)/lef/%.lef)
+
+# Weak cells, flops without a scan twin, and latches are never used.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDFL*
+
+# SYNTHESIS
+SYNTH_LIBS     := $(CELL_LIBS)
+SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
+SYNTH_DELAY_PS := 888
+FLOP_LIB       := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ABC_DRIVER     := BUFx2_ASAP7_75t_R
+ABC_LOAD_FF    := 4
+TIEHI          := TIEHIx1_ASAP7_75t_R H
+TIELO          := TIELOx1_ASAP7_75t_R L
+FEED_BUFFER    := BUFx2_ASAP7_75t_R A Y
+SYNTH_SETTINGS := SYNTH_DONT_USE SYNTH_DELAY_PS FLOP_LIB ABC_DRIVER ABC_LOAD_FF TIEHI TIELO FEED_BUFFER
+
+# FLOORPLAN
+UTILIZATION          := 0.52
+ASPECT               := 1.4
+CORE_MARGIN          := 1.08
+MACRO_CHANNEL        := 15
+MACRO_HALO           := 2
+TAP_DISTANCE         := 25
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL   := M5
+FLOORPLAN_SETTINGS   := DONT_USE UTILIZATION ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_DISTANCE \
+  PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+
+# SCAN
+SCAN_TIE      := TIELOx1_ASAP7_75t_R
+SCAN_SETTINGS := SCAN_TIE
+
+# PLACEMENT AND REPAIR
+PLACE_DENSITY      := 0.62
+SETUP_MARGIN       := 0
+MAX_ROUTING_LAYER  := M7
+PLACE_SETTINGS     := PLACE_DENSITY
+REPAIR_SETTINGS    := SETUP_MARGIN
+
+FLOW_VARIABLES := DESIGN THREADS RESULT REPORTS PLATFORM RTL_FILES FLOW_SDC CELL_LIBS MACRO_LIBS \
+  TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) \
+  $(PLACE_SETTINGS) $(REPAIR_SETTINGS) MAX_ROUTING_LAYER
+FLOW_ENV := $(foreach variable,$(FLOW_VARIABLES),$(variable)='$(strip $($(variable)))')
+FLOW_DIR := flow
+OPENROAD := openroad -no_init -no_splash -exit
+
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten
+# only when that changes, so that make redoes a stage on a change of content
+# and not of date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(foreach variable,$(1),$(variable)=$($(variable)))"; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage logs its run, its time and its peak memory.
+define run_stage
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "$(2): running, log in $(LOGS)/$(2).log"
+	@$(FLOW_ENV) /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/$(2).time $(1) > $(LOGS)/$(2).log 2>&1 \
+	  || { tail -30 $(LOGS)/$(2).log; echo "$(2): failed, log in $(LOGS)/$(2).log"; exit 1; }
+	@if [ -f $(REPORTS)/$(2)_summary.rpt ]; then cat $(REPORTS)/$(2)_summary.rpt; fi
+	@echo "$(2): done in $$(cat $(LOGS)/$(2).time)"
+endef
+
+.PHONY: synth floorplan scan place repair dplace flow-ci check-floorplan check-floorplan-fails FORCE
+FORCE:
+
+synth: $(RESULT)/1_synth.v
+floorplan: $(RESULT)/2_floorplan.odb
+scan: $(RESULT)/3_scan.odb
+place: $(RESULT)/4_place.odb
+repair: $(RESULT)/5_repair.odb
+dplace: $(RESULT)/6_dplace.odb
+flow-ci: place
+
+# STAGES
+$(STAMPS)/synth: $(RTL_FILES) $(FLOW_DIR)/synth.tcl FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+$(RESULT)/1_synth.v: $(STAMPS)/synth
+	$(call run_stage,yosys -c $(FLOW_DIR)/synth.tcl,synth)
+
+$(STAMPS)/floorplan: $(RESULT)/1_synth.v $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl) FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+$(RESULT)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl,floorplan)
+
+$(STAMPS)/scan: $(RESULT)/2_floorplan.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl scan.tcl) FORCE
+	$(call stamp,$(SCAN_SETTINGS))
+$(RESULT)/3_scan.odb: $(STAMPS)/scan
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/scan.tcl,scan)
+
+$(STAMPS)/place: $(RESULT)/3_scan.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl place.tcl) FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+$(RESULT)/4_place.odb: $(STAMPS)/place
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/place.tcl,place)
+
+$(STAMPS)/repair: $(RESULT)/4_place.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl repair.tcl) FORCE
+	$(call stamp,$(REPAIR_SETTINGS))
+$(RESULT)/5_repair.odb: $(STAMPS)/repair
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/repair.tcl,repair)
+
+$(STAMPS)/dplace: $(RESULT)/5_repair.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl dplace.tcl) FORCE
+	$(call stamp,)
+$(RESULT)/6_dplace.odb: $(STAMPS)/dplace
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/dplace.tcl,dplace)
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(RESULT)/2_floorplan.odb $(RESULT)/4_place.odb
+	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/4_place.odb \
+	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
+
+# The check must reject each damaged copy that the cases make.
+check-floorplan-fails: $(RESULT)/2_floorplan.odb $(RESULT)/4_place.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  damaged=$(RESULT)/$$(basename $$case .tcl).odb; \
+	  $(FLOW_ENV) SOURCE_DB=$(RESULT)/4_place.odb DAMAGED_DB=$$damaged $(OPENROAD) $$case > /dev/null || exit 1; \
+	  if $(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$$damaged \
+	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(LOGS)/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "$$case: the check passed a damaged floorplan"; exit 1; \
+	  else \
+	    grep FAIL $(LOGS)/$$(basename $$case .tcl).log; echo "$$case: rejected as it should be"; \
+	  fi; \
+	done
