@@ -19,11 +19,14 @@ help:
 	@echo "make flow-ci     synthesis, floorplan, scan swap and global placement"
 	@echo "make dplace      the flow through detailed placement"
 
-# LINT
+# LINT AT BOTH LANE COUNTS
+RTL_LIST = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Irtl -Itb/models -Itb/cells \
-	  --top-module mukdahan_fdr $$(python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") \
-	  tb/models/*.sv tb/cells/*.sv
+	for lanes in 4 2; do \
+	  verilator --lint-only -Wall -GLANES=$$lanes --top-module mukdahan_fdr $(RTL_LIST) \
+	    tb/models/*.sv -v tb/cells/icg_cells.sv || exit 1; \
+	done
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 bench:
@@ -37,8 +40,10 @@ signoff-early: $(BUILD)/mukdahan_fdr/4_place.odb
 
 test: ci
 ci:
+	$(MAKE) lint
 	$(MAKE) model-test
 	$(MAKE) signoff-function
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
 	$(MAKE) signoff-early

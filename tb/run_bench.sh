@@ -3,7 +3,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-OUT=$ROOT/build/tb
+OUT=${BENCH_OUT:-$ROOT/build/tb}
 cd "$ROOT"
 
 mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
