@@ -47,3 +47,10 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) signoff-early
+
+# LAYOUT PICTURE
+# The GUI needs a display, which xvfb-run gives.
+PICTURE_STAGE ?= 6_dplace
+picture: $(BUILD)/mukdahan_fdr/$(PICTURE_STAGE).odb
+	PICTURE_DB=$< PICTURE_PNG=$(CURDIR)/runs/$(PICTURE_STAGE).png PICTURE_WIDTH=600 \
+	  xvfb-run -a openroad -gui -no_init flow/picture.tcl

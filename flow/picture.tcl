@@ -1,0 +1,24 @@
+# A picture of the block from a database, with cells and macros and no wires.
+read_db $::env(PICTURE_DB)
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [list [$block dbuToMicrons [$die xMin]] [$block dbuToMicrons [$die yMin]] \
+  [$block dbuToMicrons [$die xMax]] [$block dbuToMicrons [$die yMax]]]
+
+# DISPLAY
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible false
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  foreach layer $::env(PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
+
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+exit

@@ -1,0 +1,55 @@
+Run records
+===========
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM macros and the 27 ps setup
+uncertainty. Hold is at the same corner with ideal clocks until the clock
+tree exists. Area is standard-cell area without the macros (2,528 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - trial-1
+     - c91d529
+     - global placement
+     - -127.8
+     - -8,507
+     - -7.0
+     - not routed
+     - not routed
+     - 40,458
+     - 5,171
+     - trial_placement
+   * - trial-1
+     - c91d529
+     - detailed placement
+     - -2.9
+     - -4.4
+     - 11.8
+     - not routed
+     - not routed
+     - 41,350
+     - 5,236
+     - trial_placement
+   * - abc-750
+     - c91d529 with the ABC target at 750 ps
+     - detailed placement
+     - 0.7
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 41,107
+     - 5,220
+     - trial_placement
