@@ -13,15 +13,19 @@ the stall, the ring read, the table read, the crossing bus or the port
 budgets. It did not check the IR drop numerically, the SLVT share, the skew at
 port registers with gated clock branches, or a LANES = 2 build.
 
-Apart from the model's unit test of LF-1, no test named below has been run
-yet. The testbench runs are given by their plusargs.
+The testbench runs are given by their plusargs. The top-level testbench has
+ten runs: ``+test=workload``, ``+test=stalls`` (two seeds),
+``+test=core_reset``, ``+test=fabric_reset``, ``+test=table_load``,
+``+test=overflow``, ``+test=stall_drops``, ``+test=ahb`` and
+``+test=vectors``. Every one of them passes on the RTL of commit ``<commit>``.
+None has been run on a netlist yet.
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 7 27 27 7
+   :widths: 5 26 7 26 26 10
 
    * - ID
      - Failing case
@@ -40,11 +44,13 @@ First review
      - ``te_bin_ready`` is low in reset and while the delay FIFO is empty. The
        synchronized reset forces every clock-gate enable on. The transform
        engine is reset with ``rst_n``.
-     - ``+test=core_reset``: a core reset alone with ``eq_ready`` low across
-       it and ``te_bin_valid`` high. No ``te_bin`` transfer in reset or
-       before the first new block, and no ``eq_valid`` before its bins. The
-       same run on both netlists in sign-off's gate simulation.
-     - planned
+     - ``+test=core_reset``: a core reset alone with ``eq_ready`` low and
+       stall_q at 1 across it and a bin offered throughout. The bench checks
+       that no ``te_bin`` transfer happens in reset or before the first new
+       block, that the stale bin is never taken, and that no ``eq_valid``
+       comes before its bins. The same run on both netlists in sign-off's
+       gate simulation.
+     - RTL passes, netlists not run
    * - DR-2
      - AHB transfers lost after ``hresetn``. ``hresetn`` rises
        synchronously, and the master writes DRIFT in the first cycle and
@@ -54,10 +60,11 @@ First review
      - The slave and the register file use ``hresetn`` directly as a
        synchronous reset, timed as an AHB input. No synchronizer stands on
        the fabric side.
-     - ``+test=fabric_reset``: a write and a read in the first two ``hclk``
-       cycles after ``hresetn`` rises, read back, at power-up and after a
+     - ``+test=fabric_reset``: a DRIFT write and an ID read in the first two
+       ``hclk`` cycles after ``hresetn`` rises at power-up, and a DRIFT write
+       and reads of DRIFT, CTRL and TABLE_ADDR from the first cycle after a
        fabric-only reset in mid-traffic.
-     - planned
+     - passes
    * - DR-3
      - Configuration across a reset of one domain. With ENABLE and DRIFT
        set, a core-only reset clears the core's copies while the registers
@@ -66,15 +73,16 @@ First review
        return OKAY with a cleared answer.
      - serious
      - The fabric sends CTRL and DRIFT again after a core reset, and its
-       reset values after a fabric reset. Only the request, the acknowledge
-       and the state are reset, the answer register is written only as the
-       acknowledge rises, and a command pending across a core reset ends in
-       ERROR.
-     - ``+test=core_reset``: slips resume at the programmed drift and CTRL
-       matches the behaviour. ``+test=core_reset_table_read``: ``rst_n``
-       swept from 0 to 8 ns after the acknowledge of a table read-back, which
+       reset values after a fabric reset. Only the request and the state are
+       reset. The acknowledge has no reset, the answer register is written
+       only as the acknowledge rises, and a command pending across a core
+       reset ends in ERROR unless it was answered first.
+     - ``+test=core_reset``: slips resume at the programmed drift after core
+       resets in mid-traffic, accesses in the first fabric cycle after the
+       core leaves reset read the right values, and a three-edge core reset
+       is swept in 1.1 ns steps across 24 table read-backs, each of which
        must give the right word or ERROR.
-     - planned
+     - passes
    * - DR-4
      - Table load with blocks outstanding. ENABLE is cleared with two
        blocks' delays in the FIFO and R1 to R9 empty. A table load starts,
@@ -86,11 +94,12 @@ First review
        the delay FIFO, R1 to R9 and the ``eq`` link stage empty, else it ends
        in ERROR. ``te_bin_ready`` is low while a table command is in the
        core.
-     - ``+test=table_load``: ENABLE cleared with two blocks outstanding in
-       the testbench's engine model, then a table load. The outstanding
-       blocks use the old table, and accesses end in ERROR until the FIFO
-       drains.
-     - planned
+     - ``+test=table_load``: ENABLE cleared with two blocks held in the
+       testbench's engine model. Table writes and reads end in ERROR until
+       the blocks have drained, and the blocks come out with the old table,
+       although the refused write aims at an entry that the second of them
+       uses.
+     - passes
    * - DR-5
      - Insertions at full input rate overflow the ring, a conflict in the
        requirements. At full rate with D = +0.25 sample a block, ``te_smp``
@@ -103,11 +112,14 @@ First review
        The requirement stands and the interface notes state the sustained
        input bound. Blocks start back to back, and OVERFLOW_BEATS reports any
        excess. The README must state the limit as well.
-     - ``+test=full_rate_insert``: OVERFLOW_BEATS equal to the model's.
-       ``+test=stall_drift``: random stalls and drift in both slip
-       directions within the bound, OVERFLOW_BEATS 0. ``+test=workload``:
-       full rate with D = 0 and no gap between blocks.
-     - planned
+     - ``+test=overflow``: full rate with D = +0.25, the first 60 block
+       starts against the reference model's full-rate vectors, then a
+       300-cycle ``te_smp`` stall and full-rate insertions, with
+       OVERFLOW_BEATS equal to the bench's cycle model. ``+test=stalls``:
+       random stalls and drift in both slip directions within the bound,
+       OVERFLOW_BEATS 0. ``+test=workload``: full rate with D = 0, blocks
+       exactly 64 cycles apart.
+     - passes
    * - DR-6
      - SRAM read data during a stall. The table reads bin b's word at the
        edge where stall_q rises. With ``ce_in`` low in the stalled cycle, the
@@ -121,12 +133,12 @@ First review
        an output holding while its enable is low. We use our own models of
        both macros, written from their Liberty pins, with writes that replace
        the word. The ring write limit is w + 8 - p <= 1,024.
-     - ``+test=stall_offsets``: drops of ``eq_ready`` of one and more cycles
-       at every offset from 0 to 10 cycles after a bin is taken, and of
-       ``te_smp_ready`` at every beat, on RTL and both netlists. A directed
-       fill to the ring limit while the reader is held at beat 0 with p mod
-       8 of 4 or more.
-     - planned
+     - ``+test=stall_drops``: drops of ``eq_ready`` of 1, 2, 3 and 6 cycles
+       at every offset from 0 to 10 cycles after a bin is taken, drops of
+       ``te_smp_ready`` of 1 and 3 cycles at every beat, and the ring filled
+       to its limit while the reader is held at beat 0, for p mod 8 from 0
+       to 7. The same run on both netlists.
+     - RTL passes, netlists not run
    * - DR-7
      - Stall from ready alone deadlocks. The equalizer holds ``eq_ready`` low
        until it sees ``eq_valid``, which valid/ready allows. A stall set from
@@ -136,9 +148,9 @@ First review
      - serious
      - The stall is set only by a low ready on a link whose head holds a
        beat.
-     - ``+test=valid_first``: testbench sinks on both links that raise ready
-       only after they see valid, from reset.
-     - planned
+     - ``+test=stall_drops``, first part: sinks on both links that raise
+       ready only after they see valid, from reset.
+     - passes
    * - DR-8
      - The first floorplan did not fit. In a 150 x 107 um core, the
        north-east quarter (75 x 53.5 um) cannot hold four 8.36 x 42 um tables
@@ -149,12 +161,14 @@ First review
      - The floorplan is redrawn to scale. Ring and tables stand as two
        columns of facing pairs flush with the north edge, the lanes take the
        full height east of the tables, and the crossing bus runs through the
-       south band.
-     - A floorplan run held to macro orientation, channel widths and
-       keep-outs by the CI floorplan script, then global placement with the
-       density map and the wire lengths from the tables to the fold
-       registers.
-     - planned
+       south band. The first synthesis gave a core 98.2 um tall at 52%, less
+       than the table column (two 42 um tables) and the 15 um band below it
+       need, so the floorplan script grows the core to 138.7 x 99.1 um.
+     - The floorplan check in CI (``flow/check_floorplan.tcl``) holds the
+       placed design to utilization, aspect, macro orientation, 15 um
+       channels, keep-outs and pin edges. The density map and the wire
+       lengths from the tables to the fold registers have not been reported.
+     - check passes
    * - DR-9
      - Scan shift hold is never repaired. With ``scan_en`` held at 1,
        OpenSTA passes no edge through an ICG whose SE is 1, so a flow that
@@ -166,11 +180,9 @@ First review
      - The flow's repair SDC leaves ``scan_en`` free at the functional
        periods, so every shift path gets hold repair. Only sign-off's func
        and shift modes fix ``scan_en``.
-     - The review named sign-off's hold check in shift at the fast corner,
-       after the first routed run. SR-2 shows that this mode does not time
-       the gated flops, so the covering check is the own timing script of
-       SR-2.
-     - planned
+     - Sign-off's hold check in shift at the fast corner, which does not
+       time the gated flops (SR-2), and the own scan timing script of SR-2.
+     - script written, result in the run records, sign-off timing not run
    * - DR-10
      - A short fabric reset pairs a new request with the old acknowledge. A
        TABLE_DATA read waits with the request at 1 and the core has just
@@ -185,9 +197,10 @@ First review
        reset the fabric raises the request only once the synchronized
        acknowledge reads 0. SR-3 adds a hold before that wait.
      - ``+test=fabric_reset``: fabric resets of one and two ``hclk`` cycles
-       during a table read, each followed by a table read in the first cycle
-       after the reset, over several ``clk`` and ``hclk`` phases.
-     - planned
+       at eight offsets during a table read, each followed by two table reads
+       from the first cycle after the reset, which must return their own
+       words.
+     - passes
 
 Second review
 =============
@@ -196,7 +209,7 @@ After these fixes, a second review of the plan found five more cases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 7 27 27 7
+   :widths: 5 26 7 26 26 10
 
    * - ID
      - Failing case
@@ -214,10 +227,10 @@ After these fixes, a second review of the plan found five more cases.
      - While ENABLE is 0 and no block is being read, input beats are
        discarded without counting and p follows w, so the ring is empty when
        ENABLE rises.
-     - ``+test=table_load``: full-rate input through a table load with
-       ENABLE at 0, then ENABLE set and ``eq_ready`` low for 20 cycles.
-       OVERFLOW_BEATS stays 0.
-     - planned
+     - ``+test=table_load``, last part: full-rate input through a whole table
+       load with ENABLE at 0, then ENABLE set with the input running and
+       ``eq_ready`` low for 20 and then 150 cycles. OVERFLOW_BEATS stays 0.
+     - passes
    * - SR-2
      - No sign-off mode checks scan-shift hold on clock-gated flops. With SE
        at 1, OpenSTA passes no edge through an ICG. The shift mode fixes
@@ -226,9 +239,9 @@ After these fixes, a second review of the plan found five more cases.
        repair SDC sees these paths.
      - serious
      - An own timing script on the routed database, with ``scan_en`` free,
-       at the slow and fast corners. It is not written yet.
-     - Part of the test plan for the routed design.
-     - planned
+       at the slow and fast corners.
+     - The script behind ``make own-scan-timing`` (in ``signoff/own``).
+     - script written, result in the run records
    * - SR-3
      - The fix of DR-10 alone still pairs a new request with the old
        acknowledge after a one-cycle fabric reset. With ``hclk`` edges at 0,
@@ -244,10 +257,13 @@ After these fixes, a second review of the plan found five more cases.
        ``hclk`` cycles, which covers the core's longest command (8 ``clk``
        cycles) and both synchronizers, and then waits until the
        synchronized acknowledge reads 0.
-     - ``+test=fabric_reset``, with a one-cycle ``hresetn`` at the phases
-       of this case followed by a table read in the first cycle after the
-       reset.
-     - planned
+     - ``+test=fabric_reset``, phase sweep: a table read and a counter read
+       whose request edge has a ``clk`` edge 0.3 ns after it, as in this
+       case, cut by a one-edge ``hresetn`` at every ``hclk`` edge up to past
+       the acknowledge. Five core reads follow from the first cycle after
+       the reset. The first must wait out the hold, and none may return the
+       cut read's answer.
+     - passes
    * - SR-4
      - Resetting one chain's block clears the shared engine. The transform
        engine is shared by both chains and is reset with ``rst_n``. If one
@@ -259,9 +275,9 @@ After these fixes, a second review of the plan found five more cases.
      - A rule of the specification. ``rst_n`` of this block clears only this
        chain's blocks in the shared engine, and a reset of the whole engine
        must also reset both resampler blocks (the interface notes, section
-       Resets).
-     - None in this block's testbench, whose engine model serves one chain.
-       The rule is checked at chip integration.
+       Transform engine reset).
+     - None in this block's testbench. Its engine model serves one chain and
+       follows the rule. The rule itself is checked at chip integration.
      - integration
    * - SR-5
      - The fabric misses a short core reset. ``rst_n`` is low for two
@@ -273,20 +289,21 @@ After these fixes, a second review of the plan found five more cases.
        executes a configuration. The fabric synchronizes the flag, not the
        reset level, and sends CTRL and DRIFT while it reads 1. Until then the
        core answers every other command with ERROR.
-     - ``+test=core_reset``: a two-cycle ``rst_n`` pulse between two
-       ``hclk`` edges in mid-traffic, after which blocks resume at the
-       programmed drift and CTRL matches the behaviour.
-     - planned
+     - ``+test=core_reset``, last part: ``rst_n`` low at exactly two ``clk``
+       edges between two ``hclk`` edges, with the input running and no CTRL
+       write after it. The configuration is replayed, and the blocks that
+       follow slip exactly as D = +0.25 from A = 0 gives.
+     - passes
 
 Later findings
 ==============
 
-One more case was found while the interface notes were written, after both
-reviews.
+Three more cases were found after both reviews: LF-1 while the interface
+notes were written, LF-2 in the flow and LF-3 by the testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 7 27 27 7
+   :widths: 5 26 7 26 26 10
 
    * - ID
      - Failing case
@@ -317,4 +334,35 @@ reviews.
        against the model's vectors, and ``+test=stalls`` and
        ``+test=stall_drops`` run random stalls and held readers. The bench
        runs do not check the ring addresses themselves.
-     - model test passes, bench planned
+     - model test and bench runs pass
+   * - LF-2
+     - The scan enable reaches its far flops late. The repair step of the
+       flow strung the 4,810 loads of ``scan_en`` into a chain of about 35
+       buffers in a row, and the SE paths missed by 875 ps in the flow's
+       mode, where ``scan_en`` is free at the functional periods.
+     - serious
+     - The stitch stage builds its own scan-enable tree, with one buffer for
+       each run of 24 neighbouring flops in chain order and one buffer above
+       every 12 of those.
+     - The flow's timing of the SE pins after the stitch stage, in its own
+       mode, and the own scan timing script of SR-2.
+     - fixed in the flow, result in the run records
+   * - LF-3
+     - A short core reset lets the transform engine frame the next block
+       wrongly. ``rst_n`` is low at two ``clk`` edges only. The core's reset
+       takes effect two edges later, so the block can still complete a
+       ``te_smp`` handshake at the edge after ``rst_n`` has risen. An engine
+       that drops this chain's blocks only while it sees ``rst_n`` low takes
+       that beat as beat 0 of a new block, and every later block is off by
+       one beat.
+     - serious
+     - A rule for the engine (the interface notes, section Transform engine
+       reset). It drops every block of this chain when ``rst_n`` is
+       asserted, counts every ``te_smp`` beat up to the core's reset as part
+       of a dropped block, and takes a new block only once ``te_smp_valid``
+       rises after the core has left reset.
+     - ``+test=core_reset``, whose engine model follows the rule. The run
+       has ``te_smp`` beats taken at the edge at which the core's reset takes
+       effect, and a two-edge ``rst_n`` pulse after which every block is
+       checked.
+     - passes

@@ -297,8 +297,11 @@ valid and ready are both high.
   raises valid. Once valid is high, valid, data and last stay unchanged until
   the beat is taken.
 - ``te_smp_data``, ``te_smp_last``, ``eq_data``, ``eq_last`` and ``xbo_data``
-  hold their last beat while their valid is low. During a core reset, and
-  until the first beat after it, they are undefined.
+  hold their last beat while their valid is low. ``te_smp_last`` and
+  ``eq_last`` are cleared to 0 by a core reset. The data bits have no reset,
+  so they are unknown after power-up until the first beat, and at the edge at
+  which a core reset takes effect they can load a beat that was on its way and
+  is never presented.
 - A sink of ``te_smp`` or ``eq`` may wait for valid before it raises ready. A
   low ready counts against the block only while that link holds a beat.
 - As a sink (``te_bin``), the block does not look at ``te_bin_valid`` to form
@@ -349,7 +352,8 @@ Rules for the transform engine
 - The engine must return the last bin of a block before it takes the samples of
   the fourth block after it. The block keeps the delays of four blocks, and
   block b + 4 does not start until the last bin of block b has been taken.
-- The engine must be reset together with ``rst_n`` (section Resets).
+- The engine must reset this chain's blocks with ``rst_n``, for the core's
+  whole reset interval (section Transform engine reset).
 
 Input side
 ==========
@@ -626,8 +630,12 @@ Register map
      - accepted bins whose ``te_bin_last`` disagreed with the count
 
 The four counters are 32 bits wide, wrap, and are cleared only by a core
-reset. A read returns a snapshot that the core takes when it executes the
-read. Every other offset is unmapped.
+reset. Each counts one edge after its event. A step at edge s shows in the
+slip counters after edge s + 1. A beat dropped at edge t, or a bin taken at
+edge t with the wrong ``te_bin_last``, shows after edge t + 1. A read returns a
+snapshot that the core takes at the edge at which it answers the read. The
+snapshot holds the value before that edge, so an increment at the same edge
+shows only in the next read. Every other offset is unmapped.
 
 STATUS bits are synchronized from the core, so they lag it by a few ``hclk``
 cycles.
@@ -636,10 +644,11 @@ cycles.
   cycles can be too short to show here.
 - CORE_IDLE is 1 when the core's enable is 0 and the delay FIFO, R1 to R9 and
   the ``eq`` link stage are empty.
-- BUSY is 1 while a configuration waits to be sent (after a register write, a
-  core reset or a fabric reset), while a table or counter command waits or is
-  in progress, and until the handshake is back at rest (request and
-  synchronized acknowledge both 0).
+- BUSY is 1 while the channel into the core is not idle, while the
+  synchronized acknowledge is 1, while a configuration waits to be sent (after
+  a CTRL or DRIFT write or a fabric reset), and while the synchronized restart
+  flag is 1 (after a core reset). The channel is not idle while a request is
+  out and during the 16-cycle hold of section Fabric reset.
 
 Responses
 ---------
@@ -659,6 +668,10 @@ Responses
    * - TABLE_DATA access or counter read that starts while STATUS.CORE_RESET
        is 1
      - ERROR with no wait states
+   * - TABLE_DATA access or counter read that is next to be sent while
+       STATUS.CORE_RESET is 1, or waits for its answer when STATUS.CORE_RESET
+       rises
+     - wait states, then ERROR
    * - size other than a word, or ``ahb_haddr[1:0]`` not 0
      - ERROR with no wait states
    * - unmapped offset
@@ -672,15 +685,38 @@ transfer with OKAY. A read in the transfer right after a write returns the
 written value.
 
 The number of wait states of a core access is not fixed. It depends on the
-phase of the two clocks, on a configuration that has to go first, and after a
-fabric reset on the hold described in section Resets. The core executes any
-command within 8 ``clk`` cycles once it sees the request.
+phase of the two clocks, on a configuration that has to go first, on the
+acknowledge of the previous access, and after a fabric reset on the hold
+described in section Fabric reset. The core executes any command within 8
+``clk`` cycles once it sees the request. The control unit testbench, at the
+functional periods and over a range of clock phases, gives these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Wait states
+   * - TABLE_DATA read
+     - 6
+   * - TABLE_DATA write
+     - 5
+   * - counter read, alone or right after another
+     - 5 to 7
+   * - TABLE_DATA read right after another table access
+     - 7 to 8
+   * - TABLE_DATA write right after another table access
+     - 6
+   * - first TABLE_DATA access after ``hresetn`` rises
+     - up to 29
 
 Table access
 ------------
 
 - A TABLE_DATA write stores ``ahb_hwdata`` at INDEX in the table of lane LANE,
-  or of every lane when ALL is 1.
+  or of every lane when ALL is 1. The fabric takes ``ahb_hwdata`` when it
+  sends the command, which can be several cycles into the data phase. This
+  relies on AHB-Lite keeping HWDATA stable through wait states.
 - A TABLE_DATA read returns the word at INDEX in the table of lane LANE. ALL
   has no effect on reads.
 - INDEX grows by 1, modulo 256, after each TABLE_DATA access that ends OKAY.
@@ -689,6 +725,8 @@ Table access
   0 and the delay FIFO, R1 to R9 and the ``eq`` link stage empty. The core
   judges this when it executes the command. Any other table access ends in
   ERROR and changes no table.
+- At LANES = 2, a TABLE_DATA read, or a write with ALL at 0, to LANE 2 or 3
+  ends in ERROR. A write with ALL at 1 goes to both lanes.
 - While a table command is in the core, ``te_bin_ready`` is low.
 - The tables have no reset. They keep their contents through both resets and
   must be loaded after power-up before the block is enabled.
@@ -702,7 +740,11 @@ Configuration and commands
 --------------------------
 
 Configuration and core accesses share one four-phase request and acknowledge
-channel into the core. Seen from the bus it behaves as follows.
+channel into the core. The fabric raises req with the command registers set,
+the core executes the command, writes its answer register and raises ack, the
+fabric takes the answer and drops req, and the core drops ack once it sees req
+low. The fabric raises the next req only once its synchronized ack reads 0.
+Seen from the bus the channel behaves as follows.
 
 - A CTRL or DRIFT write changes the register at the end of its data phase, and
   a STATUS read in the next transfer returns BUSY = 1.
@@ -711,13 +753,34 @@ channel into the core. Seen from the bus it behaves as follows.
   causes one more after it. Two back-to-back writes can therefore reach the
   core as two configurations, and the last one always matches the registers.
 - The core uses ENABLE from the edge after it executes the configuration, and
-  DRIFT from the first step after that edge. The delay from the write is not
-  fixed, because the channel crosses two synchronizers.
+  DRIFT from the first step after that edge. On an idle channel the core
+  executes it 6 to 7 ``clk`` edges after the ``hclk`` edge that ends the CTRL
+  or DRIFT write (control unit testbench). The count is not fixed, because
+  the channel crosses two synchronizers.
 - A configuration that waits is always sent before a table or counter command.
   A table write that follows a write of CTRL.ENABLE = 1 therefore ends in
   ERROR.
 - When a STATUS read returns BUSY = 0, every CTRL and DRIFT write that ended
   before it has taken effect in the core.
+
+The channel keeps its pairing of requests and answers across a reset of
+either side.
+
+- The core's ack has no reset. A core reset that cleared ack while req is
+  still high would make the core answer the same request twice, and rewrite
+  the answer while the fabric takes it.
+- Nothing is sent while STATUS.CORE_RESET is 1. A core access that is next to
+  be sent then ends in ERROR. One that waits behind the 16-cycle hold or a
+  configuration is judged only when its turn comes, so it runs normally if
+  the core has left reset by then.
+- While the fabric waits for an answer and sees STATUS.CORE_RESET, it ends the
+  access with ERROR, drops req and repeats the 16-cycle hold of section Fabric
+  reset before its next request.
+- After a core reset, the fabric replays CTRL and DRIFT first. An access that
+  is queued behind the replay is sent after it and runs normally, and a
+  counter read then returns the counts since the reset.
+- A request that a fabric reset withdraws is dropped by the core if the core
+  has not decoded it yet. A command that the core has decoded is executed.
 
 Throughput and the ring bound
 =============================
@@ -753,25 +816,33 @@ Resets
 Core reset
 ----------
 
-``rst_n`` is asynchronous and active low. It is synchronized by two ``clk``
-flops with synchronous assertion and release, and must be low for at least two
-rising ``clk`` edges.
+``rst_n`` is asynchronous and active low. It passes a two-flop synchronizer,
+so the core enters reset two ``clk`` edges after ``rst_n`` falls and leaves it
+two edges after it rises. ``rst_n`` must be low for at least two rising
+``clk`` edges.
 
-- Entry: if ``rst_n`` falls before edge 0, beats on ``fe``, ``tc``, ``xbi``
-  and ``te_bin`` at edges 0 and 1 are taken as usual and are then lost with
-  the reset. ``te_bin_ready`` is low after edge 1, so no bin is taken at
-  edge 2 or later. ``te_smp_valid``, ``eq_valid`` and ``xbo_valid`` are low
-  after edge 2 at the latest, so a sink can still take a beat at edge 2.
+- Entry: if ``rst_n`` falls before edge 0, the core's registers are reset at
+  every edge from edge 2 on. Beats on ``fe``, ``tc``, ``xbi`` and ``te_bin``
+  at edges 0 and 1 are taken as usual and are then lost with the reset.
+  ``te_bin_ready`` is low after edge 1, so no bin is taken at edge 2 or
+  later. ``te_smp_valid``, ``eq_valid`` and ``xbo_valid`` are low after edge
+  2, so a sink can still take a beat at edge 2.
 - Exit: if ``rst_n`` rises before edge 0, the registers are still reset at
   edges 0 and 1. The first ``fe``, ``tc`` and ``xbi`` beats that the block
   registers are those sampled at edge 2, the third rising edge after
   ``rst_n`` rises.
 
+With the shortest pulse, ``rst_n`` is low at edges 0 and 1 and high again at
+edge 2, and the core is in reset at edges 2 and 3. The ``te_smp`` beat that
+can still be taken at edge 2 is then taken after ``rst_n`` has risen (section
+Transform engine reset).
+
 A reset of the core alone clears the core's copies of CTRL.ENABLE and DRIFT,
 the accumulator, the pending correction, the ring pointers, the delay FIFO, the
 stall, every pipeline valid, both link stages, the crossing-bus valids, the
-four counters and the core side of the control channel. It sets the core's
-restart flag. The tables and the fabric registers are not touched.
+four counters and the core side of the control channel except its ack. It
+sets the core's restart flag. The tables and the fabric registers are not
+touched.
 
 - While the core is in reset, ``te_bin_ready``, ``te_smp_valid``, ``eq_valid``
   and ``xbo_valid`` are 0 and beats on ``fe``, ``tc`` and ``xbi`` are ignored.
@@ -804,17 +875,39 @@ are not reset.
   acknowledge reads 0. A core access in this time gets wait states.
 - The first request is the configuration with ENABLE = 0 and DRIFT = 0, so the
   core finishes the block in progress and then stops, as for a CTRL write.
-- A command that the reset interrupts may still be executed by the core. A
-  TABLE_DATA write cut off this way may or may not have been written.
+- A command that the reset interrupts is executed by the core if the core
+  has decoded it, and dropped otherwise (section Configuration and commands).
+  A TABLE_DATA write cut off this way may or may not have been written.
 - Counters, the accumulator and the tables in the core are kept.
 
 Transform engine reset
 ----------------------
 
-The transform engine must be reset with this block's ``rst_n``, because bins
-of blocks sent before a core reset can never be paired with a delay. ``rst_n``
-of this block clears only this chain's blocks in the shared engine. A reset of
-the whole engine must also reset the resampler blocks of both chains.
+The transform engine must reset this chain's blocks with this block's
+``rst_n``, because bins of blocks sent before a core reset can never be
+paired with a delay. ``rst_n`` of this block clears only this chain's blocks
+in the shared engine. A reset of the whole engine must also reset the
+resampler blocks of both chains.
+
+Because ``rst_n`` reaches the core through two flops, the engine must treat
+this chain's blocks as reset for the block's own reset interval, not only
+while ``rst_n`` is low. Otherwise a short pulse makes it frame the next block
+wrongly.
+
+- When ``rst_n`` is asserted, the engine drops every block of this chain that
+  it holds, including one that is partly received.
+- Every ``te_smp`` beat taken after that, up to and including edge 2 of
+  section Core reset, belongs to a dropped block. With a two-edge pulse the
+  beat at edge 2 is taken after ``rst_n`` has risen again.
+- The engine takes no ``te_smp`` beat as part of a new block until
+  ``te_smp_valid`` rises after the core has left reset. The block holds
+  ``te_smp_valid`` low from edge 2 through the whole reset and until the
+  first block after it starts, so the next beat that it presents is beat 0 of
+  that block.
+- A bin of a dropped block must be withdrawn from ``te_bin`` by the time the
+  core leaves reset. ``te_bin_ready`` is low until the first block after the
+  reset has started, and can rise before the engine sees that block's first
+  beat.
 
 Where requests meet
 ===================
@@ -845,11 +938,13 @@ Where requests meet
      - The configuration goes first.
    * - Control channel
      - Command pending while the core enters reset
-     - If the fabric has seen the core's answer, the access ends OKAY with
-       it. Otherwise the access keeps its wait states until the core has left
-       reset and answered, and ends in ERROR, so a long core reset holds the
-       bus for its whole length. A table write can have been done although
-       its access ends in ERROR.
+     - If the fabric sees the core's answer first, the access ends with it,
+       because the ack and the answer register have no reset. If it sees
+       STATUS.CORE_RESET first, the access ends in ERROR. If the reset is too
+       short to show in STATUS, the core answers the request after the reset,
+       with ERROR for anything but a configuration because the restart flag
+       is set. A table write can have been done although its access ends in
+       ERROR.
    * - Control channel
      - Fabric reset during a command
      - The access is cut off by the reset. The next request waits for the
@@ -868,7 +963,8 @@ Where requests meet
    * - Counters
      - Increment and snapshot at one edge
      - The snapshot takes the value before the edge, and the increment shows
-       in the next read.
+       in the next read. Each increment itself comes one edge after its event
+       (section Register map).
    * - Reader
      - CTRL.ENABLE cleared during a block
      - The block is read to its end and its bins are rotated. Input is then
@@ -880,20 +976,20 @@ Where requests meet
 Exact latencies
 ===============
 
-The bounds in section Latency hold for every build. The RTL fixes the exact
-counts without stall, and they are entered here from it.
+The bounds in section Latency hold for every build. The exact counts without
+stall are those of the RTL, and the testbench's runs show the same maximum.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 44 14 42
 
    * - From, to
      - Bound
      - RTL
-   * - block start at edge s, beat 0 in the ``te_smp`` output registers
+   * - block start (read of beat 0) at edge s, ``te_smp_valid`` with beat 0
      - s + 8
-     - given by the RTL
-   * - bin taken on ``te_bin`` at edge t, its result in the ``eq`` output
-       registers
+     - high after edge s + 2, first handshake at edge s + 3
+   * - bin taken on ``te_bin`` at edge t, ``eq_valid`` with its result
      - t + 11
-     - given by the RTL
+     - high after edge t + 9 (R1 at t, R9 at t + 8), first handshake at
+       edge t + 10

@@ -18,8 +18,10 @@ cross-polarization canceller.
 
 The block is one flat level, ``mukdahan_fdr``, on ASAP7 at 1.125 GHz. Its
 sizing parameter is LANES, planned 4. The RTL accepts 2 and 4, since 3 divides
-neither 256 nor 1,024. Every figure here is for LANES = 4. What is seen at the
-ports and registers is given in the interface notes.
+neither 256 nor 1,024. We build LANES = 4, which is both the planned value and
+the one nearest the estimate of about 48,000 cells (the first synthesis gives
+32,384 cells before scan). Every figure here is for LANES = 4. What is seen at
+the ports and registers is given in the interface notes.
 
 Function
 ========
@@ -101,8 +103,9 @@ cycle while it is busy and not stalled. Each lane reads its own word address,
 takes the half that it needs, and the 4:4 rotator puts the lanes in order
 before the ``te_smp`` link stage. Every register from the ring's read port to
 the link stage is held by the stall, and so is the ring's read clock, so the
-SRAM output holds during a stall. Beat 0 of a block reaches the ``te_smp``
-output registers at most 8 edges after the block starts.
+SRAM output holds during a stall. A read issued at edge s stands at the ring
+outputs after s, in the rotator register after s + 1 and in the ``te_smp``
+output registers after s + 2, well inside the bound of 8 edges.
 
 Bin side
 --------
@@ -122,28 +125,29 @@ register stage, held by the stall.
      - bin register, ks, copy of mu
    * - R2
      - t + 1
-     - phase product ks x mu, carry-save
+     - phase product ks x mu with its rounding term, carry-save
    * - R3
      - t + 2
-     - phase add and rounding, table address and enable
+     - phase add, as both candidate indices and the carry that picks one
    * - R4
      - t + 3
-     - table read in the SRAM
+     - carry joined into the table address, table read in the SRAM
    * - R5
      - t + 4
      - table word register
    * - R6
      - t + 5
-     - quadrant fold
+     - quadrant fold and radix-4 digits of cos and sin
    * - R7
      - t + 6
-     - partial products, carry-save
+     - partial products, carry-save to four rows
    * - R8
      - t + 7
-     - final sums
+     - carry-save sum, tie flag, and the high half in blocks for both
+       carries in
    * - R9
      - t + 8
-     - rounding and saturation
+     - block select, ties to even and saturation
    * - ``eq`` head
      - t + 9
      - output register of the ``eq`` link stage
@@ -153,9 +157,11 @@ Pipeline depth
 
 The requirement allows at most 11 cycles from an accepted bin to its output
 without stall. The nine stages and the link stage put the result on ``eq`` at
-edge t + 9, so two stages are spare. We keep them in reserve for timing, for
-example to split the phase product or the final sums if the first synthesis
-misses there. The exact count of the RTL is given in the interface notes,
+edge t + 9, so two stages are spare. The trial placement of the first
+synthesis missed at the rotator's final add (the run records, section Trial
+netlist through detailed placement). Rather than spend a stage there, the RTL
+now adds the high half in carry-select blocks in R8 and picks them in R9, and
+the phase add is split the same way over R3 and R4. The exact counts are given in the interface notes,
 section Exact latencies.
 
 The stall holds every stage, and the table's clock is gated with it, so the
@@ -244,12 +250,13 @@ Clocks, resets and modes
   synchronized. Fabric to core, the request is synchronized, and the command
   registers are read only while the synchronized request is high, during which
   they are stable. The answer is read only while the synchronized acknowledge
-  is high. Every crossing path gets a maximum delay of 888 ps with its hold
-  check removed.
+  is high. The acknowledge and its synchronizer have no reset, so that a
+  reset of either side cannot pair a request with the wrong answer. Every
+  crossing path gets a maximum delay of 888 ps with its hold check removed.
 - ``rst_n`` is asynchronous and active low. ``fdr_reset_sync`` (two flops)
   synchronizes it, and every core register with a reset uses the synchronized
-  reset synchronously. The core leaves reset two ``clk`` edges after ``rst_n``
-  rises.
+  reset synchronously. The core enters reset two ``clk`` edges after
+  ``rst_n`` falls and leaves it two edges after it rises.
 - ``hresetn`` is released synchronously to ``hclk``. The AHB slave and the
   register file use it directly as a synchronous reset, timed as an AHB input,
   so that a transfer in the first cycle after reset is taken. It does not
@@ -287,42 +294,52 @@ Size
 ----
 
 The outline is a rectangle of 1.4:1 with its long edges north and south, at a
-starting utilization of 52%, which is fixed at RTL freeze. We size it from
+starting utilization of 52%, which is fixed at RTL freeze. The floorplan
+script sizes it from the synthesized netlist
 
 ::
 
     core area = (cell area + macro area) / 0.52
-    width     = sqrt(1.4 x core area)
-    height    = width / 1.4
+    height    = sqrt(core area / 1.4)
+    width     = 1.4 x height
 
-with the cell area including the tap cells.
+and grows it where a macro column, flush with the north edge, would leave
+less than a 15 um channel to the south edge. The height is then rounded up to
+whole rows (0.27 um) and the width to whole sites.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 44
 
    * - Figure
      - Value
      - Source
+   * - cells
+     - 32,384
+     - first synthesis, before scan
    * - cell area
-     - 5,500 um2
-     - first estimate, replaced by the first synthesis
+     - 4,446 um2
+     - first synthesis
    * - macro area
      - 2,528 um2
      - four 8.36 x 33.6 um ring SRAMs and four 8.36 x 42.0 um tables (LEF)
-   * - core area
-     - 15,440 um2
-     - (5,500 + 2,528) / 0.52
-   * - core width
-     - 147.0 um
-     - sqrt(1.4 x 15,440)
-   * - core height
-     - 105.0 um
-     - 147.0 / 1.4
+   * - height at 52%
+     - 98.2 um
+     - floorplan run of the first synthesis
+   * - height for the table column
+     - 99.0 um
+     - two 42.0 um tables and the 15 um band below them
+   * - core
+     - 138.7 x 99.1 um
+     - 99.0 um rounded up to whole rows, width 1.4 times the height
+   * - utilization
+     - 51.8%
+     - cells with taps and macros over the core (CI floorplan check)
 
-The figures in the last three rows follow from the cell area, and the first
-synthesis's cell area will replace the estimate. The outline joins the locked
-targets at RTL freeze.
+The table column, not the utilization, therefore sets the core. At 52% the
+tables would end less than 15 um from the south edge, which the placement
+rule forbids, so the core is 0.9 um taller and 1.2 um wider than 52% asks
+for. The outline joins the locked targets at RTL freeze.
 
 Placement
 ---------
@@ -334,9 +351,10 @@ macros face each other across one channel as a pair about 32 um wide
 the core's edge or at least 15 um from it. The macros obstruct M1 to M4, so
 signals cross them on M5 to M7.
 
-Coordinates run from the south-west corner, x east and y north. The macro
-columns are tied to the west and north edges, so only the lanes region and the
-south band change with the core size.
+Coordinates run from the south-west corner of the core, x east and y north.
+The floorplan script places the ring column 15 um from the west edge and the
+table column at 53.3% of the core width, both flush with the north edge. In
+each column the southern pair abuts the northern one.
 
 .. list-table::
    :header-rows: 1
@@ -351,26 +369,24 @@ south band change with the core size.
        south end
    * - ring column
      - 15 to 47
-     - two facing pairs of ring SRAMs, about 32 x 72 um, flush with the north
-       edge
+     - two facing pairs of ring SRAMs, 32 x 67 um, flush with the north edge
    * - middle
-     - 47 to 80
+     - 47 to 74
      - reader, lane rotator and ``te_smp`` link stage under the ``te_smp``
        pins, and at mid-height the stall register, the accumulator and the
        delay FIFO
    * - table column
-     - 80 to 112
-     - two facing pairs of tables, about 32 x 88 um, flush with the north
-       edge. The northern pair serves lanes 0 and 1, the southern pair lanes
-       2 and 3
+     - 74 to 106
+     - two facing pairs of tables, 32 x 84 um, flush with the north edge. The
+       northern pair serves lanes 0 and 1, the southern pair lanes 2 and 3
    * - lanes
-     - 112 to the east edge
+     - 106 to 138.7
      - rotator lanes 0 to 3 from north to south, R1 and the phase products
        just below the ``te_bin`` pins
    * - south band
-     - full width, below the table column
+     - full width, below the table column (15 um)
      - crossing bus on horizontal layers, control and handshake at x of
-       about 47 to 112 next to the AHB pins
+       about 47 to 106 next to the AHB pins
 
 The pins follow the data flow.
 
@@ -381,51 +397,50 @@ The pins follow the data flow.
   whose single 24-bit bus runs to the accumulator.
 - South: AHB-Lite, clocks, resets and scan.
 
-The drawing is to scale for the first estimate (147 x 105 um), with one
-character 2 um across and one line 5 um down. ``#`` marks a macro.
+The drawing is to scale for the 138.7 x 99.1 um core, with one character
+2 um across and one line 5 um down. ``#`` marks a macro.
 
 ::
 
-    ----------------------------------------------------------------------------
-    |       :####       ####:                ####        ####:                 |
-    |fe     :####       ####:reader          ####        ####:R1 registers     |
-    |framer :####ring   ####:rotator         ####lane    ####:                 |
-    |       :####       ####:te_smp          ####0, 1    ####:lane 0           |
-    |       :####       ####:link            ####        ####:                 |
-    |       :####       ####:                ####        ####:                 |
-    |       :####       ####:                ####        ####:                 |
-    |       :               :                ####        ####:lane 1           |
-    |       :####       ####:                :               :                 |
-    |       :####ring   ####:stall           ####        ####:                 |
-    |       :####       ####:accumulator     ####        ####:                 |
-    |       :####       ####:delay           ####lane    ####:lane 2           |
-    |       :####       ####:FIFO            ####2, 3    ####:                 |
-    |       :####       ####:                ####        ####:                 |
-    |       :               :                ####        ####:                 |
-    |       :               :                ####        ####:lane 3           |
-    |       :               :                ####        ####:                 |
-    |.......:...............:................####........####:.................|
-    |xbus   :               :                :               :      xbus       |
-    |west   :               :   control, handshake           :      east       |
-    |       :crossing bus, south band        :               :                 |
-    ----------------------------------------------------------------------------
+    -----------------------------------------------------------------------
+    |       :####       ####:            :####        ####:               |
+    |fe     :####       ####:reader      :####        ####:R1 registers   |
+    |framer :####ring   ####:rotator     :####        ####:               |
+    |       :####       ####:te_smp      :####lane    ####:lane 0         |
+    |       :####       ####:link        :####0, 1    ####:               |
+    |       :####       ####:            :####        ####:               |
+    |       :####       ####:            :####        ####:               |
+    |       :####       ####:            :####        ####:lane 1         |
+    |       :####       ####:stall       :####        ####:               |
+    |       :####ring   ####:accumulator :####        ####:               |
+    |       :####       ####:delay       :####        ####:               |
+    |       :####       ####:FIFO        :####lane    ####:lane 2         |
+    |       :####       ####:            :####2, 3    ####:               |
+    |       :               :            :####        ####:               |
+    |       :               :            :####        ####:               |
+    |       :               :            :####        ####:lane 3         |
+    |       :               :            :####        ####:               |
+    |.......:...............:............:................:...............|
+    |xbus                    control, handshake                     xbus  |
+    |west            crossing bus, south band                       east  |
+    -----------------------------------------------------------------------
 
 Margins
 -------
 
-- Height. The table column (about 88 um) and a 15 um south band need a core
-  height of at least 103 um, that is a core of at least 14,850 um2 and, at
-  52%, at least about 5,200 um2 of cells. The first estimate leaves 2 um. If
-  the first synthesis comes out smaller, the tables end less than 15 um from
-  the south edge, which the placement rule forbids, and the tables must move
-  or the pairs must abut.
-- Lanes. The lanes region is 147.0 - 111.7 = 35.3 um wide, so about
-  35.3 x 105 = 3,710 um2, plus 1,260 um2 in the two table channels. The
-  multipliers and phase products are about half of the cells, about
-  2,750 um2, which is about 55% of that area.
+- Height. The table column (84 um) and the 15 um south band need a core
+  height of 99 um, which sets the core (section Size). The ring column is
+  67 um tall, which leaves a band of 32 um below it.
+- Lanes. The lanes region is 138.7 - 105.6 = 33.1 um wide, so about
+  33.1 x 99.1 = 3,280 um2, plus 1,260 um2 in the table column's channel. If
+  the multipliers and phase products are about half of the cells, as the plan
+  estimates, they take about 2,220 um2 of the first synthesis's 4,446 um2,
+  which is about 49% of that area.
 - Stall and delay. The stall register and the delay FIFO sit at about
-  (63, 52) um, so the farthest lane register (the south-east corner) is about
-  84 + 52 = 136 um of Manhattan wire away and the reader about 53 um.
+  (60, 50) um, so the farthest lane register (the south-east corner) is about
+  79 + 50 = 129 um of Manhattan wire away. At detailed placement of the trial
+  netlist, stall_q reached every clock gate with 175 ps or more to spare (the
+  run records, section Trial netlist through detailed placement).
 
 Power grid
 ==========
@@ -445,8 +460,9 @@ static IR analysis.
 Scan
 ====
 
-Full scan uses the kit's SDFH flops, swapped and stitched by the flow's own
-script after synthesis.
+Full scan uses the kit's SDFH flops. The flow's own scripts swap them in
+after the floorplan and stitch the chains after detailed placement, in an
+order that follows the placed flops.
 
 .. list-table::
    :header-rows: 1
@@ -466,17 +482,22 @@ script after synthesis.
 - No chain ends on a synchronizer's first stage.
 - The shift frequency is 100 MHz on both clocks, and the scan ports have 30%
   of the 10 ns period.
-- The chain lengths will be given by the scan insertion run. The plan's
-  estimate is about 5,300 flops before scan.
+- Chains 0 to 6 take the ``clk`` flops in strips of about equal flop count
+  from west to east. The stitch stage reports each chain's length.
 
 With SE held at 1, OpenSTA passes no clock edge through an ICG. Sign-off's
 shift mode fixes ``scan_en`` at 1, which leaves the gated flops untimed, and
 its func mode fixes it at 0, which disables the scan-in paths. Neither mode
 therefore checks shift hold on the clock-gated flops. The flow's repair SDC
 leaves ``scan_en`` free at the functional periods, so every shift path gets
-hold repair, and an own timing script must check the routed database with
-``scan_en`` free at the slow and fast corners. That script is not written yet
-and is part of the test plan for the routed design.
+hold repair. An own timing script (``make own-scan-timing``) checks the routed
+database with ``scan_en`` free at the slow and fast corners, and its result is
+given in the run records.
+
+The stitch stage builds the scan-enable tree itself, with one buffer for each
+run of 24 neighbouring flops in chain order and one buffer above every 12 of
+those. The flow's repair step had strung the enable's loads into a long chain
+of buffers instead (the design review, LF-2).
 
 Timing budgets
 ==============
@@ -600,8 +621,8 @@ Known risks
 - Insertions at full input rate overflow the ring, which no design with this
   link rate can avoid. The interface notes state the sustained input bound,
   and OVERFLOW_BEATS counts any excess.
-- The table column leaves 2 um of height at the first estimate (section
-  Floorplan, Margins).
+- The table column, not the utilization, sets the core height, so the core
+  starts at 51.8% (section Floorplan, Size).
 - Shift hold on the clock-gated flops is not checked by any sign-off mode. The
-  flow repairs it with ``scan_en`` free, and an own script on the routed
-  database must check it (section Scan).
+  flow repairs it with ``scan_en`` free, and an own script checks it on the
+  routed database (section Scan).

@@ -76,31 +76,40 @@ module fdr_core_ctrl #(
   assign table_go = decode && is_table && !restart && !enable && core_idle && !lane_missing;
 
   // COUNTERS
-  logic [31:0] slips_inserted;
-  logic [31:0] slips_deleted;
-  logic [31:0] overflow_beats;
-  logic [31:0] framing_errors;
+  // Each counter is four 8-bit parts, so that no carry runs through more than
+  // eight bits in one cycle. A part counts with the increment when every part
+  // below it is all ones, which registered flags tell one increment ahead.
+  logic [3:0]  counter_increment;
+  logic [31:0] counter_value [4];           // slips inserted, slips deleted, overflow beats, framing errors
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      slips_inserted <= 32'd0;
-      slips_deleted <= 32'd0;
-      overflow_beats <= 32'd0;
-      framing_errors <= 32'd0;
-    end else begin
-      if (inc_slip_inserted) begin
-        slips_inserted <= slips_inserted + 32'd1;
+  assign counter_increment = {inc_framing, inc_overflow, inc_slip_deleted, inc_slip_inserted};
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_counter
+    logic [7:0] part [4];
+    logic [2:0] part_full;                  // part is all ones
+    logic [3:0] part_count;
+
+    assign part_count[0] = counter_increment[counter];
+    assign part_count[1] = counter_increment[counter] && part_full[0];
+    assign part_count[2] = counter_increment[counter] && (&part_full[1:0]);
+    assign part_count[3] = counter_increment[counter] && (&part_full[2:0]);
+
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (!core_rst_n)
+          part[slot] <= 8'd0;
+        else if (part_count[slot])
+          part[slot] <= part[slot] + 8'd1;
       end
-      if (inc_slip_deleted) begin
-        slips_deleted <= slips_deleted + 32'd1;
-      end
-      if (inc_overflow) begin
-        overflow_beats <= overflow_beats + 32'd1;
-      end
-      if (inc_framing) begin
-        framing_errors <= framing_errors + 32'd1;
+      for (int slot = 0; slot < 3; slot++) begin
+        if (!core_rst_n)
+          part_full[slot] <= 1'b0;
+        else if (part_count[slot])
+          part_full[slot] <= part[slot] == 8'hfe;
       end
     end
+
+    assign counter_value[counter] = {part[3], part[2], part[1], part[0]};
   end
 
   // STATE MACHINE
@@ -186,14 +195,7 @@ module fdr_core_ctrl #(
   logic [31:0] counter_word;
   logic [31:0] lane_word;
 
-  always_comb begin
-    case (index[1:0])
-      2'd0: counter_word = slips_inserted;
-      2'd1: counter_word = slips_deleted;
-      2'd2: counter_word = overflow_beats;
-      default: counter_word = framing_errors;
-    endcase
-  end
+  assign counter_word = counter_value[index[1:0]];
 
   always_comb begin
     lane_word = 32'd0;

@@ -181,34 +181,46 @@ module fdr_rotator_lane #(
   end
 
   // R3 PHASE ADD
-  // Carry select: both possible phase indices and the carry out of the low
-  // 30 bits are registered, and the carry picks one on the way to the macro.
+  // Carry select: both possible phase indices are registered, and the carry
+  // out of the low 30 bits picks one on the way to the macro. That carry is
+  // registered in two halves of 15 bits, as the carry out of the lower half
+  // and the generate and propagate of the upper half, and joined in R4.
   logic        phase_low_carry;
+  logic        phase_middle_generate;
+  logic        phase_middle_propagate;
   logic [9:0]  phase_plain;
   logic [9:0]  phase_plus;
   logic [31:0] r3_data;
   logic        r3_low_carry;
+  logic        r3_middle_generate;
+  logic        r3_middle_propagate;
   logic [9:0]  r3_phase_plain;
   logic [9:0]  r3_phase_plus;
 
-  assign phase_low_carry = 1'(({1'b0, r2_phase_sum[29:0]} + {1'b0, r2_phase_carry[29:0]}) >> 30);
-  assign phase_plain     = r2_phase_sum[39:30] + r2_phase_carry[39:30];
-  assign phase_plus      = r2_phase_sum[39:30] + r2_phase_carry[39:30] + 10'd1;
+  assign phase_low_carry        = 1'(({1'b0, r2_phase_sum[14:0]} + {1'b0, r2_phase_carry[14:0]}) >> 15);
+  assign phase_middle_generate  = 1'(({1'b0, r2_phase_sum[29:15]} + {1'b0, r2_phase_carry[29:15]}) >> 15);
+  assign phase_middle_propagate = &(r2_phase_sum[29:15] ^ r2_phase_carry[29:15]);
+  assign phase_plain            = r2_phase_sum[39:30] + r2_phase_carry[39:30];
+  assign phase_plus             = r2_phase_sum[39:30] + r2_phase_carry[39:30] + 10'd1;
 
   always_ff @(posedge stage_clk[3]) begin
-    r3_data        <= r2_data;
-    r3_low_carry   <= phase_low_carry;
-    r3_phase_plain <= phase_plain;
-    r3_phase_plus  <= phase_plus;
+    r3_data             <= r2_data;
+    r3_low_carry        <= phase_low_carry;
+    r3_middle_generate  <= phase_middle_generate;
+    r3_middle_propagate <= phase_middle_propagate;
+    r3_phase_plain      <= phase_plain;
+    r3_phase_plus       <= phase_plus;
   end
 
   // R4 TABLE READ
+  logic        phase_carry;
   logic [9:0]  phase_index;
   logic [31:0] ram_rdata;
   logic [31:0] r4_data;
   logic [1:0]  r4_quadrant;
 
-  assign phase_index = r3_low_carry ? r3_phase_plus : r3_phase_plain;
+  assign phase_carry = r3_middle_generate || (r3_middle_propagate && r3_low_carry);
+  assign phase_index = phase_carry ? r3_phase_plus : r3_phase_plain;
 
   fdr_table_ram u_table (
     .clk    (ram_clk),
@@ -369,9 +381,17 @@ module fdr_rotator_lane #(
     end
   end
 
-  // R8 CARRY-SAVE SUM AND LOW HALF
+  // R8 CARRY-SAVE SUM, LOW HALF AND BLOCK SUMS
   // The sum already holds +2^14, so bits [32:15] give the result rounded
-  // half up, and a zero low half marks an exact tie.
+  // half up, and a zero low half marks an exact tie. The tie needs no carries,
+  // because the low half of a + b is zero exactly when each bit of a ^ b
+  // equals the OR of the bits below it. The high half is added in blocks
+  // of five bits (three bits at the top) for both carries in, and R9 picks
+  // the blocks.
+  localparam int BLOCKS      = 3;
+  localparam int BLOCK_WIDTH = 5;
+  localparam int TOP_WIDTH   = 18 - BLOCKS * BLOCK_WIDTH;
+
   logic [PRODUCT_WIDTH-1:0] real_partial_sum;
   logic [PRODUCT_WIDTH-1:0] real_partial_carry;
   logic [PRODUCT_WIDTH-1:0] real_sum;
@@ -380,16 +400,14 @@ module fdr_rotator_lane #(
   logic [PRODUCT_WIDTH-1:0] imag_partial_carry;
   logic [PRODUCT_WIDTH-1:0] imag_sum;
   logic [PRODUCT_WIDTH-1:0] imag_carry;
-  logic [15:0]              real_low;
-  logic [15:0]              imag_low;
-  logic [17:0]              r8_real_sum;
-  logic [17:0]              r8_real_carry;
   logic                     r8_real_low_carry;
   logic                     r8_real_tie;
-  logic [17:0]              r8_imag_sum;
-  logic [17:0]              r8_imag_carry;
+  logic [BLOCK_WIDTH:0]     r8_real_block [BLOCKS][2];   // sum and carry out, for carry in 0 and 1
+  logic [TOP_WIDTH-1:0]     r8_real_top [2];
   logic                     r8_imag_low_carry;
   logic                     r8_imag_tie;
+  logic [BLOCK_WIDTH:0]     r8_imag_block [BLOCKS][2];
+  logic [TOP_WIDTH-1:0]     r8_imag_top [2];
 
   assign real_partial_sum   = r7_real[0] ^ r7_real[1] ^ r7_real[2];
   assign real_partial_carry = ((r7_real[0] & r7_real[1]) | (r7_real[0] & r7_real[2]) | (r7_real[1] & r7_real[2])) << 1;
@@ -401,37 +419,56 @@ module fdr_rotator_lane #(
   assign imag_sum           = imag_partial_sum ^ imag_partial_carry ^ r7_imag[3];
   assign imag_carry         = ((imag_partial_sum & imag_partial_carry) | (imag_partial_sum & r7_imag[3])
                             | (imag_partial_carry & r7_imag[3])) << 1;
-  assign real_low           = {1'b0, real_sum[14:0]} + {1'b0, real_carry[14:0]};
-  assign imag_low           = {1'b0, imag_sum[14:0]} + {1'b0, imag_carry[14:0]};
 
   always_ff @(posedge stage_clk[8]) begin
-    r8_real_sum       <= real_sum[32:15];
-    r8_real_carry     <= real_carry[32:15];
-    r8_real_low_carry <= real_low[15];
-    r8_real_tie       <= real_low[14:0] == '0;
-    r8_imag_sum       <= imag_sum[32:15];
-    r8_imag_carry     <= imag_carry[32:15];
-    r8_imag_low_carry <= imag_low[15];
-    r8_imag_tie       <= imag_low[14:0] == '0;
+    r8_real_low_carry <= 1'(({1'b0, real_sum[14:0]} + {1'b0, real_carry[14:0]}) >> 15);
+    r8_real_tie       <= (real_sum[14:0] ^ real_carry[14:0]) == {real_sum[13:0] | real_carry[13:0], 1'b0};
+    r8_imag_low_carry <= 1'(({1'b0, imag_sum[14:0]} + {1'b0, imag_carry[14:0]}) >> 15);
+    r8_imag_tie       <= (imag_sum[14:0] ^ imag_carry[14:0]) == {imag_sum[13:0] | imag_carry[13:0], 1'b0};
+    for (int carry_in = 0; carry_in < 2; carry_in++) begin
+      for (int block = 0; block < BLOCKS; block++) begin
+        r8_real_block[block][carry_in] <= {1'b0, real_sum[15 + BLOCK_WIDTH*block +: BLOCK_WIDTH]}
+                                        + {1'b0, real_carry[15 + BLOCK_WIDTH*block +: BLOCK_WIDTH]}
+                                        + (BLOCK_WIDTH+1)'(carry_in);
+        r8_imag_block[block][carry_in] <= {1'b0, imag_sum[15 + BLOCK_WIDTH*block +: BLOCK_WIDTH]}
+                                        + {1'b0, imag_carry[15 + BLOCK_WIDTH*block +: BLOCK_WIDTH]}
+                                        + (BLOCK_WIDTH+1)'(carry_in);
+      end
+      r8_real_top[carry_in] <= real_sum[32 -: TOP_WIDTH] + real_carry[32 -: TOP_WIDTH] + TOP_WIDTH'(carry_in);
+      r8_imag_top[carry_in] <= imag_sum[32 -: TOP_WIDTH] + imag_carry[32 -: TOP_WIDTH] + TOP_WIDTH'(carry_in);
+    end
   end
 
-  // R9 HIGH HALF, TIES TO EVEN AND SATURATION
+  // R9 BLOCK SELECT, TIES TO EVEN AND SATURATION
   // On a tie the half-up result is the odd neighbour whenever it differs
   // from the even one, so clearing its lowest bit gives ties to even.
-  logic [17:0] real_half_up;
-  logic [17:0] imag_half_up;
-  logic [17:0] real_rounded;
-  logic [17:0] imag_rounded;
-  logic        real_high;
-  logic        real_low_limit;
-  logic        imag_high;
-  logic        imag_low_limit;
-  logic [15:0] real_result;
-  logic [15:0] imag_result;
-  logic [31:0] r9_data;
+  logic [BLOCKS:0] real_block_carry;
+  logic [BLOCKS:0] imag_block_carry;
+  logic [17:0]     real_half_up;
+  logic [17:0]     imag_half_up;
+  logic [17:0]     real_rounded;
+  logic [17:0]     imag_rounded;
+  logic            real_high;
+  logic            real_low_limit;
+  logic            imag_high;
+  logic            imag_low_limit;
+  logic [15:0]     real_result;
+  logic [15:0]     imag_result;
+  logic [31:0]     r9_data;
 
-  assign real_half_up   = r8_real_sum + r8_real_carry + 18'(r8_real_low_carry);
-  assign imag_half_up   = r8_imag_sum + r8_imag_carry + 18'(r8_imag_low_carry);
+  assign real_block_carry[0] = r8_real_low_carry;
+  assign imag_block_carry[0] = r8_imag_low_carry;
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_block
+    assign {real_block_carry[block+1], real_half_up[BLOCK_WIDTH*block +: BLOCK_WIDTH]}
+      = r8_real_block[block][real_block_carry[block]];
+    assign {imag_block_carry[block+1], imag_half_up[BLOCK_WIDTH*block +: BLOCK_WIDTH]}
+      = r8_imag_block[block][imag_block_carry[block]];
+  end
+
+  assign real_half_up[17 -: TOP_WIDTH] = r8_real_top[real_block_carry[BLOCKS]];
+  assign imag_half_up[17 -: TOP_WIDTH] = r8_imag_top[imag_block_carry[BLOCKS]];
+
   assign real_rounded   = {real_half_up[17:1], real_half_up[0] && !r8_real_tie};
   assign imag_rounded   = {imag_half_up[17:1], imag_half_up[0] && !r8_imag_tie};
   assign real_high      = !real_rounded[17] && (real_rounded[16:15] != 2'b00);

@@ -21,19 +21,32 @@ module fdr_timing_acc (
   output logic        fifo_full
 );
 
+  // ADDER TREES
+  // Both adders are Kogge-Stone trees. Every second level is kept as a net of
+  // its own, because synthesis otherwise folds the tree back into a ripple
+  // of carries that spends the whole cycle.
+  localparam int SUM_LEVELS  = 5;           // carries into bits 23:1
+  localparam int STEP_LEVELS = 5;           // carries into bits 31:1
+
   logic               correction_valid;
   logic signed [23:0] correction_data;
   logic               correction_gclk;
   logic signed [23:0] pending;              // C
-  logic signed [24:0] pending_sum;
+  logic [23:0]        pending_sum;
+  logic               pending_overflow;
   logic signed [23:0] pending_next;
   logic signed [31:0] accumulator;          // A
-  logic signed [33:0] sum;                  // S
+  logic [33:0]        step_row [3];
+  logic [33:0]        step_sum_row;
+  logic [33:0]        step_carry_row;
+  logic [31:0]        sum;                  // S[31:0], the new A
   logic               sum_high;
   logic               sum_low;
+  (* keep *) logic [1:0] slip_high_choice;  // for a carry of 0 and 1 into bit 31
+  (* keep *) logic [1:0] slip_low_choice;
   logic               step_gclk;
   logic [31:0]        entry [4];
-  logic [2:0]         fifo_count;
+  logic [3:0]         fifo_fill;            // thermometer of the delays held and the pending pop
   logic [1:0]         write_index;
   logic [1:0]         read_index;
 
@@ -57,10 +70,51 @@ module fdr_timing_acc (
   end
 
   // PENDING CORRECTION
-  assign pending_sum = 25'(pending) + 25'(correction_data);
+  // The raw sum and its overflow come from the same carries, and the
+  // overflow only picks the limit, so no compare follows the adder.
+  for (genvar level = 0; level < SUM_LEVELS; level++) begin : g_pending_level
+    logic [22:0] generate_bits;
+    logic [22:0] propagate_bits;
 
-  assign pending_next = (pending_sum > 25'sd8388607) ? 24'sh7fffff :
-                        (pending_sum < -25'sd8388608) ? -24'sh800000 : pending_sum[23:0];
+    if (level == 0) begin : g_input
+      assign generate_bits  = pending[22:0] & correction_data[22:0];
+      assign propagate_bits = pending[22:0] ^ correction_data[22:0];
+    end else begin : g_prefix
+      localparam int SPAN = 1 << (level - 1);
+      logic [22:0] generate_in;
+      logic [22:0] propagate_in;
+
+      if (level % 2 == 0) begin : g_kept
+        (* keep *) logic [22:0] generate_kept;
+        (* keep *) logic [22:0] propagate_kept;
+        assign generate_kept  = g_pending_level[level-1].generate_bits;
+        assign propagate_kept = g_pending_level[level-1].propagate_bits;
+        assign generate_in    = generate_kept;
+        assign propagate_in   = propagate_kept;
+      end else begin : g_plain
+        assign generate_in  = g_pending_level[level-1].generate_bits;
+        assign propagate_in = g_pending_level[level-1].propagate_bits;
+      end
+
+      assign generate_bits  = generate_in | (propagate_in & {generate_in[22-SPAN:0], SPAN'(0)});
+      assign propagate_bits = propagate_in & {propagate_in[22-SPAN:0], {SPAN{1'b1}}};
+    end
+  end
+
+  // Carries into bits 23:1
+  localparam int SUM_SPAN = 1 << (SUM_LEVELS - 1);
+  logic [22:0] pending_carry;
+  logic [22:0] pending_last_generate;
+  logic [22:0] pending_last_propagate;
+
+  assign pending_last_generate  = g_pending_level[SUM_LEVELS-1].generate_bits;
+  assign pending_last_propagate = g_pending_level[SUM_LEVELS-1].propagate_bits;
+  assign pending_carry          = pending_last_generate
+                                | (pending_last_propagate & {pending_last_generate[22-SUM_SPAN:0], SUM_SPAN'(0)});
+
+  assign pending_sum      = pending ^ correction_data ^ {pending_carry, 1'b0};
+  assign pending_overflow = (pending[23] == correction_data[23]) && (pending_sum[23] != pending[23]);
+  assign pending_next     = pending_overflow ? {pending[23], {23{!pending[23]}}} : pending_sum;
 
   // A correction registered at the step edge joins the next step.
   always_ff @(posedge clk) begin
@@ -73,10 +127,68 @@ module fdr_timing_acc (
   end
 
   // ACCUMULATOR STEP
-  // The new A is S modulo 2^32 in every row of the slip table.
-  assign sum = 34'(accumulator) + 34'(signed'(drift)) + {{2{pending[23]}}, pending, 8'd0};
-  assign sum_high = !sum[33] && (sum[32] || sum[31]);
-  assign sum_low = sum[33] && !(sum[32] && sum[31]);
+  // The new A is S modulo 2^32 in every row of the slip table. The three
+  // terms are reduced to two rows, which a prefix tree adds.
+  assign step_row[0]    = 34'(accumulator);
+  assign step_row[1]    = 34'(signed'(drift));
+  assign step_row[2]    = {{2{pending[23]}}, pending, 8'd0};
+  assign step_sum_row   = step_row[0] ^ step_row[1] ^ step_row[2];
+  assign step_carry_row = ((step_row[0] & step_row[1]) | (step_row[0] & step_row[2]) | (step_row[1] & step_row[2])) << 1;
+
+  for (genvar level = 0; level < STEP_LEVELS; level++) begin : g_step_level
+    logic [30:0] generate_bits;
+    logic [30:0] propagate_bits;
+
+    if (level == 0) begin : g_input
+      assign generate_bits  = step_sum_row[30:0] & step_carry_row[30:0];
+      assign propagate_bits = step_sum_row[30:0] ^ step_carry_row[30:0];
+    end else begin : g_prefix
+      localparam int SPAN = 1 << (level - 1);
+      logic [30:0] generate_in;
+      logic [30:0] propagate_in;
+
+      if (level % 2 == 0) begin : g_kept
+        (* keep *) logic [30:0] generate_kept;
+        (* keep *) logic [30:0] propagate_kept;
+        assign generate_kept  = g_step_level[level-1].generate_bits;
+        assign propagate_kept = g_step_level[level-1].propagate_bits;
+        assign generate_in    = generate_kept;
+        assign propagate_in   = propagate_kept;
+      end else begin : g_plain
+        assign generate_in  = g_step_level[level-1].generate_bits;
+        assign propagate_in = g_step_level[level-1].propagate_bits;
+      end
+
+      assign generate_bits  = generate_in | (propagate_in & {generate_in[30-SPAN:0], SPAN'(0)});
+      assign propagate_bits = propagate_in & {propagate_in[30-SPAN:0], {SPAN{1'b1}}};
+    end
+  end
+
+  // Carries into bits 31:1
+  localparam int STEP_SPAN = 1 << (STEP_LEVELS - 1);
+  logic [30:0] step_carry;
+  logic [30:0] step_last_generate;
+  logic [30:0] step_last_propagate;
+
+  assign step_last_generate  = g_step_level[STEP_LEVELS-1].generate_bits;
+  assign step_last_propagate = g_step_level[STEP_LEVELS-1].propagate_bits;
+  assign step_carry          = step_last_generate
+                             | (step_last_propagate & {step_last_generate[30-STEP_SPAN:0], STEP_SPAN'(0)});
+
+  assign sum = step_sum_row[31:0] ^ step_carry_row[31:0] ^ {step_carry, 1'b0};
+
+  // The slip decision needs only S[33:31]. It is formed for both values of
+  // the carry into bit 31 and kept, so that this carry picks it last.
+  for (genvar carry_in = 0; carry_in < 2; carry_in++) begin : g_slip
+    logic [2:0] top;
+
+    assign top = step_sum_row[33:31] + step_carry_row[33:31] + 3'(carry_in);
+    assign slip_high_choice[carry_in] = !top[2] && (top[1] || top[0]);
+    assign slip_low_choice[carry_in]  = top[2] && !(top[1] && top[0]);
+  end
+
+  assign sum_high = slip_high_choice[step_carry[30]];
+  assign sum_low  = slip_low_choice[step_carry[30]];
 
   fdr_clock_gate u_step_gate (
     .clk     (clk),
@@ -104,17 +216,25 @@ module fdr_timing_acc (
 
   // DELAY FIFO
   // Pointers keep the late pop away from the entry registers, and each entry
-  // is clocked only by its own push.
+  // is clocked only by its own push. The pop follows te_bin_valid, which
+  // arrives late, so the fill takes it one edge later from a register, and
+  // empty and full subtract the pending pop to stay exact at every edge. The
+  // fill is a thermometer code that never exceeds four, because a full FIFO
+  // starts no block.
+  logic pop_pending;                        // pop of the last edge, not yet in the fill
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      fifo_count <= '0;
+      pop_pending <= 1'b0;
+      fifo_fill <= '0;
       write_index <= '0;
       read_index <= '0;
     end else begin
-      if (step && !pop)
-        fifo_count <= fifo_count + 3'd1;
-      else if (pop && !step)
-        fifo_count <= fifo_count - 3'd1;
+      pop_pending <= pop;
+      if (step && !pop_pending)
+        fifo_fill <= {fifo_fill[2:0], 1'b1};
+      else if (pop_pending && !step)
+        fifo_fill <= {1'b0, fifo_fill[3:1]};
       if (step)
         write_index <= write_index + 2'd1;
       if (pop)
@@ -122,8 +242,8 @@ module fdr_timing_acc (
     end
   end
 
-  assign fifo_empty = fifo_count == 3'd0;
-  assign fifo_full = fifo_count == 3'd4;
+  assign fifo_empty = !fifo_fill[0] || (pop_pending && !fifo_fill[1]);
+  assign fifo_full = fifo_fill[3] && !pop_pending;
 
   for (genvar index = 0; index < 4; index++) begin : g_entry
     logic        entry_gclk;

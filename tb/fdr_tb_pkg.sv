@@ -46,6 +46,24 @@ package fdr_tb_pkg;
     return x;
   endfunction
 
+  function automatic logic [31:0] odd_inverse(input logic [31:0] value);
+    logic [31:0] inverse;
+    inverse = value;
+    repeat (5)
+      inverse = inverse * (32'd2 - value * inverse);
+    return inverse;
+  endfunction
+
+  function automatic logic [31:0] unscramble(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 13) ^ (x >> 26);
+    x = x * odd_inverse(32'h85EB_CA77);
+    x = x ^ (x >> 15) ^ (x >> 30);
+    x = x * odd_inverse(32'h9E37_79B1);
+    return x;
+  endfunction
+
   // ARITHMETIC
   function automatic longint sat_value(input longint value, input int bits);
     longint high;

@@ -25,6 +25,81 @@
     end
   endtask
 
+  // Enable with the input running. The edge at which the core takes ENABLE is not known here, so the model
+  // defers it to the first te_smp beat, which must begin with a beat written between the write and the
+  // STATUS read that shows the configuration taken.
+  task automatic core_enable_streaming();
+    await_begin(cyc, drift_reg_m, fe_counter);
+    reg_write(REG_CTRL, 32'h1);
+    await_low_cyc = cyc;
+    wait_status(3'b100, 3'b000, "configuration with ENABLE taken");
+    await_high_cyc = cyc;
+    seq_active = 1'b1;
+  endtask
+
+  task automatic wait_eq_drop(input int length, input int limit);
+    int guard;
+    eq_drop_offset = 0;
+    eq_drop_len = length;
+    eq_drop_armed = 1'b1;
+    guard = 0;
+    while (eq_drop_armed || cyc < eq_drop_to + 4) begin
+      cstep();
+      guard++;
+      if (guard > limit) begin
+        fail($sformatf("eq_ready drop of %0d cycles never applied", length));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Clock edges in ps, as the clock generators place them
+  function automatic longint clk_first_ps();
+    return longint'($floor(clk_offset_ns * 1000.0 + 0.5)) + longint'($floor(clk_period_ns * 500.0 + 0.5));
+  endfunction
+
+  function automatic longint clk_period_ps();
+    return 2 * longint'($floor(clk_period_ns * 500.0 + 0.5));
+  endfunction
+
+  function automatic longint hclk_first_ps();
+    return longint'($floor(hclk_offset_ns * 1000.0 + 0.5)) + longint'($floor(hclk_period_ns * 500.0 + 0.5));
+  endfunction
+
+  function automatic longint hclk_period_ps();
+    return 2 * longint'($floor(hclk_period_ns * 500.0 + 0.5));
+  endfunction
+
+  // Index of the last hclk edge, called 0.3 ns after it
+  function automatic longint hclk_index_now();
+    longint since;
+    real now;
+    now = $realtime;
+    since = longint'($floor(now * 1000.0 + 0.5)) - 300 - hclk_first_ps();
+    if (since < 0 || since % hclk_period_ps() != 0)
+      fail($sformatf("bench: %0.3f ns is not 0.3 ns after an hclk edge", $realtime));
+    return since / hclk_period_ps();
+  endfunction
+
+  task automatic wait_hclk_index(input longint index);
+    if (hclk_index_now() > index)
+      fail($sformatf("bench: hclk edge %0d already passed", index));
+    while (hclk_index_now() < index)
+      hstep();
+  endtask
+
+  // First hclk edge from index on with a clk edge exactly lag_ps after it
+  function automatic longint hclk_edge_with_clk_lag(input longint index, input longint lag_ps);
+    longint edge_ps;
+    for (longint k = index; k < index + 4000; k++) begin
+      edge_ps = hclk_first_ps() + k * hclk_period_ps() + lag_ps;
+      if (edge_ps >= clk_first_ps() && (edge_ps - clk_first_ps()) % clk_period_ps() == 0)
+        return k;
+    end
+    fail($sformatf("bench: no hclk edge is followed by a clk edge %0d ps later at these clock offsets", lag_ps));
+    return -1;
+  endfunction
+
   task automatic random_traffic_settings();
     eng_smp_mode = 1;
     eng_smp_pct = 70 + random_below(25);
@@ -88,36 +163,48 @@
   endtask
 
   // RANDOM STALLS, DRIFT BOTH WAYS, CORRECTIONS
+  // A stall holds the reader whenever either sink is not ready, so the input rate is scaled down with the
+  // product of the two ready rates to keep it inside the ring's bound
+  task automatic set_stall_input_rate();
+    set_input_rate();
+    if (eng_smp_pct * eq_pct < 6400)
+      fe_permille = fe_permille * eng_smp_pct * eq_pct / 6400;
+  endtask
+
   task automatic test_stalls();
-    watchdog_ns = 60000.0;
+    watchdog_ns = 100000.0;
     power_up();
     load_standard_table();
     random_traffic_settings();
     eng_smp_pct = 55 + random_below(35);
     eq_pct = 55 + random_below(35);
     ready_persistence = 60;
-    note($sformatf("te_smp_ready %0d%%, eq_ready %0d%%, engine delay %0d depth %0d gaps %0d%%",
-                   eng_smp_pct, eq_pct, eng_delay, eng_depth, eng_gap_pct));
+    set_stall_input_rate();
+    note($sformatf("te_smp_ready %0d%%, eq_ready %0d%%, engine delay %0d depth %0d gaps %0d%%, input %0d per mille",
+                   eng_smp_pct, eq_pct, eng_delay, eng_depth, eng_gap_pct, fe_permille));
     core_enable(32'h5EB8_51EC);
     fe_mode = 2;
     tc_mode = 1;
-    wait_blocks(40, 20000);
+    wait_blocks(40, 40000);
     drain();
     check_counters("after the positive drift");
+    if (overflow_m != 0)
+      fail($sformatf("bench: the input rate left the ring's bound with the positive drift (%0d beats dropped)", overflow_m));
     core_disable();
     eng_depth = random_below(4);
     eng_delay = 10 + random_below(140);
-    set_input_rate();
+    set_stall_input_rate();
+    note($sformatf("engine delay %0d depth %0d, input %0d per mille", eng_delay, eng_depth, fe_permille));
     core_enable(32'h970A_3D71);
     fe_mode = 2;
     tc_mode = 1;
-    wait_blocks(40, 20000);
+    wait_blocks(40, 40000);
     drain();
     check_counters("after the negative drift");
     if (inserted_m == 0 || deleted_m == 0)
       fail($sformatf("slips in one direction only: %0d inserted, %0d deleted", inserted_m, deleted_m));
     if (overflow_m != 0)
-      fail("bench: the input rate left the ring's bound");
+      fail($sformatf("bench: the input rate left the ring's bound with the negative drift (%0d beats dropped)", overflow_m));
   endtask
 
   // CORE RESET ALONE
@@ -132,6 +219,11 @@
     int okays;
     int errors;
     int guard;
+    longint resets_before;
+    longint edges_before;
+    longint first_block;
+    real hclk_edge;
+    real first_clk;
     watchdog_ns = 120000.0;
     power_up();
     load_standard_table();
@@ -316,6 +408,61 @@
     wait_blocks(10, 10000);
     drain();
     check_counters("after the reset sweep");
+
+    // rst_n low at exactly two clk edges between two hclk edges, input running, no CTRL write after it
+    core_disable();
+    core_enable(32'h4000_0000);
+    tc_mode = 0;
+    fe_mode = 2;
+    wait_blocks(10, 10000);
+    resets_before = core_resets;
+    edges_before = reset_edges;
+    await_on_reset = 1'b1;
+    hstep();
+    hclk_edge = $realtime - 0.3;
+    first_clk = last_clk_edge_ns;
+    while (first_clk < hclk_edge + 0.4)
+      first_clk = first_clk + clk_period_ns;
+    if (first_clk + clk_period_ns + 0.1 > hclk_edge + hclk_period_ns - 0.05)
+      fail("bench: two clk edges do not fit between the hclk edges");
+    #(first_clk - 0.1 - $realtime);
+    rst_n = 1'b0;
+    #(clk_period_ns + 0.2);
+    rst_n = 1'b1;
+    note($sformatf("rst_n low from %0.3f to %0.3f ns, hclk edges at %0.3f and %0.3f ns", first_clk - 0.1,
+                   first_clk + clk_period_ns + 0.1, hclk_edge, hclk_edge + hclk_period_ns));
+    cstep(4);
+    await_on_reset = 1'b0;
+    if (core_resets != resets_before + 1 || reset_edges != edges_before + 2)
+      fail($sformatf("scenario: the rst_n pulse gave %0d core reset edges", reset_edges - edges_before));
+    first_block = blocks_started;
+    hstep(10);
+    wait_status(3'b100, 3'b000, "configuration replayed after the short core reset");
+    await_high_cyc = cyc;
+    seq_active = 1'b1;
+    reg_expect(REG_CTRL, 32'h1, "CTRL after the short core reset");
+    reg_expect(REG_DRIFT, 32'h4000_0000, "DRIFT after the short core reset");
+    guard = 0;
+    while (blocks_started < first_block + 14) begin
+      cstep();
+      guard++;
+      if (guard > 12000) begin
+        fail($sformatf("%0d blocks started in %0d cycles after the short core reset, with CTRL not rewritten",
+                       blocks_started - first_block, guard));
+        finish_run();
+      end
+    end
+    fe_mode = 0;
+    drain();
+    seq_active = 1'b0;
+    check_counters("after the short core reset");
+    for (longint block = first_block; block < blocks_started; block++)
+      if (blk_hop[block] != (((block - first_block) % 4 == 1) ? 191 : 192))
+        fail($sformatf("block %0d after the short core reset has a hop of %0d; at a drift of +0.25 from A = 0 every fourth block from the second inserts",
+                       block - first_block, blk_hop[block]));
+    reg_expect(REG_SLIPS_INSERTED, 32'((blocks_started - first_block + 2) / 4), "SLIPS_INSERTED after the short core reset");
+    reg_expect(REG_CTRL, 32'h1, "CTRL at the end");
+    note($sformatf("stale bin offered for %0d edges after the first core reset, never taken", eng_junk_edges));
   endtask
 
   // FABRIC RESET ALONE
@@ -327,7 +474,10 @@
     int id_table;
     int lane;
     int index;
-    watchdog_ns = 90000.0;
+    int waits;
+    int unused;
+    int trials;
+    watchdog_ns = 150000.0;
 
     // write and read in the first two cycles after hresetn rises at power-up
     rst_n = 1'b0;
@@ -484,6 +634,112 @@
     wait_blocks(12, 12000);
     drain();
     check_counters("after the fabric reset sweep");
+
+    // counters with distinct values, then a distinct table word at every index
+    eng_bad_last = 1;
+    fe_mode = 2;
+    tc_mode = 1;
+    wait_blocks(8, 10000);
+    fe_mode = 1;
+    eng_smp_mode = 3;
+    cstep(300);
+    eng_smp_mode = 1;
+    fe_mode = 2;
+    wait_blocks(4, 8000);
+    eng_bad_last = 0;
+    drain();
+    check_counters("before the phase sweep");
+    if (framing_m == 0 || overflow_m == 0 || framing_m == overflow_m || inserted_m == framing_m || inserted_m == overflow_m)
+      fail($sformatf("scenario: counters not distinct (%0d inserted, %0d overflow, %0d framing)", inserted_m, overflow_m, framing_m));
+    core_disable();
+    wait_status(3'b111, 3'b010, "core idle before the phase sweep");
+    for (int entry = 0; entry < 256; entry++)
+      table_stage[entry] = {8'hA5, 8'(entry), 16'(random32())};
+    table_load(1'b1, 0);
+
+    // one-edge fabric resets around the acknowledge of a read whose request edge has a clk edge 0.3 ns after it
+    cut_okays = 0;
+    trials = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int lead = 0; lead < 4; lead++) begin
+        phase_reset_trial(kind, lead, -1, waits);
+        note($sformatf("read %0d (0 table, 1 counter) at this phase: %0d wait states without reset", kind, waits));
+        for (int pulse = 1 - lead; pulse <= waits + 2 - lead; pulse++) begin
+          phase_reset_trial(kind, lead, pulse, unused);
+          trials++;
+        end
+      end
+    end
+    note($sformatf("phase sweep: %0d of %0d cut reads completed before the reset", cut_okays, trials));
+    wait_status(3'b111, 3'b010, "core idle after the phase sweep");
+    check_counters("after the phase sweep");
+  endtask
+
+  // A read is taken at hclk edge aligned - lead, so that its request rises at the aligned edge if the slave
+  // raises it lead edges after the address phase. hresetn is low at edge aligned + pulse only (no reset for a
+  // negative pulse), and the first accesses after it are table and counter reads.
+  int cut_okays = 0;
+
+  task automatic phase_reset_trial(input int kind, input int lead, input int pulse, output int cut_waits);
+    int id_cut;
+    int ids [5];
+    logic [11:0] post_addr [5] = '{REG_TABLE_DATA, REG_FRAMING_ERRORS, REG_TABLE_DATA, REG_OVERFLOW_BEATS, REG_SLIPS_INSERTED};
+    logic [31:0] post_expected [5];
+    logic [31:0] cut_expected;
+    int lane;
+    int index;
+    longint aligned;
+    string what;
+    lane = 1 + random_below(3);
+    index = 2 + random_below(254);
+    cut_expected = (kind == 0) ? table_m[lane][index] : framing_m;
+    post_expected = '{table_m[0][0], framing_m, table_m[0][1], overflow_m, inserted_m};
+    what = (kind == 0) ? "table" : "FRAMING_ERRORS";
+    what = $sformatf("%s read taken %0d edges before the aligned edge, hresetn low %0d edges after it", what, lead, pulse);
+    reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
+    aligned = hclk_edge_with_clk_lag(hclk_index_now() + lead + 3, 300);
+    wait_hclk_index(aligned - lead - 2);
+    ahb_push(1'b1, HTRANS_NONSEQ, 1'b0, (kind == 0) ? REG_TABLE_DATA : REG_FRAMING_ERRORS, 3'b010, 32'h0, 0, id_cut);
+    if (pulse < 0) begin
+      ahb_wait(id_cut);
+      cut_waits = rsp_waits[id_cut % AHB_SLOTS];
+      if (!rsp_ok(id_cut) || rsp_value(id_cut) !== cut_expected)
+        fail($sformatf("%s: OKAY %0b data %h, expected OKAY %h", what, rsp_ok(id_cut), rsp_value(id_cut), cut_expected));
+      else if (kind == 0)
+        table_addr_m[7:0] = table_addr_m[7:0] + 8'd1;
+      return;
+    end
+    wait_hclk_index(aligned + pulse - 2);
+    reset_hedges = 0;
+    hresetn_n = 1'b0;
+    address_into_reset = ahb_queue.size() > 0;
+    hstep();
+    for (int n = 0; n < 5; n++)
+      ahb_push(1'b1, HTRANS_NONSEQ, 1'b0, post_addr[n], 3'b010, 32'h0, 0, ids[n]);
+    hresetn_n = 1'b1;
+    fabric_reset_model();
+    ahb_wait(ids[4]);
+    if (reset_hedges != 1 || longint'($floor(last_reset_hedge_ns * 1000.0 + 0.5)) != hclk_first_ps() + (aligned + pulse) * hclk_period_ps())
+      fail($sformatf("bench: hresetn low at %0d edges, last at %0.3f ns, for the %s", reset_hedges, last_reset_hedge_ns, what));
+
+    if (rsp_state[id_cut % AHB_SLOTS] == RSP_DONE) begin
+      if (!rsp_ok(id_cut) || rsp_value(id_cut) !== cut_expected)
+        fail($sformatf("%s: the cut read completed before the reset with OKAY %0b data %h, expected OKAY %h", what, rsp_ok(id_cut),
+                       rsp_value(id_cut), cut_expected));
+      cut_okays++;
+    end
+    for (int n = 0; n < 5; n++) begin
+      if (!rsp_ok(ids[n]))
+        fail($sformatf("%s: access %0d after the reset (%h) did not end OKAY", what, n, post_addr[n]));
+      else if (rsp_value(ids[n]) !== post_expected[n])
+        fail($sformatf("%s: access %0d after the reset (%h) returned %h, expected %h%s", what, n, post_addr[n], rsp_value(ids[n]),
+                       post_expected[n], (rsp_value(ids[n]) === cut_expected) ? ", the cut read's answer" : ""));
+    end
+    if (rsp_waits[ids[0] % AHB_SLOTS] < 15)
+      fail($sformatf("%s: the first access after the reset ended after %0d wait states, inside the request hold", what,
+                     rsp_waits[ids[0] % AHB_SLOTS]));
+    table_addr_m = 32'h2;
+    reg_expect(REG_TABLE_ADDR, 32'h2, "TABLE_ADDR after two table reads following the reset");
   endtask
 
   // TABLE LOAD WITH BLOCKS OUTSTANDING
@@ -496,6 +752,9 @@
     int id;
     int refused;
     int guard;
+    longint stalled;
+    longint streamed_from;
+    longint occupancy_before;
     bit done;
     watchdog_ns = 80000.0;
     power_up();
@@ -578,6 +837,44 @@
     wait_blocks(30, 30000);
     drain();
     check_counters("after the table load");
+
+    // full-rate input through a table load with ENABLE at 0, then ENABLE and two equalizer stalls
+    core_disable();
+    wait_status(3'b111, 3'b010, "core idle before the streaming table load");
+    if (overflow_m != 0)
+      fail("scenario: beats dropped before the streaming table load");
+    traffic_defaults();
+    tc_mode = 0;
+    reg_write(REG_DRIFT, 32'h0);
+    wait_status(3'b100, 3'b000, "DRIFT taken");
+    streamed_from = cyc;
+    fe_mode = 1;
+    cstep(450);
+    load_standard_table();
+    cstep(50);
+    note($sformatf("input streamed for %0d cycles with ENABLE at 0", cyc - streamed_from));
+    occupancy_before = max_occupancy;
+    max_occupancy = 0;
+    stalled = stall_edges;
+    first_block = blocks_started;
+    core_enable_streaming();
+    wait_blocks(6, 3000);
+    wait_eq_drop(20, 3000);
+    wait_blocks(4, 2000);
+    wait_eq_drop(150, 3000);
+    wait_blocks(6, 2000);
+    drain();
+    seq_active = 1'b0;
+    note($sformatf("after the enable: %0d blocks, %0d stalled edges, ring fill up to %0d samples", blocks_started - first_block,
+                   stall_edges - stalled, max_occupancy));
+    if (occupancy_before > max_occupancy)
+      max_occupancy = occupancy_before;
+    if (stall_edges - stalled < 165)
+      fail($sformatf("scenario: only %0d stalled edges after the enable", stall_edges - stalled));
+    if (overflow_m != 0)
+      fail($sformatf("bench model drops %0d beats in the stalls after the enable", overflow_m));
+    reg_expect(REG_OVERFLOW_BEATS, 32'h0, "OVERFLOW_BEATS after stalls of 20 and 150 cycles that followed the enable");
+    check_counters("after the enable with the input running");
   endtask
 
   // FULL-RATE INSERTIONS AND OVERFLOW

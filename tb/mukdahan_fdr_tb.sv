@@ -192,6 +192,40 @@ module mukdahan_fdr_tb;
   int corrections_saturated = 0;
   longint max_occupancy = 0;
 
+  longint reset_edges = 0;
+  longint smp_taken_in_reset = 0;       // te_smp beats taken at an edge at which the core enters reset
+
+  // Deferred enable: while the input streams, the edge at which the core's enable acts is not known to the
+  // bench, so the model keeps discarding and records each edge, and replays them from the first beat that
+  // the first te_smp beat shows was written
+  typedef struct {
+    longint       cyc;
+    longint       nsc;
+    bit           stall;
+    bit           fe_valid;
+    logic [127:0] fe_data;
+    bit           tc_valid;
+    logic [23:0]  tc_data;
+    bit           bin_ready;
+    bit           bin_hs;
+  } await_edge_t;
+
+  await_edge_t await_edges [$];
+  bit await_active = 1'b0;
+  bit await_on_reset = 1'b0;            // start a deferred enable at every core reset edge
+  logic signed [31:0] await_drift = '0;
+  int await_corr = 0;
+  longint await_low_cyc = 0;            // the first written beat is written after this edge
+  longint await_high_cyc = -1;          // edge of the STATUS read that showed BUSY 0
+  longint await_resolved = 0;
+
+  // Sample order on te_smp, from the sample numbers that the front end put into the words
+  bit seq_active = 1'b0;
+  bit seq_restart = 1'b1;
+  logic [31:0] seq_base = '0;
+  logic [31:0] seq_floor = '0;          // first sample sent after the enable was requested
+  longint seq_beats = 0;
+
   // Block records, indexed by block number since time 0
   longint blk_p [$];
   logic signed [31:0] blk_mu [$];
@@ -285,6 +319,8 @@ module mukdahan_fdr_tb;
   bit eng_bin_last = 1'b0;
   bit eng_smp_ready_n = 1'b0;
   int bad_last_sent = 0;
+  longint eng_epoch_base = 0;           // blocks received before the last core reset
+  longint eng_junk_edges = 0;
 
   // Directed te_smp_ready drop: low from the handshake of beat pos-1 until beat pos was seen len times
   bit smp_drop_armed = 1'b0;
@@ -397,6 +433,9 @@ module mukdahan_fdr_tb;
     bit expected_ready;
     int latency;
 
+    if (await_active && s_smp_valid)
+      await_resolve();
+
     // no unknown control output, nor data output while valid
     if ($isunknown(te_smp_valid) || $isunknown(te_bin_ready) || $isunknown(eq_valid) || $isunknown(xbo_valid))
       fail("control output unknown after reset");
@@ -419,14 +458,17 @@ module mukdahan_fdr_tb;
 
     // te_bin_ready = out of reset, no stall, a delay waiting, no table command
     expected_ready = rst_q2 && !stall_m && (mu_fifo.size() > 0);
-    if (s_bin_ready && !rst_q2)
-      fail("te_bin_ready high while the core is in reset");
-    else if (s_bin_ready && stall_m)
-      fail("te_bin_ready high in a stalled cycle");
-    else if (s_bin_ready && mu_fifo.size() == 0)
-      fail("te_bin_ready high with no block delay waiting");
-    else if (!s_bin_ready && expected_ready && !table_relaxed())
-      fail($sformatf("te_bin_ready low with %0d block delays waiting and no stall", mu_fifo.size()));
+    // while the enable is deferred, te_bin_ready is checked in the replay
+    if (!await_active || !rst_q2) begin
+      if (s_bin_ready && !rst_q2)
+        fail("te_bin_ready high while the core is in reset");
+      else if (s_bin_ready && stall_m)
+        fail("te_bin_ready high in a stalled cycle");
+      else if (s_bin_ready && mu_fifo.size() == 0)
+        fail("te_bin_ready high with no block delay waiting");
+      else if (!s_bin_ready && expected_ready && !table_relaxed())
+        fail($sformatf("te_bin_ready low with %0d block delays waiting and no stall", mu_fifo.size()));
+    end
 
     // valid/ready rules and the hold rule on te_smp
     if (previous_checked && !last_edge_reset) begin
@@ -504,6 +546,8 @@ module mukdahan_fdr_tb;
       fail($sformatf("te_smp block %0d beat %0d: te_smp_last %0b", expected.block, expected.index, s_smp_last));
     if (expected.index == 0 && measuring)
       smp_first_cyc.push_back(cyc);
+    if (seq_active)
+      check_sample_order(expected.block, expected.index);
     if (vec_active) begin
       if (s_smp_data !== vec_smp[vec_smp_pos])
         fail($sformatf("te_smp beat %0d of the vector case: got %h, file has %h", vec_smp_pos, s_smp_data, vec_smp[vec_smp_pos]));
@@ -607,7 +651,7 @@ module mukdahan_fdr_tb;
     xe_known = 1'b0;
   endtask
 
-  task automatic model_edge(input bit bin_hs);
+  task automatic input_step(input bit bin_hs);
     bit stall_before;
     bit busy_before;
     bit enable_before;
@@ -628,10 +672,6 @@ module mukdahan_fdr_tb;
     w_before = w_m;
     p_before = p_m;
     pn_before = pn_m;
-    if (!stall_before)
-      nsc++;
-    else
-      stall_edges++;
 
     // reader
     start = 1'b0;
@@ -710,6 +750,16 @@ module mukdahan_fdr_tb;
 
     if (w_m - p_m > max_occupancy)
       max_occupancy = w_m - p_m;
+  endtask
+
+  task automatic model_edge(input bit bin_hs);
+    if (!stall_m)
+      nsc++;
+    else
+      stall_edges++;
+    if (await_active)
+      await_record(bin_hs);
+    input_step(bin_hs);
 
     // input registers and the stall
     feq_valid_m = s_fe_valid;
@@ -731,6 +781,145 @@ module mukdahan_fdr_tb;
     xw_valid = s_xbi_valid;
     if (s_xbo_valid)
       xbo_beats++;
+  endtask
+
+  function automatic logic [31:0] sample_number(input logic [31:0] word);
+    return unscramble(word) - fe_salt;
+  endfunction
+
+  task automatic check_sample_order(input longint block, input int index);
+    logic [31:0] number;
+    if (index == 0) begin
+      if (seq_restart)
+        seq_base = sample_number(s_smp_data[31:0]);
+      else
+        seq_base = seq_base + 32'(blk_hop[block - 1]);
+      seq_restart = 1'b0;
+    end else if (seq_restart) begin
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      number = sample_number(s_smp_data[32*lane +: 32]);
+      if ($signed(number - seq_floor) < 0)
+        fail($sformatf("te_smp block %0d beat %0d lane %0d carries sample %0d, sent while disabled (first sample after the enable request %0d)",
+                       block, index, lane, number, seq_floor));
+      else if (number !== seq_base + 32'(4 * index + lane))
+        fail($sformatf("te_smp block %0d beat %0d lane %0d carries sample %0d, expected %0d", block, index, lane, number,
+                       seq_base + 32'(4 * index + lane)));
+    end
+    seq_beats++;
+  endtask
+
+  task automatic await_begin(input longint low_cyc, input logic signed [31:0] drift, input logic [31:0] floor);
+    if (busy_m || enable_m || mu_fifo.size() != 0)
+      fail("bench: deferred enable begun with the model enabled or the reader busy");
+    await_edges.delete();
+    await_active = 1'b1;
+    await_corr = corr_m;
+    await_low_cyc = low_cyc;
+    await_high_cyc = -1;
+    await_drift = drift;
+    seq_floor = floor;
+    seq_restart = 1'b1;
+  endtask
+
+  task automatic await_record(input bit bin_hs);
+    await_edge_t edge_record;
+    edge_record.cyc = cyc;
+    edge_record.nsc = nsc;
+    edge_record.stall = stall_m;
+    edge_record.fe_valid = feq_valid_m;
+    edge_record.fe_data = feq_data_m;
+    edge_record.tc_valid = tcq_valid_m;
+    edge_record.tc_data = tcq_data_m;
+    edge_record.bin_ready = s_bin_ready;
+    edge_record.bin_hs = bin_hs;
+    await_edges.push_back(edge_record);
+  endtask
+
+  // The first te_smp beat names the first written sample, and so the edge from which the enable acted
+  task automatic await_resolve();
+    logic [31:0] first;
+    int found;
+    int limit;
+    bit expected_ready;
+    bit saved_stall;
+    bit saved_fe_valid;
+    logic [127:0] saved_fe_data;
+    bit saved_tc_valid;
+    logic [23:0] saved_tc_data;
+    longint saved_cyc;
+    longint saved_nsc;
+
+    await_active = 1'b0;
+    first = sample_number(s_smp_data[31:0]);
+    found = -1;
+    limit = -1;
+    foreach (await_edges[n]) begin
+      if (found < 0 && await_edges[n].fe_valid && sample_number(await_edges[n].fe_data[31:0]) == first)
+        found = n;
+      if (limit < 0 && await_high_cyc >= 0 && await_edges[n].fe_valid && await_edges[n].cyc >= await_high_cyc)
+        limit = n;
+    end
+    if (found < 0) begin
+      if ($signed(first - seq_floor) < 0)
+        fail($sformatf("first te_smp beat after the enable starts at sample %0d, sent while disabled (first sample after the enable request %0d)",
+                       first, seq_floor));
+      else
+        fail($sformatf("first te_smp beat after the enable starts at sample %0d, which no beat written after the enable began with", first));
+      finish_run();
+      return;
+    end
+    if (await_edges[found].cyc <= await_low_cyc)
+      fail($sformatf("first sample after the enable (%0d) was written at edge %0d, before the enable could reach the core (edge %0d)",
+                     first, await_edges[found].cyc, await_low_cyc));
+    if (await_high_cyc < 0)
+      fail("bench: te_smp began before STATUS showed the configuration taken, so the enable window is not checked");
+    else if (limit >= 0 && found > limit)
+      fail($sformatf("first sample after the enable (%0d) was written at edge %0d, but STATUS showed the configuration taken at edge %0d and beat %0d was written after it",
+                     first, await_edges[found].cyc, await_high_cyc, sample_number(await_edges[limit].fe_data[31:0])));
+    note($sformatf("enable acted by edge %0d, %0d edges after the write or reset; first sample %0d",
+                   await_edges[found].cyc, await_edges[found].cyc - await_low_cyc, first));
+
+    saved_stall = stall_m;
+    saved_fe_valid = feq_valid_m;
+    saved_fe_data = feq_data_m;
+    saved_tc_valid = tcq_valid_m;
+    saved_tc_data = tcq_data_m;
+    saved_cyc = cyc;
+    saved_nsc = nsc;
+    corr_m = await_corr;
+    enable_m = 1'b0;
+    foreach (await_edges[n]) begin
+      if (n == found) begin
+        enable_m = 1'b1;
+        drift_m = await_drift;
+      end
+      cyc = await_edges[n].cyc;
+      nsc = await_edges[n].nsc;
+      stall_m = await_edges[n].stall;
+      feq_valid_m = await_edges[n].fe_valid;
+      feq_data_m = await_edges[n].fe_data;
+      tcq_valid_m = await_edges[n].tc_valid;
+      tcq_data_m = await_edges[n].tc_data;
+      expected_ready = !stall_m && (mu_fifo.size() > 0);
+      if (await_edges[n].bin_ready !== expected_ready)
+        fail($sformatf("te_bin_ready %0b at edge %0d, expected %0b with %0d block delays waiting", await_edges[n].bin_ready, cyc,
+                       expected_ready, mu_fifo.size()));
+      if (await_edges[n].bin_hs)
+        fail("bench: a bin was taken before the first block after the enable");
+      input_step(1'b0);
+    end
+    stall_m = saved_stall;
+    feq_valid_m = saved_fe_valid;
+    feq_data_m = saved_fe_data;
+    tcq_valid_m = saved_tc_valid;
+    tcq_data_m = saved_tc_data;
+    cyc = saved_cyc;
+    nsc = saved_nsc;
+    await_edges.delete();
+    seq_restart = 1'b1;
+    await_resolved++;
   endtask
 
   // Small values make rounding ties with tables of coarse fractions, full-scale values saturate
@@ -761,15 +950,21 @@ module mukdahan_fdr_tb;
     bit eligible;
     bit present;
     longint head;
-    if (!s_rst_n) begin
+    // rst_n drops every block of this chain in the engine. A te_smp beat can still be taken at the third edge
+    // after rst_n falls, which a two-edge pulse puts after rst_n has risen, so the engine also drops at the
+    // edges at which the core is in reset.
+    if (!s_rst_n || last_edge_reset) begin
       eng_pend_cyc.delete();
       eng_pend_block.delete();
       eng_rx_beat = 0;
       eng_tx_beat = 0;
       eng_tx_blocks = eng_rx_blocks;
+      eng_epoch_base = eng_rx_blocks;
       if (!eng_junk)
         eng_bin_valid = 1'b0;
     end else begin
+      if (eng_junk && eng_bin_valid)
+        eng_junk_edges++;
       if (eng_junk && bin_hs)
         fail("te_bin handshake on the stale beat held across the core reset");
       if (eng_junk && start_now) begin
@@ -803,6 +998,8 @@ module mukdahan_fdr_tb;
         eligible = (cyc >= eng_pend_cyc[0] + eng_delay) &&
                    (eng_depth == 0 || eng_rx_blocks > head + eng_depth || cyc - eng_rx_last_cyc >= eng_flush);
         present = eligible && (eng_gap_pct == 0 || random_below(100) >= eng_gap_pct);
+        if (present && head < eng_epoch_base)
+          fail($sformatf("engine model: bin of block %0d offered, but the block was sent before the core reset", head));
         if (present) begin
           eng_bin_valid = 1'b1;
           if (eng_vector_bins)
@@ -1005,7 +1202,12 @@ module mukdahan_fdr_tb;
     if (reset_edge) begin
       if (!last_edge_reset)
         core_resets++;
+      reset_edges++;
+      if (smp_hs && checks_armed)
+        smp_taken_in_reset++;
       model_reset();
+      if (await_on_reset)
+        await_begin(cyc, drift_reg_m, fe_counter);
       checks_armed = 1'b1;
     end else if (checks_armed) begin
       model_edge(bin_hs);
@@ -1075,6 +1277,8 @@ module mukdahan_fdr_tb;
   int rsp_waits [AHB_SLOTS];
   logic hresetn_n = 1'b0;
   bit address_into_reset = 1'b0;        // offer one more address phase in the first reset cycle
+  int reset_hedges = 0;                 // hclk edges with hresetn low
+  real last_reset_hedge_ns = 0.0;
   bit ahb_reset_seen = 1'b0;
   bit aph_valid = 1'b0;
   ahb_request_t aph;
@@ -1163,6 +1367,8 @@ module mukdahan_fdr_tb;
     next = 1'b0;
 
     if (!s_hresetn) begin
+      reset_hedges++;
+      last_reset_hedge_ns = $realtime;
       if (dph_valid && dph.id != 0)
         rsp_state[dph.id % AHB_SLOTS] = RSP_ABORTED;
       if (aph_valid && aph.id != 0)
@@ -1440,8 +1646,9 @@ module mukdahan_fdr_tb;
       cstep();
       guard++;
       if (guard > limit) begin
-        fail($sformatf("traffic did not drain: %0d te_smp beats, %0d eq beats, %0d delays, %0d engine blocks outstanding",
-                       exp_smp.size(), exp_eq.size(), mu_fifo.size(), eng_pend_cyc.size()));
+        fail($sformatf("traffic did not drain: %0d te_smp beats, %0d eq beats, %0d delays, %0d engine blocks outstanding (busy %0b, w - p_next %0d, engine beat %0d, bin valid %0b, %0d tc beats queued)",
+                       exp_smp.size(), exp_eq.size(), mu_fifo.size(), eng_pend_cyc.size(), busy_m, w_m - pn_m, eng_rx_beat,
+                       eng_bin_valid, tc_queue.size()));
         finish_run();
       end
     end
@@ -1573,6 +1780,10 @@ module mukdahan_fdr_tb;
              tc_sent, corrections_saturated, tc_at_start, smp_drops_done, eq_drops_done);
     $display("summary: latency max %0d edges te_smp, %0d edges eq; ring occupancy max %0d samples; %0d stalled edges; %0d overflow beats",
              smp_latency_max, eq_latency_max, max_occupancy, stall_edges, overflow_m);
+    $display("summary: %0d deferred enables resolved, %0d te_smp beats checked for sample order, %0d edges with a stale bin offered after a core reset, %0d te_smp beats taken as the core entered reset",
+             await_resolved, seq_beats, eng_junk_edges, smp_taken_in_reset);
+    if (await_active)
+      fail("a deferred enable was never resolved by a te_smp beat");
     print_figures();
     $display("FIGURE cycles %0d", cyc);
     if (error_count == 0) begin
@@ -1608,6 +1819,12 @@ module mukdahan_fdr_tb;
     hclk_half = hclk_period_ns / 2.0;
     $display("note: test %s seed %0d, clk %0.3f ns, hclk %0.3f ns offset %0.3f ns", test_name, seed, clk_period_ns,
              hclk_period_ns, hclk_offset_ns);
+    for (int n = 0; n < 64; n++) begin
+      logic [31:0] value;
+      value = 32'(n) * 32'h9E37_79B9 + 32'h0123_4567;
+      if (unscramble(scramble(value)) !== value)
+        fail($sformatf("bench: sample numbering does not invert at %h", value));
+    end
     for (int lane = 0; lane < 4; lane++)
       for (int index = 0; index < 256; index++)
         table_m[lane][index] = 32'h0;
