@@ -222,6 +222,13 @@ module fdr_core_ctrl #(
       command_done = 1'b1;
       answer_data = lane_word;
     end
+
+    // No answer at an edge that resets the core. The ack has no reset and the
+    // table is not clocked in reset, so an answer here would end a write OKAY
+    // without storing it. The restart flag answers the request with ERROR.
+    if (!core_rst_n) begin
+      command_done = 1'b0;
+    end
   end
 
   // STATUS

@@ -224,6 +224,14 @@
     longint first_block;
     real hclk_edge;
     real first_clk;
+    real fall_ns;
+    real phases [4] = '{0.1, 0.3, 0.55, 0.8};
+    int pulses [4] = '{2, 4, 3, 2};
+    int cut_writes;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] read_word;
+    bit read_okay;
     watchdog_ns = 120000.0;
     power_up();
     load_standard_table();
@@ -400,6 +408,72 @@
       wait_status(3'b111, 3'b010, "core idle after the reset");
     end
     note($sformatf("table reads across a core reset: %0d OKAY, %0d ERROR", okays, errors));
+
+    // core reset swept across a table write, from the address phase on at four phases of the clk cycle
+    okays = 0;
+    errors = 0;
+    cut_writes = 0;
+    for (int offset = 0; offset <= 22; offset++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        lane = (offset + phase) % 4;
+        index = random_below(256);
+        old_word = table_m[lane][index];
+        new_word = random32();
+        if (new_word == old_word)
+          new_word = ~old_word;
+        reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
+        ahb_push(1'b1, HTRANS_NONSEQ, 1'b1, REG_TABLE_DATA, 3'b010, new_word, 0, id_write);
+        guard = 0;
+        while (!(aph_valid && aph.id == id_write)) begin
+          hstep();
+          guard++;
+          if (guard > 20) begin
+            fail("bench: the TABLE_DATA write never reached its address phase");
+            finish_run();
+          end
+        end
+
+        // rst_n falls offset clk edges after the first clk edge of the address phase
+        first_clk = last_clk_edge_ns;
+        while (first_clk < $realtime)
+          first_clk = first_clk + clk_period_ns;
+        fall_ns = first_clk + offset * clk_period_ns + phases[phase];
+        #(fall_ns - $realtime);
+        set_rst_n(1'b0);
+        cstep(pulses[phase]);
+        set_rst_n(1'b1);
+        ahb_wait(id_write);
+        wait (rst_q2 == 1'b1);
+        hstep(3);
+        wait_status(3'b111, 3'b010, "core idle with the configuration replayed after the reset");
+
+        // read back
+        if (rsp_ok(id_write))
+          table_addr_m[7:0] = table_addr_m[7:0] + 8'd1;
+        reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
+        reg_read(REG_TABLE_DATA, read_word, read_okay);
+        if (!read_okay) begin
+          fail($sformatf("table read-back after the write at offset %0d phase %0.2f ns did not end OKAY", offset, phases[phase]));
+          continue;
+        end
+        table_addr_m[7:0] = table_addr_m[7:0] + 8'd1;
+        if (rsp_ok(id_write)) begin
+          okays++;
+          if (read_word !== new_word) begin
+            cut_writes++;
+            fail($sformatf("TABLE_DATA write with rst_n falling %0d clk edges and %0.2f ns into the access ended OKAY, but lane %0d index %0d reads %h, not the written %h",
+                           offset, phases[phase], lane, index, read_word, new_word));
+          end
+        end else begin
+          errors++;
+          if (read_word !== old_word && read_word !== new_word)
+            fail($sformatf("TABLE_DATA write cut by a core reset at offset %0d phase %0.2f ns left %h at lane %0d index %0d, neither the old %h nor the new %h",
+                           offset, phases[phase], read_word, lane, index, old_word, new_word));
+        end
+        table_m[lane][index] = read_word;
+      end
+    end
+    note($sformatf("table writes across a core reset: %0d OKAY, %0d ERROR, %0d OKAY but not written", okays, errors, cut_writes));
     for (int target = 0; target < 4; target++)
       table_readback(target, random_below(256), 8);
     core_enable(32'h0800_0000);
