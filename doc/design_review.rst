@@ -298,8 +298,9 @@ After these fixes, a second review of the plan found five more cases.
 Later findings
 ==============
 
-Three more cases were found after both reviews: LF-1 while the interface
-notes were written, LF-2 in the flow and LF-3 by the testbench.
+Four more cases were found after both reviews: LF-1 while the interface
+notes were written, LF-2 in the flow, LF-3 by the testbench and LF-4 by a
+reading of the control RTL.
 
 .. list-table::
    :header-rows: 1
@@ -365,4 +366,16 @@ notes were written, LF-2 in the flow and LF-3 by the testbench.
        has ``te_smp`` beats taken at the edge at which the core's reset takes
        effect, and a two-edge ``rst_n`` pulse after which every block is
        checked.
+     - passes
+   * - LF-4
+     - A table write ends OKAY without being stored. The core's reset takes
+       effect at the edge that issues a ``TABLE_DATA`` write. The core still
+       raises ack with no error at that edge, since ack has no reset, while
+       the table, which is not clocked in reset, takes no write.
+     - serious
+     - The core gives no answer at an edge where its reset takes effect. The
+       restart flag then answers the still-pending request with ERROR.
+     - ``+test=core_reset`` sweeps a core reset over a table write at 23 edge
+       offsets and 4 phases and reads the word back. Before the fix 4 of 92
+       writes ended OKAY with the old word kept.
      - passes

@@ -943,8 +943,9 @@ Where requests meet
        STATUS.CORE_RESET first, the access ends in ERROR. If the reset is too
        short to show in STATUS, the core answers the request after the reset,
        with ERROR for anything but a configuration because the restart flag
-       is set. A table write can have been done although its access ends in
-       ERROR.
+       is set. The core gives no answer at the edge where its reset takes
+       effect, so a write that ends OKAY has always been stored. A table write
+       can have been done although its access ends in ERROR.
    * - Control channel
      - Fabric reset during a command
      - The access is cut off by the reset. The next request waits for the
