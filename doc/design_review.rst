@@ -17,7 +17,7 @@ The testbench runs are given by their plusargs. The top-level testbench has
 ten runs: ``+test=workload``, ``+test=stalls`` (two seeds),
 ``+test=core_reset``, ``+test=fabric_reset``, ``+test=table_load``,
 ``+test=overflow``, ``+test=stall_drops``, ``+test=ahb`` and
-``+test=vectors``. Every one of them passes on the RTL of commit ``<commit>``.
+``+test=vectors``. Every one of them passes on the RTL of commit ef4fe11.
 None has been run on a netlist yet.
 
 First review
