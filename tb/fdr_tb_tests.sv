@@ -956,7 +956,7 @@
     longint base_block;
     int guard;
     int earlier;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 80000.0;
     $readmemh("tests/cases/fullrate_info.hex", fr_info);
     $readmemh("tests/cases/fullrate_blocks.hex", fr_blocks);
     if (fr_info[2] !== 32'h4000_0000)
@@ -1009,6 +1009,38 @@
     note($sformatf("%0d input beats dropped, %0d insertions", overflow_m, inserted_m));
     if (overflow_m <= earlier + 1)
       fail("scenario: no drops from insertions after the stall");
+    overflow_carries();
+  endtask
+
+  // Long te_smp stalls at full rate, each stopped near a byte carry of OVERFLOW_BEATS and drained before the read
+  task automatic overflow_carries();
+    int lows [4] = '{254, 256, 510, 512};
+    int highs [4] = '{255, 258, 511, 514};
+    int guard;
+    foreach (lows[n]) begin
+      if (overflow_m >= lows[n])
+        fail($sformatf("scenario: OVERFLOW_BEATS already %0d before the stall towards %0d", overflow_m, lows[n]));
+      fe_mode = 1;
+      eng_smp_mode = 3;
+      guard = 0;
+      while (overflow_m < lows[n]) begin
+        cstep();
+        guard++;
+        if (guard > 4000) begin
+          fail($sformatf("only %0d input beats dropped in the stall towards %0d", overflow_m, lows[n]));
+          finish_run();
+        end
+      end
+      fe_mode = 0;
+      cstep(8);
+      eng_smp_mode = 0;
+      drain();
+      note($sformatf("OVERFLOW_BEATS stall stopped at %0d, drained at %0d", lows[n], overflow_m));
+      if (overflow_m > highs[n])
+        fail($sformatf("scenario: %0d input beats dropped, more than %0d", overflow_m, highs[n]));
+      reg_expect(REG_OVERFLOW_BEATS, overflow_m, $sformatf("OVERFLOW_BEATS near %0d", highs[n]));
+    end
+    check_counters("after the OVERFLOW_BEATS carries");
   endtask
 
   // STALL DROPS AND SINKS THAT WAIT FOR VALID
@@ -1095,6 +1127,36 @@
     check_counters("after the ring-limit holds");
   endtask
 
+  // The counter is read with the traffic drained, so the model and the fixed target must both match it
+  task automatic framing_carries();
+    int targets [6] = '{255, 256, 511, 512, 65535, 65536};
+    int guard;
+    int limit;
+    if (framing_m >= targets[0])
+      fail($sformatf("scenario: FRAMING_ERRORS already %0d before the carry checks", framing_m));
+    foreach (targets[n]) begin
+      eng_bad_budget = targets[n] - framing_m;
+      eng_bad_last = 2;
+      fe_mode = 1;
+      guard = 0;
+      limit = 2 * eng_bad_budget + 2000;
+      while (eng_bad_budget > 0) begin
+        cstep();
+        guard++;
+        if (guard > limit) begin
+          fail($sformatf("only %0d te_bin_last mismatches of %0d sent", framing_m, targets[n]));
+          finish_run();
+        end
+      end
+      drain();
+      eng_bad_last = 0;
+      if (framing_m != targets[n])
+        fail($sformatf("bench model counts %0d framing errors, expected %0d", framing_m, targets[n]));
+      reg_expect(REG_FRAMING_ERRORS, targets[n], $sformatf("FRAMING_ERRORS at %0d", targets[n]));
+    end
+    check_counters("after the FRAMING_ERRORS carries");
+  endtask
+
   // AHB-LITE: WAIT STATES, ERRORS, BACK-TO-BACK, FRAMING ERRORS
   task automatic test_ahb();
     int ids [$];
@@ -1106,7 +1168,7 @@
     logic [2:0] sizes [5] = '{3'b000, 3'b001, 3'b011, 3'b100, 3'b101};
     logic [11:0] misaligned [4] = '{12'h00D, 12'h00E, 12'h00F, 12'h006};
     logic [11:0] unmapped [7] = '{12'h018, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h800, 12'hFFC};
-    watchdog_ns = 70000.0;
+    watchdog_ns = 160000.0;
     power_up();
 
     // reset values
@@ -1281,6 +1343,13 @@
     if (framing_m == 0 || bad_last_sent == 0)
       fail("scenario: no te_bin_last mismatch sent");
     eng_bad_last = 0;
+    core_disable();
+    wait_status(3'b111, 3'b010, "idle after bad te_bin_last");
+
+    // FRAMING_ERRORS across the byte carries, at full rate with every beat mismatched
+    traffic_defaults();
+    core_enable(32'h0);
+    framing_carries();
     core_disable();
     wait_status(3'b111, 3'b010, "idle at the end");
   endtask

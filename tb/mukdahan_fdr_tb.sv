@@ -306,7 +306,8 @@ module mukdahan_fdr_tb;
   bit eng_vector_bins = 1'b0;
   int eng_bin_style = 0;                // 0 uniform, 1 mixed with small and full-scale values
   longint eng_vector_base = 0;
-  int eng_bad_last = 0;                 // corrupt te_bin_last on some beats
+  int eng_bad_last = 0;                 // 1 corrupt te_bin_last on some beats, 2 on every beat of the budget
+  int eng_bad_budget = 0;               // beats left to corrupt in mode 2
   longint eng_rx_blocks = 0;
   int eng_rx_beat = 0;
   longint eng_rx_last_cyc = 0;
@@ -1009,7 +1010,13 @@ module mukdahan_fdr_tb;
           else
             eng_bin_data = random128();
           eng_bin_last = (eng_tx_beat == 63);
-          if (eng_bad_last != 0) begin
+          if (eng_bad_last == 2) begin
+            if (eng_bad_budget > 0) begin
+              eng_bin_last = !eng_bin_last;
+              eng_bad_budget--;
+              bad_last_sent++;
+            end
+          end else if (eng_bad_last != 0) begin
             if ((head % 5 == 2 && eng_tx_beat == 10) || (head % 5 == 4 && eng_tx_beat == 63) ||
                 (head % 7 == 3 && (eng_tx_beat == 0 || eng_tx_beat == 62))) begin
               eng_bin_last = !eng_bin_last;
