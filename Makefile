@@ -10,14 +10,17 @@ export THREADS
 
 include model/model.mk
 include flow/flow.mk
+include signoff/own_checks.mk
 
-.PHONY: help test ci lint bench signoff-bench signoff-early check-floorplan
+.PHONY: help test ci lint bench signoff-bench signoff-early signoff check-floorplan picture
 
 help:
 	@echo "make test        CI's test command: model tests, sign-off function groups, flow to global placement, early sign-off"
 	@echo "make bench       the testbench through signoff (lock, design, bench)"
 	@echo "make flow-ci     synthesis, floorplan, scan swap and global placement"
 	@echo "make dplace      the flow through detailed placement"
+	@echo "make gds         the flow through routing to final.odb and final.gds"
+	@echo "make signoff     the flow to GDS, every sign-off check, and OWN_CHECKS"
 
 # LINT AT BOTH LANE COUNTS
 RTL_LIST = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
@@ -33,7 +36,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 signoff-early: $(BUILD)/mukdahan_fdr/4_place.odb
 	$(SIGNOFF) --early $(BUILD)/mukdahan_fdr/4_place.odb
@@ -47,6 +50,20 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) signoff-early
+
+# FULL SIGN-OFF
+# The flow is rebuilt to GDS from the sources, then every check runs at every
+# mode and corner. OWN_CHECKS names the make targets of the project's own
+# checks, which run after it whatever its verdict.
+OWN_CHECKS ?= own-fourstate own-slvt own-outline own-pins own-stall own-scan-timing own-scan-shift own-checks-fail
+SIGNOFF_OUT := $(BUILD)/signoff/mukdahan_fdr
+
+signoff:
+	$(MAKE) gds check-scan
+	status=0; \
+	$(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=$$?; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # LAYOUT PICTURE
 # The GUI needs a display, which xvfb-run gives.

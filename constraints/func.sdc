@@ -73,6 +73,24 @@ set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 set_output_delay {*}$fabric_clock -max $ahb_budget $ahb_out
 set_output_delay {*}$fabric_clock -min 0 $ahb_out
 
+# SCAN PORTS
+# The chains' first SI and last QN are timed in every mode, because the scan
+# flop's SI check does not depend on SE. The ports carry no functional data, so
+# they take the shift mode's 30% share of their chain's clock period. Chains 0
+# to 6 are on clk and chain 7 on hclk.
+set core_scan_budget [expr {0.30 * 888}]
+set fabric_scan_budget [expr {0.30 * 2500}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$fabric_clock -max $fabric_scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_clock -max $fabric_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]
+
 # CORE RESET
 # rst_n is asynchronous and enters a two-flop synchronizer. It is launched at
 # the core clock only so that OpenSTA times it, and is bounded to one core period.

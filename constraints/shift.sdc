@@ -31,9 +31,16 @@ set core_clock [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
 set port_budget [expr {0.30 * 10000}]
 
+# CORE RESET
+# rst_n enters the same two-flop synchronizer in every mode, so it keeps its
+# functional bound. A hold check into the synchronizer's first stage means
+# nothing for an asynchronous input.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # CORE PORTS
-# The tester drives rst_n like every other input while shifting.
-set core_in [get_ports {rst_n fe_valid fe_data[*] xbi_valid xbi_data[*] te_smp_ready te_bin_valid te_bin_data[*] te_bin_last eq_ready tc_valid tc_data[*]}]
+set core_in [get_ports {fe_valid fe_data[*] xbi_valid xbi_data[*] te_smp_ready te_bin_valid te_bin_data[*] te_bin_last eq_ready tc_valid tc_data[*]}]
 set_input_delay {*}$core_clock -max $port_budget $core_in
 set_input_delay {*}$core_clock -min 0 $core_in
 set core_out [get_ports {xbo_valid xbo_data[*] te_smp_valid te_smp_data[*] te_smp_last te_bin_ready eq_valid eq_data[*] eq_last}]

@@ -10,8 +10,21 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# From the clock tree on, stages time the slow and the fast corner together.
+# The SRAM macros have a typical view only, which serves both corners under
+# the SDC's wider derate.
+if {[info exists ::env(FAST_CELL_LIBS)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # DATABASES
@@ -135,6 +148,7 @@ proc report_stage {stage} {
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set size [expr {[$master getWidth] * [$master getHeight] / $square}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $size}]
@@ -157,6 +171,17 @@ proc report_stage {stage} {
     set path [find_timing_paths -path_group $clock -path_delay max -sort_by_slack -group_path_count 1]
     if {[llength $path]} {
       append summary [format "\n  %s: WNS %.1f ps" $clock [get_property $path slack]]
+    }
+  }
+  if {[info exists ::env(FAST_CELL_LIBS)]} {
+    foreach corner {slow fast} {
+      append summary "\n  $corner:"
+      foreach {delay name} {max setup min hold} {
+        set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
+        if {[llength $paths]} {
+          append summary [format " worst %s %.1f ps" $name [get_property [lindex $paths 0] slack]]
+        }
+      }
     }
   }
   puts $summary

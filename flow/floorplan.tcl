@@ -36,7 +36,8 @@ foreach master_name {fakeregfile_128x64 fakeram7_256x32} {
     }
   }
   set height [expr {double([[[ord::get_db] findMaster $master_name] getHeight]) / $dbu}]
-  set column [expr {ceil($count / 2.0) * $height + $::env(MACRO_CHANNEL)}]
+  set pairs [expr {ceil($count / 2.0)}]
+  set column [expr {$pairs * $height + ($pairs - 1) * $::env(MACRO_STACK_GAP) + $::env(MACRO_CHANNEL)}]
   if {$column > $core_height} {
     puts [format "The %s column needs a core of %.1f um height, above the %.1f um of the utilization" \
       $master_name $column $core_height]

@@ -48,10 +48,11 @@ ASPECT               := 1.4
 CORE_MARGIN          := 1.08
 MACRO_CHANNEL        := 15
 MACRO_HALO           := 2
+MACRO_STACK_GAP      := 0.2
 TAP_DISTANCE         := 25
 PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL   := M5
-FLOORPLAN_SETTINGS   := DONT_USE UTILIZATION ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_DISTANCE \
+FLOORPLAN_SETTINGS   := DONT_USE UTILIZATION ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO MACRO_STACK_GAP TAP_DISTANCE \
   PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 
 # SCAN
@@ -65,9 +66,39 @@ MAX_ROUTING_LAYER  := M7
 PLACE_SETTINGS     := PLACE_DENSITY
 REPAIR_SETTINGS    := SETUP_MARGIN
 
+# CLOCK TREE
+# Clock buffers take the flops' threshold. The last one listed drives the root.
+CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE     := 20
+CTS_CLUSTER_DIAMETER := 30
+HOLD_MARGIN          := 10
+CTS_SETTINGS         := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+
+# ROUTING AND FILL
+# The filler placer matches each gap's threshold implant to its neighbours
+# (DPL-0050 without), so fill and decap cells come in all three thresholds.
+ROUTING_ADJUSTMENT := 0.25
+FILL_CELLS         := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN
+
+# LIBRARIES AT THE FAST CORNER
+# Only the stages from the clock tree on time both corners.
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS))
+TWO_CORNERS    := env FAST_CELL_LIBS='$(strip $(FAST_CELL_LIBS))'
+
+# GDS
+# Cells stream from the platform's layouts of all three thresholds. The SRAMs
+# have no layout and stay empty cells, which signoff reads as black boxes.
+CELL_GDS        := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+KLAYOUT_TECH    := $(PLATFORM)/KLayout/asap7.lyt
+GDS_SETTINGS    := CELL_GDS GDS_ALLOW_EMPTY
+
 FLOW_VARIABLES := DESIGN THREADS RESULT REPORTS PLATFORM RTL_FILES FLOW_SDC CELL_LIBS MACRO_LIBS \
   TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) \
-  $(PLACE_SETTINGS) $(REPAIR_SETTINGS) MAX_ROUTING_LAYER
+  $(PLACE_SETTINGS) $(REPAIR_SETTINGS) MAX_ROUTING_LAYER \
+  CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
 FLOW_ENV := $(foreach variable,$(FLOW_VARIABLES),$(variable)='$(strip $($(variable)))')
 FLOW_DIR := flow
 OPENROAD := openroad -no_init -no_splash -exit
@@ -92,7 +123,8 @@ define run_stage
 	@echo "$(2): done in $$(cat $(LOGS)/$(2).time)"
 endef
 
-.PHONY: synth floorplan scan place repair dplace flow-ci check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan scan place repair dplace stitch cts groute droute final gds flow-ci \
+  check-floorplan check-floorplan-fails check-scan FORCE
 FORCE:
 
 synth: $(RESULT)/1_synth.v
@@ -101,6 +133,12 @@ scan: $(RESULT)/3_scan.odb
 place: $(RESULT)/4_place.odb
 repair: $(RESULT)/5_repair.odb
 dplace: $(RESULT)/6_dplace.odb
+stitch: $(RESULT)/7_stitch.odb
+cts: $(RESULT)/8_cts.odb
+groute: $(RESULT)/9_groute.odb
+droute: $(RESULT)/10_droute.odb
+final: $(RESULT)/final.odb
+gds: $(RESULT)/final.gds
 flow-ci: place
 
 # STAGES
@@ -134,9 +172,56 @@ $(STAMPS)/dplace: $(RESULT)/5_repair.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,c
 $(RESULT)/6_dplace.odb: $(STAMPS)/dplace
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/dplace.tcl,dplace)
 
+$(STAMPS)/stitch: $(RESULT)/6_dplace.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl stitch.tcl) FORCE
+	$(call stamp,FEED_BUFFER)
+$(RESULT)/7_stitch.odb: $(STAMPS)/stitch
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/stitch.tcl,stitch)
+
+$(STAMPS)/cts: $(RESULT)/7_stitch.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl cts.tcl) FORCE
+	$(call stamp,$(CTS_SETTINGS))
+$(RESULT)/8_cts.odb: $(STAMPS)/cts
+	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/cts.tcl,cts)
+
+$(STAMPS)/groute: $(RESULT)/8_cts.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl groute.tcl) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+$(RESULT)/9_groute.odb: $(STAMPS)/groute
+	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/groute.tcl,groute)
+
+$(STAMPS)/droute: $(RESULT)/9_groute.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl droute.tcl) FORCE
+	$(call stamp,MAX_ROUTING_LAYER)
+$(RESULT)/10_droute.odb: $(STAMPS)/droute
+	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/droute.tcl,droute)
+
+# The final stage times the routed layout on extracted parasitics, repairs
+# hold by ECO where it misses, and writes final.odb, .def, .v, .sdc and .spef.
+$(STAMPS)/final: $(RESULT)/10_droute.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl extract.tcl final.tcl) FORCE
+	$(call stamp,HOLD_MARGIN FILL_CELLS MAX_ROUTING_LAYER)
+$(RESULT)/final.odb: $(STAMPS)/final
+	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/final.tcl,final)
+
+# KLayout finds the LEFs of its technology file relative to the DEF's folder,
+# so the run-time copy lists them that way, or the GDS loses its vias.
+$(STAMPS)/gds: $(RESULT)/final.odb $(KLAYOUT_TECH) FORCE
+	$(call stamp,$(GDS_SETTINGS))
+$(RESULT)/final.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(RESULT)/final.lyt --reference-dir $(RESULT) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(RESULT)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(RESULT)/final.tmp.gds -rd tech_file=$(RESULT)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	mv $(RESULT)/final.tmp.gds $@
+	@echo "gds: done, log in $(LOGS)/gds.log"
+
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(RESULT)/2_floorplan.odb $(RESULT)/4_place.odb
 	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/4_place.odb \
+	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
+
+# The same check on the stitched chains.
+check-scan: $(RESULT)/2_floorplan.odb $(RESULT)/7_stitch.odb
+	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/7_stitch.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
 # The check must reject each damaged copy that the cases make.

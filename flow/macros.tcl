@@ -22,6 +22,9 @@ proc place_below {inst x top orientation} {
 
 # Lanes 0 and 1 form the northern pair of a column, lanes 2 and 3 the pair
 # below it. The even lane is mirrored, so that both pin edges face the channel.
+# A pair stands 0.2 um below the one above it: abutted, the table macro's
+# lowest M4 pin (rd_out[0]) lay too close to the obstruction of the macro
+# below, and the router left a spacing violation beside each.
 proc place_column {macros west} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -33,7 +36,8 @@ proc place_column {macros west} {
     } else {
       set east [expr {double([[[dict get $macros [expr {$lane - 1}]] getBBox] xMax]) / $dbu}]
       place_below $inst [expr {$east + $::env(MACRO_CHANNEL)}] $top R0
-      set top [expr {double(min([[$inst getBBox] yMin], [[[dict get $macros [expr {$lane - 1}]] getBBox] yMin])) / $dbu}]
+      set top [expr {double(min([[$inst getBBox] yMin], [[[dict get $macros [expr {$lane - 1}]] getBBox] yMin])) / $dbu \
+        - $::env(MACRO_STACK_GAP)}]
     }
   }
 }

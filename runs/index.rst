@@ -53,3 +53,14 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 41,107
      - 5,220
      - trial_placement
+   * - run 3
+     - 4550887 with the flow of this record
+     - detailed route and sign-off
+     - 10.9
+     - 0
+     - 2.2 (FF, func); -60.7 (SS, shift, rst_n)
+     - 0
+     - 2 router markers; drc 0 beyond stock
+     - 41,848
+     - 5,606
+     - route_run3
