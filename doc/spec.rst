@@ -341,6 +341,28 @@ tables would end less than 15 um from the south edge, which the placement
 rule forbids, so the core is 0.9 um taller and 1.2 um wider than 52% asks
 for. The outline joins the locked targets at RTL freeze.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ef4fe11. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+The frozen RTL synthesizes to 33,153 cells and 7,087 um2 (4,559 um2 of cells
+and 2,528 um2 of macros). At 52% and 1.4:1 the core would be 99.0 um tall. The tables need 99.2 um,
+so the table column again sets it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value at freeze
+   * - core
+     - 139.104 x 99.360 um (1.4:1), 13,821 um2
+   * - die
+     - 141.264 x 101.520 um, 14,341 um2
+   * - utilization at the floorplan
+     - 51.6% (52.4% with taps)
+
 Placement
 ---------
 

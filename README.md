@@ -2,44 +2,54 @@
 
 Mukdahan-FDR is the fractional resampler and timing interpolator of one receive chain of an E-band modem. It stores the front end's samples in a ring of four SRAMs, sends them to the shared transform engine as overlap-save blocks of 256 samples with a hop of 192 (191 or 193 when the timing accumulator slips), and rotates the returning bins by the block's fractional delay before they go to the equalizer. The other polarization's sample bus crosses the block in exactly two register stages. It is one flat ASAP7 block, `mukdahan_fdr`, at 1.125 GHz, with LANES = 4, four 1R1W 128x64 ring SRAMs and four 256x32 quarter-wave tables.
 
-![Detailed placement, trial run](runs/6_dplace.png)
+![Routed and filled layout, run 3](runs/run3_final.png)
 
-*Detailed placement of the trial run: the ring SRAMs (left pair of columns) and the table SRAMs (right pair), flush with the north edge.*
+*Routed and filled layout of run 3: the ring SRAMs (left pair of columns) and the table SRAMs (right pair), flush with the north edge.*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through detailed placement are in place; the clock tree, routing, GDS and the full sign-off run are the next work. Figures below come from commit c91d529 unless a row says otherwise.
+The design is **not signed off**. Every stage from RTL to GDS exists and `make signoff` runs the whole sign-off and the project's own checks. The first routed run (run 3, RTL of commit 4550887) went through the whole sign-off: 21 checks passed and 8 failed, each traced to a cause that later commits fix (runs/route_run3.rst). Run 5, on the frozen RTL (commit ef4fe11) with those fixes, had reached detailed routing with no violation when this README was written; its extraction, sign-off and own checks have not finished, so no figure below comes from it past global routing.
 
-| target | specification | measured | run |
+RTL freeze: commit ef4fe11. The frozen RTL synthesizes to 33,153 cells and 7,087 um2 (4,559 um2 of cells, 2,528 um2 of macros); the core is 139.104 x 99.360 um (1.4:1, 13,821 um2), the die 141.264 x 101.520 um (14,341 um2), 51.6% utilization at the floorplan. The table column, not the 52%, sets the height (specification, section Floorplan).
+
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV | 888 ps | WNS -2.9 ps, TNS -4.4 ps at detailed placement, ideal clocks | trial-1, c91d529 |
-| fabric clock | 2.5 ns | WNS +878 ps at detailed placement | trial-1, c91d529 |
-| cells | about 48,000 (ceiling 96,000) | 32,384 synthesized, 41,350 placed with scan flops | trial-1, c91d529 |
-| LANES | planned 4, 2 to 4 | 4 | trial-1, c91d529 |
-| reader throughput | at most 64 cycles a block | 64.00 | bench workload, 30ae3a1 |
-| rotator throughput | at most 64 cycles a block | 64.00 | bench workload, 30ae3a1 |
-| bin latency | at most 11 cycles | 9 edges, asserted in every run | bench, 30ae3a1 |
-| crossing bus | exactly 2 cycles | 2, asserted every cycle | bench, 30ae3a1 |
-| utilization at the start | 52% | 51.8% (core 138.7 x 99.1 um, 1.4:1) | trial-1, c91d529 |
-| SLVT share | at most 35% of cells | 1.9% at detailed placement | trial-1, c91d529 |
-| hold at SS and FF, setup uncertainty 27 ps, hold 8 ps | met | not measured: no clock tree yet | |
-| static IR drop | 3% per rail | not measured: no routed database yet | |
-| stall setup at SS without exceptions | met | 175 ps or more from stall_q, no exception covers it (read from the placed paths) | trial-1, c91d529 |
-| random stalls and drift, bit-exact | no lost or repeated bin | passes on RTL (`+test=stalls`, two seeds) | bench, 30ae3a1 |
+| core clock, setup at SS with OCV | 888 ps | +10.9 ps extracted (func, SS) | run 3, 4550887 RTL |
+| hold at SS and FF | met | func: +2.2 ps at FF, +19.9 ps at SS; shift: -60.7 ps at SS on rst_n into its synchronizer (SDC since fixed) | run 3 |
+| core clock after the freeze | 888 ps | -6.5 ps setup, -5.1 ps hold (FF) at global route, before the hold repair of the final stage | run 5, ef4fe11 |
+| fabric clock | 2.5 ns | +781 ps | run 3 |
+| cells | about 48,000 (ceiling 96,000) | 33,153 synthesized; 41,848 placed with scan, tree and hold buffers (run 3) | freeze, ef4fe11 |
+| LANES | planned 4, 2 to 4 | 4 | trial-1 |
+| reader throughput | at most 64 cycles a block | 64.00 | bench workload, ef4fe11 |
+| rotator throughput | at most 64 cycles a block | 64.00 | bench workload, ef4fe11 |
+| bin latency | at most 11 cycles | 9 edges, asserted in every run | bench, ef4fe11 |
+| crossing bus | exactly 2 cycles | 2, asserted every cycle | bench, ef4fe11 |
+| outline | 1.4:1, long edges north and south | 1.400 | run 3, own-outline |
+| utilization at the start | 52% | 51.6% at freeze (table column sets the height) | freeze, ef4fe11 |
+| SLVT share | at most 35% of cells | 2.2% | run 3 netlist, own-slvt |
+| static IR drop | 3% per rail | 1.31% (9.2 mV) with 76.4 mW | run 3 sign-off |
+| signal layers | M1 to M7, power M8 and M9 | held by the flow and by sign-off's routing check | run 3 |
+| DRC and LVS | none beyond a stock block | drc pass (22,423 stock markers), lvs pass; 2 router markers at stacked tables (fixed by a 0.2 um gap since) | run 3 |
+| stall setup at SS without exceptions | met | +207.6 ps from eq_ready, +269.6 ps from te_smp_ready, +110.3 ps from stall_q; no exception covers them | run 3, own-stall |
+| scan shift hold with scan_en free | met | SS +20.7 ps, FF +3.1 ps, no unclocked scan flop | run 3, own-scan-timing |
+| random stalls and drift, bit-exact | no lost or repeated bin | passes on RTL (`+test=stalls`, two seeds); on the run 3 netlists through sign-off's gatesim except core_reset (fixed in ef4fe11) | bench, ef4fe11 |
 
 ### Closed
-- Specification (doc/spec.rst), interface notes (doc/interface.rst) and the review table (doc/design_review.rst).
-- Reference model with 44 unit tests and generated vectors (model/, tests/cases/).
-- RTL of every unit at LANES = 4 with both macro kinds; lint clean at LANES = 4 and 2.
-- Top-level testbench, ten runs, passing on RTL in about 2.3 s of simulation; mutants within the bars (30 of 30 over all modules, 16 of 20 in control logic).
-- Constraints by mode and the flow through detailed placement at 888 ps.
+- Specification, interface notes and review table (doc/), with the findings of both plan reviews and four later ones.
+- Reference model, 44 unit tests and generated vectors.
+- RTL of every unit at LANES = 4 with both macro kinds; lint clean at LANES = 4 and 2; frozen at ef4fe11.
+- Top-level testbench, ten runs, about 3 s of simulation; coverage above 90% of lines and branches; mutants 28 of 30 and 16 of 20 in control logic.
+- Constraints by mode; the flow from synthesis to GDS; `make signoff` with the own checks; CI with coverage.
 
 ### Open
-- Scan chain stitching, clock trees, routing, GDS and the full sign-off run.
-- More pipeline margin in the rotator's final add and in the accumulator before the clock tree.
-- Four mutants in control logic survive: the command lane registers load only while their source is held stable by AHB wait states, the table-busy term of te_bin_ready is redundant while the delay FIFO is empty, and a post-reset hold of 15 instead of 16 hclk cycles is hidden by the wait for ack. No test has been found that shows them at the ports.
+- Run 5's extraction, GDS, sign-off and own checks. The figures of run 3 rest on an RTL before the freeze.
+- own-fourstate: on the run 3 netlist, scan_out is unknown after reset in functional mode, because seven of the eight chains end on a datapath flop without reset.
+- own-scan-shift and own-fourstate on the netlist: the run 3 netlist gave scan-enable buffers the names of their nets, which Icarus refuses; the stitch stage's names need a fix before those checks run on it.
+- The floorplan check crashes on a routed database and follows only one repeater per net in its chain trace; the own checks use their own tracer.
+- Surviving mutants with no test at the ports: the command lane registers (loaded only while AHB wait states hold their source), the table-busy term of te_bin_ready (redundant while the delay FIFO is empty), the core's IDLE command-copy condition, and the counter carries into bits 16 and 24 (no run reaches 65,536 slips or 2^24 drops).
 - LANES = 2 is linted and not simulated (the bench cannot override the parameter).
-- The ring model returns the old word on a same-word read and write; the start condition keeps the two apart, and no run checks ring addresses directly.
+- The ring model returns the old word on a same-word read and write; the start condition of 264 samples keeps the two apart, and no run checks ring addresses directly.
+- Sustained input must stay at or below 3 x (1 - stall fraction) x (192 - insertions per block) / 192 samples a cycle (interface notes, section Throughput and the ring bound); above it the ring drops beats and counts them.
 
 ## Tools
 
@@ -48,10 +58,12 @@ The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, 
 ## Use
 
 ```
-make test          # the test command: lint, model tests, sign-off lock/design/bench/mutants,
-                   # flow through global placement, floorplan check, early sign-off
+make test          # the test command (CI): lint, model tests, sign-off lock, design, bench,
+                   # coverage and mutants, the flow through global placement, the floorplan
+                   # check and its failing cases, early sign-off
+make signoff       # the flow to GDS, the whole sign-off (--record), and the own checks
 make dplace        # the flow through detailed placement, in build/mukdahan_fdr
-make picture       # runs/6_dplace.png from the placed database
+make picture       # a layout picture of a database (PICTURE_STAGE)
 tb/run_bench.sh    # the top-level testbench alone, with Verilator
 ```
 
