@@ -226,8 +226,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[regexp {^M([0-9]+)$} [[$shape getTechLayer] getName] -> level] && $level > 7} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [regexp {^M([0-9]+)$} [$layer getName] -> level] && $level > 7} {
       incr high_wires
     }
   }
@@ -284,25 +287,34 @@ proc clock_root {iterm} {
   return ""
 }
 
-# The flop whose SI a net reaches, through buffers and inverters.
-proc next_flop {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set found ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        set found [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+# The flop whose SI a net reaches, through buffers and inverters. Every
+# branch is followed, since hold buffers on a chain link share the flop's
+# output with the functional logic.
+proc next_flop {net {depth 0}} {
+  if {$depth > 16} {
+    return ""
+  }
+  set repeaters {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend repeaters $inst
+    }
+  }
+  foreach inst $repeaters {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        set found [next_flop [$term getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
       }
     }
-    if {$found eq "" || $found eq "NULL"} {
-      return ""
-    }
-    set net $found
   }
   return ""
 }

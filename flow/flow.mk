@@ -78,9 +78,10 @@ CTS_SETTINGS         := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_
 # The filler placer matches each gap's threshold implant to its neighbours
 # (DPL-0050 without), so fill and decap cells come in all three thresholds.
 ROUTING_ADJUSTMENT := 0.25
+SLEW_MARGIN        := 15
 FILL_CELLS         := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
-ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS SETUP_MARGIN HOLD_MARGIN
 
 # LIBRARIES AT THE FAST CORNER
 # Only the stages from the clock tree on time both corners.
@@ -98,7 +99,7 @@ GDS_SETTINGS    := CELL_GDS GDS_ALLOW_EMPTY
 FLOW_VARIABLES := DESIGN THREADS RESULT REPORTS PLATFORM RTL_FILES FLOW_SDC CELL_LIBS MACRO_LIBS \
   TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) \
   $(PLACE_SETTINGS) $(REPAIR_SETTINGS) MAX_ROUTING_LAYER \
-  CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
+  CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS
 FLOW_ENV := $(foreach variable,$(FLOW_VARIABLES),$(variable)='$(strip $($(variable)))')
 FLOW_DIR := flow
 OPENROAD := openroad -no_init -no_splash -exit
@@ -192,10 +193,9 @@ $(STAMPS)/droute: $(RESULT)/9_groute.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,c
 $(RESULT)/10_droute.odb: $(STAMPS)/droute
 	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/droute.tcl,droute)
 
-# The final stage times the routed layout on extracted parasitics, repairs
-# hold by ECO where it misses, and writes final.odb, .def, .v, .sdc and .spef.
-$(STAMPS)/final: $(RESULT)/10_droute.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl extract.tcl final.tcl) FORCE
-	$(call stamp,HOLD_MARGIN FILL_CELLS MAX_ROUTING_LAYER)
+# final.odb, .def, .v, .sdc and .spef come out of one stage.
+$(STAMPS)/final: $(RESULT)/10_droute.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl final.tcl) FORCE
+	$(call stamp,)
 $(RESULT)/final.odb: $(STAMPS)/final
 	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/final.tcl,final)
 
@@ -219,9 +219,9 @@ check-floorplan: $(RESULT)/2_floorplan.odb $(RESULT)/4_place.odb
 	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/4_place.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
-# The same check on the stitched chains.
-check-scan: $(RESULT)/2_floorplan.odb $(RESULT)/7_stitch.odb
-	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/7_stitch.odb \
+# The same check on the final database, chains and hold buffers included.
+check-scan: $(RESULT)/2_floorplan.odb $(RESULT)/final.odb
+	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/final.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
 # The check must reject each damaged copy that the cases make.

@@ -14,8 +14,10 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Extraction put the slew of a 65-load select net 27 ps over the 320 ps limit
+# that repair_design had met on these estimates, so it keeps a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -repair_tns 100 -max_buffer_percent 40
 global_route -start_incremental
