@@ -8,7 +8,7 @@ Mukdahan-FDR is the fractional resampler and timing interpolator of one receive 
 
 ## Status
 
-The design is **not signed off**. Every stage from RTL to GDS exists and `make signoff` runs the whole sign-off and the project's own checks. The first routed run (run 3, RTL of commit 4550887) went through the whole sign-off: 21 checks passed and 8 failed, each traced to a cause that later commits fix (runs/route_run3.rst). Run 5, on the frozen RTL (commit ef4fe11) with those fixes, had reached detailed routing with no violation when this README was written; its extraction, sign-off and own checks have not finished, so no figure below comes from it past global routing.
+The design is **not signed off**. Every stage from RTL to GDS exists, and `make signoff` runs the whole sign-off and the project's own checks. Run 5, on the frozen RTL (commit ef4fe11) with the flow of commit f12fd13 less its 15% slew margin at global route (added after the run, not yet run), gave SIGNOFF FAIL with 26 checks passed and two misses, both now in signoff/pending with their figures: hold -13.5 ps at SS (-8.1 ps at FF) on one endpoint, scan_in[6] into chain 6, and the slew of 21 pins of one 65-load net (0.347 ns against 0.32 ns). With those rows a whole run should end SIGNOFF OPEN; that has not been run. Two own checks also miss (signoff/pending): own-scan-timing (hold -4.8 ps at SS) and own-fourstate (scan_out unknown after reset). The first routed run (run 3, before the freeze) is in runs/route_run3.rst.
 
 RTL freeze: commit ef4fe11. The frozen RTL synthesizes to 33,153 cells and 7,087 um2 (4,559 um2 of cells, 2,528 um2 of macros); the core is 139.104 x 99.360 um (1.4:1, 13,821 um2), the die 141.264 x 101.520 um (14,341 um2), 51.6% utilization at the floorplan. The table column, not the 52%, sets the height (specification, section Floorplan).
 
@@ -16,7 +16,7 @@ RTL freeze: commit ef4fe11. The frozen RTL synthesizes to 33,153 cells and 7,087
 |---|---|---|---|
 | core clock, setup at SS with OCV | 888 ps | +10.9 ps extracted (func, SS) | run 3, 4550887 RTL |
 | hold at SS and FF | met | func: +2.2 ps at FF, +19.9 ps at SS; shift: -60.7 ps at SS on rst_n into its synchronizer (SDC since fixed) | run 3 |
-| core clock after the freeze | 888 ps | -6.5 ps setup, -5.1 ps hold (FF) at global route, before the hold repair of the final stage | run 5, ef4fe11 |
+| core clock after the freeze | 888 ps | setup +21.3 ps at SS extracted; hold -13.5 ps at SS, -8.1 ps at FF on scan_in[6] only | run 5 sign-off, ef4fe11 |
 | fabric clock | 2.5 ns | +781 ps | run 3 |
 | cells | about 48,000 (ceiling 96,000) | 33,153 synthesized; 41,848 placed with scan, tree and hold buffers (run 3) | freeze, ef4fe11 |
 | LANES | planned 4, 2 to 4 | 4 | trial-1 |
@@ -27,9 +27,9 @@ RTL freeze: commit ef4fe11. The frozen RTL synthesizes to 33,153 cells and 7,087
 | outline | 1.4:1, long edges north and south | 1.400 | run 3, own-outline |
 | utilization at the start | 52% | 51.6% at freeze (table column sets the height) | freeze, ef4fe11 |
 | SLVT share | at most 35% of cells | 2.2% | run 3 netlist, own-slvt |
-| static IR drop | 3% per rail | 1.31% (9.2 mV) with 76.4 mW | run 3 sign-off |
+| static IR drop | 3% per rail | 1.32% with 76.4 mW | run 5 sign-off |
 | signal layers | M1 to M7, power M8 and M9 | held by the flow and by sign-off's routing check | run 3 |
-| DRC and LVS | none beyond a stock block | drc pass (22,423 stock markers), lvs pass; 2 router markers at stacked tables (fixed by a 0.2 um gap since) | run 3 |
+| DRC and LVS | none beyond a stock block | drc pass (23,183 stock markers), lvs pass, 0 router markers | run 5 sign-off |
 | stall setup at SS without exceptions | met | +207.6 ps from eq_ready, +269.6 ps from te_smp_ready, +110.3 ps from stall_q; no exception covers them | run 3, own-stall |
 | scan shift hold with scan_en free | met | SS +20.7 ps, FF +3.1 ps, no unclocked scan flop | run 3, own-scan-timing |
 | random stalls and drift, bit-exact | no lost or repeated bin | passes on RTL (`+test=stalls`, two seeds); on the run 3 netlists through sign-off's gatesim except core_reset (fixed in ef4fe11) | bench, ef4fe11 |
@@ -42,10 +42,9 @@ RTL freeze: commit ef4fe11. The frozen RTL synthesizes to 33,153 cells and 7,087
 - Constraints by mode; the flow from synthesis to GDS; `make signoff` with the own checks; CI with coverage.
 
 ### Open
-- Run 5's extraction, GDS, sign-off and own checks. The figures of run 3 rest on an RTL before the freeze.
+- Run 5's two sign-off misses and two own-check misses (signoff/pending); the slew margin added after run 5 has not been run.
 - own-fourstate: on the run 3 netlist, scan_out is unknown after reset in functional mode, because seven of the eight chains end on a datapath flop without reset.
 - own-scan-shift and own-fourstate on the netlist: the run 3 netlist gave scan-enable buffers the names of their nets, which Icarus refuses; the stitch stage's names need a fix before those checks run on it.
-- The floorplan check crashes on a routed database and follows only one repeater per net in its chain trace; the own checks use their own tracer.
 - Surviving mutants with no test at the ports: the command lane registers (loaded only while AHB wait states hold their source), the table-busy term of te_bin_ready (redundant while the delay FIFO is empty), the core's IDLE command-copy condition, and the counter carries into bits 16 and 24 (no run reaches 65,536 slips or 2^24 drops).
 - LANES = 2 is linted and not simulated (the bench cannot override the parameter).
 - The ring model returns the old word on a same-word read and write; the start condition of 264 samples keeps the two apart, and no run checks ring addresses directly.
