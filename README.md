@@ -43,8 +43,7 @@ RTL freeze: commit ef4fe11. The frozen RTL synthesizes to 33,153 cells and 7,087
 
 ### Open
 - Run 5's two sign-off misses and two own-check misses (signoff/pending); the slew margin added after run 5 has not been run.
-- own-fourstate: on the run 3 netlist, scan_out is unknown after reset in functional mode, because seven of the eight chains end on a datapath flop without reset.
-- own-scan-shift and own-fourstate on the netlist: the run 3 netlist gave scan-enable buffers the names of their nets, which Icarus refuses; the stitch stage's names need a fix before those checks run on it.
+- own-fourstate: on the run 3 and run 5 netlists, scan_out is unknown after reset in functional mode, because seven of the eight chains end on a datapath flop without reset.
 - Surviving mutants with no test at the ports: the command lane registers (loaded only while AHB wait states hold their source), the table-busy term of te_bin_ready (redundant while the delay FIFO is empty), the core's IDLE command-copy condition, and the counter carries into bits 16 and 24 (no run reaches 65,536 slips or 2^24 drops).
 - LANES = 2 is linted and not simulated (the bench cannot override the parameter).
 - The ring model returns the old word on a same-word read and write; the start condition of 264 samples keeps the two apart, and no run checks ring addresses directly.
