@@ -46,6 +46,14 @@ set die [$block getDieArea]
 # OUTLINE
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - 1.4) <= 0.01}] [format "core aspect %.3f is 1.4:1 with the long edges north and south" $aspect]
+result [expr {[$core dx] == round($::env(CORE_WIDTH) * $dbu) && [$core dy] == round($::env(CORE_HEIGHT) * $dbu)}] \
+  [format "core %.3f x %.3f um is the frozen %s x %s um" [microns [$core dx]] [microns [$core dy]] \
+    $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
+result [expr {[$core xMin] - [$die xMin] == $margin && [$die xMax] - [$core xMax] == $margin &&
+  [$core yMin] - [$die yMin] == $margin && [$die yMax] - [$core yMax] == $margin}] \
+  [format "die %.3f x %.3f um leaves the %s um margin on every side" [microns [$die dx]] [microns [$die dy]] \
+    $::env(CORE_MARGIN)]
 
 # MACROS
 set macros {}

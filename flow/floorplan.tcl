@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CORE SIZE
-# Cells and macros of the synthesized netlist fill the core to the target
-# utilization, in a rectangle whose long edges lie north and south.
+# The core was fixed at RTL freeze, so a later netlist change cannot move the
+# outline. Utilization is reported against it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,30 +22,13 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-set core_height [expr {sqrt($core_area / $::env(ASPECT))}]
-
-# Each SRAM column stands flush with the north edge and must leave a full
-# channel to the south edge, so a small netlist gets a taller core than its
-# utilization asks for.
-foreach master_name {fakeregfile_128x64 fakeram7_256x32} {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      incr count
-    }
-  }
-  set height [expr {double([[[ord::get_db] findMaster $master_name] getHeight]) / $dbu}]
-  set pairs [expr {ceil($count / 2.0)}]
-  set column [expr {$pairs * $height + ($pairs - 1) * $::env(MACRO_STACK_GAP) + $::env(MACRO_CHANNEL)}]
-  if {$column > $core_height} {
-    puts [format "The %s column needs a core of %.1f um height, above the %.1f um of the utilization" \
-      $master_name $column $core_height]
-    set core_height $column
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "core side $size um is not a whole number of $step um steps"
   }
 }
-set core_height [expr {$row_height * ceil($core_height / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $::env(ASPECT) / $site_width)}]
 set margin $::env(CORE_MARGIN)
 puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $cell_area $macro_area \
   $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

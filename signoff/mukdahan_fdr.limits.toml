@@ -111,3 +111,10 @@ max = 64
 [[goal]]
 figure = "bench_rotator_block_cycles"   # mean cycles per block on eq, workload run
 max = 64
+
+# OUTLINE AT RTL FREEZE
+# 52% utilization of the frozen netlist in a 1.4:1 core, with the table column
+# setting the height: core 139.104 x 99.360 um, die 141.264 x 101.520 um.
+[[goal]]
+figure = "die_area_um2"
+max = 14342
