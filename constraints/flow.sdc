@@ -13,3 +13,16 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk -max $core_scan_budget [get_ports scan_en]
 set_input_delay -clock clk -min 0 [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# FANOUT
+# Select and stall nets of up to 72 loads spread across the lanes, and one of
+# them, driven by a single BUFx10, broke the 320 ps slew limit once extracted.
+# Repair splits every net above 32 loads into a buffered tree.
+set_max_fanout 32 [current_design]
+
+# SCAN OUTPUT GATES
+# Each scan output leaves through an AND with scan_en. With the enable free,
+# the flow would time scan_en into scan_out at the functional periods, a path
+# that exists only in shift, where sign-off times it at 10 ns. In functional
+# mode sign-off holds scan_en low and the path is constant.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]

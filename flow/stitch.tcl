@@ -244,6 +244,7 @@ set enable_pins {}
 set buffer_master [$db findMaster [lindex $::env(FEED_BUFFER) 0]]
 set scan_en [[$block findBTerm scan_en] getNet]
 set ties [lmap inst [$block getInsts] {expr {[string match scan_tie_* [$inst getName]] ? $inst : [continue]}}]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   # Scan input buffer beside its pin
@@ -274,16 +275,26 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
   }
 
-  # Scan output through the buffer that drove the tied-low port
+  # Scan output through an AND with scan_en, then the buffer that drove the
+  # tied-low port. Most chains end on datapath flops without reset, and the
+  # gate holds scan_out low in functional mode, as the RTL ties it.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set driver [driver_of $out_net]
   if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     error "scan_out\[$chain\] is not driven by a buffer"
   }
   set out_buffer [$driver getInst]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_en
+  [$gate findITerm Y] connect $gated_net
+  lassign [center $out_buffer] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   set old_net [[input_of $out_buffer] getNet]
   [input_of $out_buffer] disconnect
-  [input_of $out_buffer] connect $net
+  [input_of $out_buffer] connect $gated_net
   if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
     odb::dbNet_destroy $old_net
   }

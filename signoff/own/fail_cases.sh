@@ -8,7 +8,9 @@ expect() {
   local name=$1 symptom=$2
   shift 2
   local log=$OWN/logs/case_$name.log
-  if $MAKE -s "$@" > "$log" 2>&1; then
+  # Each case writes its results under its own folder, so that it never
+  # overwrites those of the check's real run.
+  if $MAKE -s "$@" OWN="$cases/results_$name" > "$log" 2>&1; then
     echo "case $name: FAIL, $1 passed a damaged input"
     failures=$((failures + 1))
   elif ! grep -qF -- "$symptom" "$log"; then

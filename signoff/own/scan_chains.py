@@ -8,6 +8,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S"
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+# The AND that holds each scan output low unless scan_en is high
+OUTPUT_GATE = re.compile(r"^AND2")
 CHAINS = 8
 
 
@@ -140,11 +142,28 @@ def main():
             cell, name, pin, pins = drivers[net]
             if SCAN_FLOP.match(cell) and pin == "QN":
                 return "flop", name, inverters
+            if OUTPUT_GATE.match(cell):
+                enables = [other for other in ("A", "B") if source_port(pins.get(other)) == "scan_en"]
+                if len(enables) != 1:
+                    return "logic", name, inverters
+                net = pins.get("B" if enables[0] == "A" else "A")
+                continue
             if not REPEATER.match(cell):
                 return "logic", name, inverters
             inverters += bool(INVERTER.match(cell))
             net = input_net(pins)
         return "port", net, inverters
+
+    # The port behind a net's buffers, if any
+    def source_port(net):
+        while net is not None and net not in inputs:
+            if net not in drivers:
+                return None
+            cell, name, pin, pins = drivers[net]
+            if not REPEATER.match(cell) or INVERTER.match(cell):
+                return None
+            net = input_net(pins)
+        return net
 
     # Forward from a net to the scan inputs and scan outputs behind its repeaters
     def targets(net):
