@@ -9,10 +9,13 @@ estimate_parasitics -placement
 
 # CLOCK TREES
 # Each SRAM clock pin hangs alone behind its own clock gate, so the SRAMs sit
-# on the register tree and no separate macro tree is built.
+# on the register tree and no separate macro tree is built. The builder's own
+# latency balancer is left out: it padded every branch with delay buffers
+# until the flops sat at 450 ps at the slow corner, 100 ps past the latest
+# branch, which then needed no padding at all.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -no_insertion_delay
 
 # SRAM CLOCK GATES
 # Each SRAM clock pin is alone behind its gate, which the tree builder leaves
@@ -28,6 +31,146 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst swapMaster $sram_gate_master
   }
 }
+
+# BRANCH BALANCING
+# Each branch root, a clock gate's output or a net that feeds only ungated
+# registers, gets a chain of delay buffers that brings the mean arrival of its
+# registers to that of the latest branch. Ungated registers that share a leaf
+# net with a clock gate are moved behind a chain of their own.
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies [dict get [::clock_arrival::latencies] clk]
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock nets from a pin's net up to the port, and the nearest clock gate
+proc clock_path {net} {
+  set path {}
+  set gate ""
+  while {$net ne "NULL"} {
+    lappend path $net
+    set driver [clock_driver $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      if {$gate eq ""} {
+        set gate [$cell getName]
+      }
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      set net [[lindex [lmap term [$cell getITerms] {
+        expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}
+      }] 0] getNet]
+    }
+  }
+  return [list $path $gate]
+}
+
+# Each net's cone holds the branches below it. The SRAM clocks stay early,
+# which their read paths and their inputs' hold need, but they mark the cones
+# too, so that no branch root lies above an SRAM clock gate.
+set branch_of {}
+set cone {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    foreach net [lindex [clock_path $net] 0] {
+      dict set cone [$net getName] "sram [$inst getName]" 1
+    }
+  }
+}
+dict for {pin corners} $latencies {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  lassign [clock_path [[sta::sta_to_db_pin $pin] getNet]] path gate
+  set group [expr {$gate eq "" ? "ungated" : $gate}]
+  foreach net $path {
+    dict set cone [$net getName] $group 1
+  }
+  dict set branch_of $pin [list $group $path [dict get $corners slow]]
+}
+
+# Branch roots: the highest net on a register's path whose cone holds its group alone
+set roots {}
+set root_pins {}
+dict for {pin entry} $branch_of {
+  lassign $entry group path time
+  set root ""
+  foreach net $path {
+    if {[dict size [dict get $cone [$net getName]]] == 1} {
+      set root $net
+    } else {
+      break
+    }
+  }
+  # A leaf net shared with a clock gate: the group's pins on it form the root
+  if {$root eq ""} {
+    set root_name "[[lindex $path 0] getName]|$group"
+    dict lappend root_pins $root_name $pin
+  } else {
+    set root_name [$root getName]
+  }
+  dict lappend roots $root_name $time
+}
+
+set target 0.0
+dict for {name times} $roots {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set root_mean $name $mean
+  set target [expr {max($target, $mean)}]
+}
+puts [format "%d branch roots, latest mean arrival %.1f ps at the slow corner" [dict size $roots] [expr {$target * 1e12}]]
+
+# Chains of the delay buffer, whose delay at the slow corner is the step
+set buffer_cell $::env(CLOCK_DELAY_BUFFER)
+set step [expr {$::env(CLOCK_DELAY_STEP) * 1e-12}]
+set inserted 0
+dict for {name mean} $root_mean {
+  set count [expr {int(round(($target - $mean) / $step))}]
+  if {$count <= 0} continue
+  lassign [split $name |] net_name
+  set net [$block findNet $net_name]
+  set driver [clock_driver $net]
+  if {$driver eq ""} {
+    error "branch root $net_name has no driving cell"
+  }
+  set box [[$driver getInst] getBBox]
+  set location [list [expr {double([$box xMin]) / 1000}] [expr {double([$box yMin]) / 1000}]]
+  # Each buffer goes between the previous one and the loads, found from one
+  # load pin. A chain for a clock gate's branch goes ahead of the gate, so
+  # that the gate's clock comes later and its enable gains the chain's delay.
+  set gate [$driver getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    dict set root_pins $name [get_pins "[$gate getName]/CLK"]
+  }
+  if {[dict exists $root_pins $name]} {
+    set pins [dict get $root_pins $name]
+    set probe [sta::sta_to_db_pin [lindex $pins 0]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+      -buffer_name "clock_delay_${inserted}" -net_name "clock_delay_${inserted}"
+    incr inserted
+    incr count -1
+  } else {
+    set probe [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$probe getNet] getName]] -location $location \
+      -buffer_name "clock_delay_${inserted}" -net_name "clock_delay_${inserted}"
+    incr inserted
+  }
+}
+puts "Branch balancing inserted $inserted delay buffers"
 detailed_placement
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -52,6 +195,7 @@ global_connect
 estimate_parasitics -placement
 tee -quiet -file $reports/cts_skew.rpt {report_clock_skew -setup -digits 1}
 tee -quiet -append -file $reports/cts_skew.rpt {report_clock_skew -hold -digits 1}
+tee -quiet -append -file $reports/cts_skew.rpt {report_clock_latency -clock clk -digits 1}
 check_supplies
 check_constraints cts
 report_stage cts

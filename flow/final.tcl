@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 10_droute.odb
+# Constraints are read once the extracted tree is timed, since the port
+# budgets count from its mean arrival, as in sign-off.
+read_db $result/11_eco.odb
 
 # HAND-OFF FILES
 # The database and the DEF are written before extraction, which drops the
@@ -9,7 +11,6 @@ load_stage 10_droute.odb
 write_db $result/final.odb
 write_def $result/final.def
 write_verilog $result/final.v
-write_sdc -no_timestamp $result/final.sdc
 
 # PARASITICS
 # The platform gives M8 and M9 no resistance, which stops the power grid
@@ -23,6 +24,8 @@ write_spef $result/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $result/final.spef
 }
+read_constraints
+write_sdc -no_timestamp $result/final.sdc
 
 # POWER GRID
 # The flow's own drop estimate, with vectorless activity, is a report only.

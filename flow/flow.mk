@@ -76,8 +76,16 @@ REPAIR_SETTINGS    := SETUP_MARGIN
 CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE     := 20
 CTS_CLUSTER_DIAMETER := 30
-HOLD_MARGIN          := 10
-CTS_SETTINGS         := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+# In run 5, hold at global route read 11.8 ps better than extracted on 95% of
+# the slow corner's endpoints under 30 ps, and 3.2 ps at the fast corner, so
+# repair keeps 15 ps. The one port path that moved by 40 ps is left to the
+# post-route ECO, which times extracted parasitics.
+HOLD_MARGIN          := 15
+# Branch balancing uses chains of this buffer, about 24 ps each at the slow corner.
+CLOCK_DELAY_BUFFER   := BUFx12_ASAP7_75t_L
+CLOCK_DELAY_STEP     := 24
+CTS_SETTINGS         := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP \
+  SETUP_MARGIN HOLD_MARGIN
 
 # ROUTING AND FILL
 # The filler placer matches each gap's threshold implant to its neighbours
@@ -87,6 +95,13 @@ SLEW_MARGIN        := 15
 FILL_CELLS         := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS SETUP_MARGIN HOLD_MARGIN
+
+# HOLD ECO
+# Hold is repaired once more on the routed block's extracted parasitics, where
+# the port budgets come from the extracted tree as in sign-off. In run 5 the
+# flow read such a path 0.5 ps better than sign-off did.
+HOLD_ECO_MARGIN := 5
+ECO_SETTINGS    := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS HOLD_ECO_MARGIN
 
 # LIBRARIES AT THE FAST CORNER
 # Only the stages from the clock tree on time both corners.
@@ -104,7 +119,7 @@ GDS_SETTINGS    := CELL_GDS GDS_ALLOW_EMPTY
 FLOW_VARIABLES := DESIGN THREADS RESULT REPORTS PLATFORM RTL_FILES FLOW_SDC CELL_LIBS MACRO_LIBS \
   TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) \
   $(PLACE_SETTINGS) $(REPAIR_SETTINGS) MAX_ROUTING_LAYER \
-  CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS
+  CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP HOLD_MARGIN ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS HOLD_ECO_MARGIN
 FLOW_ENV := $(foreach variable,$(FLOW_VARIABLES),$(variable)='$(strip $($(variable)))')
 FLOW_DIR := flow
 OPENROAD := openroad -no_init -no_splash -exit
@@ -129,7 +144,7 @@ define run_stage
 	@echo "$(2): done in $$(cat $(LOGS)/$(2).time)"
 endef
 
-.PHONY: synth floorplan scan place repair dplace stitch cts groute droute final gds flow-ci \
+.PHONY: synth floorplan scan place repair dplace stitch cts groute droute eco final gds flow-ci \
   check-floorplan check-floorplan-fails check-scan FORCE
 FORCE:
 
@@ -143,6 +158,7 @@ stitch: $(RESULT)/7_stitch.odb
 cts: $(RESULT)/8_cts.odb
 groute: $(RESULT)/9_groute.odb
 droute: $(RESULT)/10_droute.odb
+eco: $(RESULT)/11_eco.odb
 final: $(RESULT)/final.odb
 gds: $(RESULT)/final.gds
 flow-ci: place
@@ -198,8 +214,13 @@ $(STAMPS)/droute: $(RESULT)/9_groute.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,c
 $(RESULT)/10_droute.odb: $(STAMPS)/droute
 	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/droute.tcl,droute)
 
+$(STAMPS)/eco: $(RESULT)/10_droute.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl eco.tcl) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+$(RESULT)/11_eco.odb: $(STAMPS)/eco
+	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/eco.tcl,eco)
+
 # final.odb, .def, .v, .sdc and .spef come out of one stage.
-$(STAMPS)/final: $(RESULT)/10_droute.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl final.tcl) FORCE
+$(STAMPS)/final: $(RESULT)/11_eco.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl final.tcl) FORCE
 	$(call stamp,)
 $(RESULT)/final.odb: $(STAMPS)/final
 	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/final.tcl,final)

@@ -1,4 +1,3 @@
-# A picture of the block from a database, with cells and macros and no wires.
 read_db $::env(PICTURE_DB)
 
 set block [ord::get_db_block]
@@ -10,13 +9,18 @@ set area [list [$block dbuToMicrons [$die xMin]] [$block dbuToMicrons [$die yMin
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible false
-if {[info exists ::env(PICTURE_LAYERS)]} {
+# Routing on the named layers, signal and clock nets alone
+if {[info exists ::env(PICTURE_LAYERS)] && $::env(PICTURE_LAYERS) ne ""} {
   foreach layer $::env(PICTURE_LAYERS) {
     gui::set_display_controls "Layers/$layer" visible true
+  }
+  foreach kind {Signal Clock} {
+    gui::set_display_controls "Nets/$kind" visible true
   }
 }
 

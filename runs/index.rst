@@ -64,3 +64,25 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 41,848
      - 5,606
      - route_run3
+   * - run 5
+     - ef4fe11 RTL, flow f12fd13
+     - detailed route and sign-off
+     - 21.3
+     - 0
+     - -13.5 (SS), -8.1 (FF), scan_in[6] into chain 6
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 40,895
+     - 5,534
+     - run5
+   * - run 6
+     - ef4fe11 RTL, flow 7f5bf07
+     - detailed route and sign-off
+     - 16.8
+     - 0
+     - -2.9 (SS), +0.4 (FF), scan_in[6] into chain 6
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 41,178
+     - 5,550
+     - run6

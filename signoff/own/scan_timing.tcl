@@ -62,6 +62,9 @@ foreach clock {clk hclk} {
 set scan_budget [expr {0.30 * [get_property [get_clocks clk] period]}]
 set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+# scan_en also opens the AND ahead of each scan output. That path changes only
+# as a shift starts or ends, like every SE pin, and it is not a shift path.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 load_parasitics
 
 # SCAN FLOPS
