@@ -11,16 +11,21 @@ export THREADS
 include model/model.mk
 include flow/flow.mk
 include signoff/own_checks.mk
+include flow/views.mk
+include tb/bench.mk
 
 .PHONY: help test ci lint bench signoff-bench signoff-early signoff check-floorplan picture
 
 help:
 	@echo "make test        CI's test command: model tests, sign-off function groups, flow to global placement, early sign-off"
 	@echo "make bench       the testbench through signoff (lock, design, bench)"
+	@echo "make bench-lanes2  the testbench at LANES = 2 against the model's LANES = 2 vectors"
+	@echo "make bench-carries OVERFLOW_BEATS past 2^24, a run of about 21 million cycles"
 	@echo "make flow-ci     synthesis, floorplan, scan swap and global placement"
 	@echo "make dplace      the flow through detailed placement"
 	@echo "make gds         the flow through routing to final.odb and final.gds"
 	@echo "make signoff     the flow to GDS, every sign-off check, and OWN_CHECKS"
+	@echo "make views       hand-off views from the routed database, each read back once"
 
 # LINT AT BOTH LANE COUNTS
 RTL_LIST = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
@@ -67,7 +72,9 @@ signoff:
 
 # LAYOUT PICTURE
 # The GUI needs a display, which xvfb-run gives.
-PICTURE_STAGE ?= 6_dplace
+# The routed picture shows the top signal layer over the cells, without fill.
+PICTURE_STAGE  ?= final
+PICTURE_LAYERS ?= M7
 picture: $(BUILD)/mukdahan_fdr/$(PICTURE_STAGE).odb
-	PICTURE_DB=$< PICTURE_PNG=$(CURDIR)/runs/$(PICTURE_STAGE).png PICTURE_WIDTH=600 \
+	PICTURE_DB=$< PICTURE_PNG=$(CURDIR)/runs/$(PICTURE_STAGE).png PICTURE_WIDTH=600 PICTURE_LAYERS='$(PICTURE_LAYERS)' \
 	  xvfb-run -a openroad -gui -no_init flow/picture.tcl

@@ -67,7 +67,9 @@
       "+test=overflow +seed=7",
       "+test=stall_drops +seed=8",
       "+test=ahb +seed=9",
-      "+test=vectors +seed=10"
+      "+test=vectors +seed=10",
+      "+test=slow_core +seed=11 +clk_ns=4.3",
+      "+test=counter_carries +seed=12 +clk_ns=0.3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,7 +53,8 @@ def pack_beat(words):
     return beat
 
 
-def unpack_beat(beat, lanes=LANES):
+def unpack_beat(beat, lanes=None):
+    lanes = LANES if lanes is None else lanes
     return [(beat >> (32 * lane)) & 0xFFFFFFFF for lane in range(lanes)]
 
 
@@ -357,8 +358,8 @@ class CrossingBus:
 
 # REGISTERS
 
-def id_value(lanes=LANES):
-    return 0x46445200 | lanes
+def id_value(lanes=None):
+    return 0x46445200 | (LANES if lanes is None else lanes)
 
 
 # offset: name, access, reset value (None where it is not fixed), writable bits
@@ -397,3 +398,16 @@ def status_value(core_reset, core_idle, busy):
 def next_table_addr(table_addr):
     index = (table_addr + 1) & 0xFF
     return (table_addr & ~0xFF) | index
+
+
+# LANE COUNT
+
+def configure(lanes):
+    """Sets the lane count for every function and class above (2 or 4)."""
+    global LANES, BLOCK_BEATS, WRITE_MARGIN
+    if lanes not in (2, 4):
+        raise ValueError("LANES must be 2 or 4")
+    LANES = lanes
+    BLOCK_BEATS = BLOCK_SAMPLES // lanes
+    WRITE_MARGIN = 2 * lanes
+    REGISTERS[0x000] = ("ID", "RO", id_value(lanes), 0)

@@ -4,15 +4,17 @@ Usage
 -----
     python3 model/gen_vectors.py --out tests/cases     write every file
     python3 model/gen_vectors.py --check tests/cases   compare, exit 1 on a difference
+    add --lanes 2 for the LANES = 2 build (see below)
 
 Every file is plain text for $readmemh. It begins with comment lines (``//``),
 then holds one hex value per line, without prefix, all of one width:
 8 digits for 32-bit words and 32 digits for 128-bit beats. A beat carries
 lane 3 in its first 8 digits and lane 0 in its last 8 (lane j is bits
-[32j+31:32j]). A sample or bin word is {Q[15:0], I[15:0]}, an eq word is
-{im[15:0], re[15:0]}. Signed 32-bit values are two's complement. A tc value
-is sign-extended to 32 bits, and its low 24 bits go on tc_data. The paths
-below are relative to the project root.
+[32j+31:32j]). At LANES = 2 a beat has 16 digits, lane 1 first. A sample
+or bin word is {Q[15:0], I[15:0]}, an eq word is {im[15:0], re[15:0]}.
+Signed 32-bit values are two's complement. A tc value is sign-extended to
+32 bits, and its low 24 bits go on tc_data. The paths below are relative
+to the project root.
 
 Every case assumes a core just out of reset (A, C, w, p and the counters 0)
 and a bench that keeps the input rate within the ring's bound, so that no
@@ -85,14 +87,24 @@ the phase-rounding ties (mu = +-2^29 ties at every odd ks, mu = 2^22 * odd at
 ks = -128) and 2^31 - 256. Segment 1 has drift -1, so that mu = 2^31 - 1
 and values with any low byte can be reached. Its lane tables differ: lane
 0 is the standard table, lane 1 has entries of -32768, lane 2 has entries
-of 0.5 and 0.25 that make rounding ties, lane 3 is random. The bins include
-full-scale values that saturate.
+of 0.5 and 0.25 that make rounding ties, lane 3 is random. At LANES = 2 the
+tie table comes first, so that lanes 0 and 1 hold the ties and the limits.
+The bins include full-scale values that saturate.
 
 drift_* has one segment with drift +0.25 (0x40000000), the standard table
 in every lane, and a correction schedule that first leaves the drift alone
 (insertions), then pulls it below zero with saturating corrections
 (deletions), then mixes both. Its bins are its te_smp beats (a loopback
 transform engine).
+
+LANES = 2
+---------
+With --lanes 2 the model runs with two lanes, a block is 128 beats of two
+samples, and the files are lanes2_regs_reset.hex and the rot and drift cases
+as lanes2_rot_* and lanes2_drift_*, in the formats above. A tables file
+still holds four lane tables, of which lanes 0 and 1 are loaded. Where the
+text above says 64 beats a block, read 128. There is no full-rate case at
+LANES = 2.
 
 Full-rate insertion case: fullrate_*
 ------------------------------------
@@ -148,7 +160,7 @@ def word_lines(values):
 
 
 def beat_lines(values):
-    return ["%032x" % value for value in values]
+    return ["%0*x" % (8 * fm.LANES, value) for value in values]
 
 
 def hex_file(description, lines):
@@ -230,6 +242,9 @@ def rot_tables(rng):
         else:
             ties.append(fm.pack_sample(0x2000, 0x4000))
     noise = [rng.getrandbits(32) for _ in range(fm.TABLE_WORDS)]
+    if fm.LANES == 2:
+        # Only lanes 0 and 1 exist, and they need the tables that make ties and limits.
+        return [ties, extreme, standard, noise]
     return [standard, extreme, ties, noise]
 
 
@@ -558,7 +573,13 @@ def common_files():
     }
 
 
-def all_files():
+def all_files(lanes=4):
+    fm.configure(lanes)
+    if lanes != 4:
+        files = {"regs_reset.hex": common_files()["regs_reset.hex"]}
+        files.update(block_case_files(rot_case()))
+        files.update(block_case_files(drift_case()))
+        return {"lanes%d_%s" % (lanes, name): text for name, text in files.items()}
     files = common_files()
     files.update(block_case_files(rot_case()))
     files.update(block_case_files(drift_case()))
@@ -571,8 +592,9 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--out", metavar="DIR")
     action.add_argument("--check", metavar="DIR")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4)
     args = parser.parse_args()
-    files = all_files()
+    files = all_files(args.lanes)
 
     if args.out:
         os.makedirs(args.out, exist_ok=True)

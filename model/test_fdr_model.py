@@ -526,5 +526,33 @@ class Registers(unittest.TestCase):
         self.assertEqual(fm.status_value(False, True, False), 2)
 
 
+class TwoLanes(unittest.TestCase):
+    def setUp(self):
+        fm.configure(2)
+
+    def tearDown(self):
+        fm.configure(4)
+
+    def test_full_rate_blocks_and_sample_order(self):
+        core = fm.Core(compute_eq=False)
+        sent = 0
+        for edge in range(1200):
+            valid = edge % 4 != 3
+            data = fm.pack_beat([2 * sent + lane for lane in range(2)]) if valid else 0
+            core.edge(1, 0, False, valid, data)
+            sent += valid
+        starts = [block["edge"] for block in core.blocks]
+        self.assertEqual([later - earlier for earlier, later in zip(starts, starts[1:])], [128] * (len(starts) - 1))
+        self.assertEqual([block["p"] for block in core.blocks[:3]], [0, 192, 384])
+        self.assertEqual(fm.unpack_beat(core.smp_beats[128 + 5]["data"]), [202, 203])
+        self.assertTrue(core.smp_beats[127]["last"])
+        self.assertFalse(core.smp_beats[128]["last"])
+
+    def test_write_limit_and_id(self):
+        self.assertEqual(fm.WRITE_MARGIN, 4)
+        self.assertEqual(fm.BLOCK_BEATS, 128)
+        self.assertEqual(fm.REGISTERS[0x000][2], 0x46445202)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1,5 +1,14 @@
 package fdr_tb_pkg;
 
+  // SIZES
+  // The bench is built at LANES = 4 unless FDR_TB_LANES names the other legal count (make bench-lanes2)
+`ifdef FDR_TB_LANES
+  localparam int LANES = `FDR_TB_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+  localparam int WIDTH = 32 * LANES;
+
   // REGISTER MAP
   localparam logic [11:0] REG_ID             = 12'h000;
   localparam logic [11:0] REG_CTRL           = 12'h004;
@@ -12,7 +21,7 @@ package fdr_tb_pkg;
   localparam logic [11:0] REG_OVERFLOW_BEATS = 12'h028;
   localparam logic [11:0] REG_FRAMING_ERRORS = 12'h02C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4644_5204;
+  localparam logic [31:0] ID_VALUE = 32'h4644_5200 | 32'(LANES);
 
   localparam int STATUS_CORE_RESET = 0;
   localparam int STATUS_CORE_IDLE  = 1;
@@ -23,7 +32,7 @@ package fdr_tb_pkg;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
-  localparam int BLOCK_BEATS  = 64;
+  localparam int BLOCK_BEATS  = 256 / LANES;
   localparam int RING_SAMPLES = 1024;
   localparam int START_SAMPLES = 264;    // a block and one spare ring word
 

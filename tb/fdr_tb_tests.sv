@@ -135,7 +135,7 @@
 
   // WORKLOAD: full input rate, no stall, zero drift
   task automatic test_workload();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 40000.0 * BLOCK_BEATS / 64;
     xbi_pct = 75;
     hold_idle_data = 1'b1;
     power_up();
@@ -148,12 +148,12 @@
     wait_blocks(8, 4000);
     measuring = 1'b1;
     $display("FIGURE workload_start_ns %0.1f", $realtime);
-    wait_blocks(160, 160 * 64 + 2000);
+    wait_blocks(160, 160 * BLOCK_BEATS + 2000);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     measuring = 1'b0;
     drain();
     for (int n = 1; n < smp_first_cyc.size(); n++)
-      if (smp_first_cyc[n] - smp_first_cyc[n - 1] != 64)
+      if (smp_first_cyc[n] - smp_first_cyc[n - 1] != BLOCK_BEATS)
         fail($sformatf("te_smp blocks %0d cycles apart at full rate", smp_first_cyc[n] - smp_first_cyc[n - 1]));
     if (smp_first_cyc.size() < 150 || eq_first_cyc.size() < 150)
       fail("workload measured too few blocks");
@@ -1355,15 +1355,18 @@
   endtask
 
   // MODEL VECTORS
+  // Vectors of LANES = 2 carry the prefix that model/gen_vectors.py --lanes 2 gives them
+  localparam string CASE_PATH = (LANES == 4) ? "tests/cases/" : "tests/cases/lanes2_";
+
   task automatic load_case(input string name);
-    $readmemh({"tests/cases/", name, "_info.hex"}, vec_info);
-    $readmemh({"tests/cases/", name, "_segments.hex"}, vec_seg);
-    $readmemh({"tests/cases/", name, "_blocks.hex"}, vec_blk);
-    $readmemh({"tests/cases/", name, "_tables.hex"}, vec_tab);
-    $readmemh({"tests/cases/", name, "_input.hex"}, vec_in);
-    $readmemh({"tests/cases/", name, "_smp.hex"}, vec_smp);
-    $readmemh({"tests/cases/", name, "_bins.hex"}, vec_bin);
-    $readmemh({"tests/cases/", name, "_eq.hex"}, vec_eq);
+    $readmemh({CASE_PATH, name, "_info.hex"}, vec_info);
+    $readmemh({CASE_PATH, name, "_segments.hex"}, vec_seg);
+    $readmemh({CASE_PATH, name, "_blocks.hex"}, vec_blk);
+    $readmemh({CASE_PATH, name, "_tables.hex"}, vec_tab);
+    $readmemh({CASE_PATH, name, "_input.hex"}, vec_in);
+    $readmemh({CASE_PATH, name, "_smp.hex"}, vec_smp);
+    $readmemh({CASE_PATH, name, "_bins.hex"}, vec_bin);
+    $readmemh({CASE_PATH, name, "_eq.hex"}, vec_eq);
   endtask
 
   // The bench's own accumulator and rotator against the model's case, without the design
@@ -1398,18 +1401,18 @@
                          vec_blk[8 * block], vec_blk[8 * block + 1], vec_blk[8 * block + 2]));
           mismatches++;
         end
-        for (int beat = 0; beat < 64; beat++) begin
-          for (int lane = 0; lane < 4; lane++) begin
-            phi = phase_index(4 * beat + lane, mu);
+        for (int beat = 0; beat < BLOCK_BEATS; beat++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            phi = phase_index(LANES * beat + lane, mu);
             word = vec_tab[256 * lane + phi[7:0]];
-            got = rotate_word(vec_bin[64 * block + beat][32*lane +: 32], phi, word);
-            if (got !== vec_eq[64 * block + beat][32*lane +: 32] && mismatches < 20) begin
+            got = rotate_word(vec_bin[BLOCK_BEATS * block + beat][32*lane +: 32], phi, word);
+            if (got !== vec_eq[BLOCK_BEATS * block + beat][32*lane +: 32] && mismatches < 20) begin
               fail($sformatf("%s block %0d beat %0d lane %0d: bench rotates to %h, file has %h", name, block, beat, lane, got,
-                             vec_eq[64 * block + beat][32*lane +: 32]));
+                             vec_eq[BLOCK_BEATS * block + beat][32*lane +: 32]));
               mismatches++;
             end
-            sample = p_next + 4 * beat + lane;
-            if (vec_in[sample / 4][32 * (sample % 4) +: 32] !== vec_smp[64 * block + beat][32*lane +: 32] && mismatches < 20) begin
+            sample = p_next + LANES * beat + lane;
+            if (vec_in[sample / LANES][32 * (sample % LANES) +: 32] !== vec_smp[BLOCK_BEATS * block + beat][32*lane +: 32] && mismatches < 20) begin
               fail($sformatf("%s block %0d beat %0d lane %0d: input sample differs from the te_smp file", name, block, beat, lane));
               mismatches++;
             end
@@ -1420,7 +1423,7 @@
         p_next = p_next + hop;
         block++;
       end
-      w = w + 4 * longint'(vec_seg[8 * segment + 1]);
+      w = w + LANES * longint'(vec_seg[8 * segment + 1]);
     end
     if (block != int'(vec_info[1]))
       fail($sformatf("%s: %0d blocks in the segments, info has %0d", name, block, vec_info[1]));
@@ -1448,10 +1451,10 @@
 
     same_tables = 1'b1;
     for (int index = 0; index < 256; index++)
-      for (int lane = 1; lane < 4; lane++)
+      for (int lane = 1; lane < LANES; lane++)
         if (vec_tab[256 * lane + index] !== vec_tab[index])
           same_tables = 1'b0;
-    for (int lane = 0; lane < (same_tables ? 1 : 4); lane++) begin
+    for (int lane = 0; lane < (same_tables ? 1 : LANES); lane++) begin
       for (int index = 0; index < 256; index++)
         table_stage[index] = vec_tab[256 * lane + index];
       table_load(same_tables, lane);
@@ -1517,8 +1520,8 @@
     eng_vector_bins = 1'b0;
     if (blocks_started - vec_block_base != vec_blocks)
       fail($sformatf("%s: %0d blocks started, file has %0d", name, blocks_started - vec_block_base, vec_blocks));
-    if (vec_smp_pos != 64 * vec_blocks || vec_eq_pos != 64 * vec_blocks)
-      fail($sformatf("%s: %0d te_smp and %0d eq beats checked, expected %0d", name, vec_smp_pos, vec_eq_pos, 64 * vec_blocks));
+    if (vec_smp_pos != BLOCK_BEATS * vec_blocks || vec_eq_pos != BLOCK_BEATS * vec_blocks)
+      fail($sformatf("%s: %0d te_smp and %0d eq beats checked, expected %0d", name, vec_smp_pos, vec_eq_pos, BLOCK_BEATS * vec_blocks));
     for (int block = 0; block < vec_blocks; block++) begin
       if (blk_mu[vec_block_base + block] !== vec_blk[8 * block] ||
           blk_p[vec_block_base + block] - vec_w_base != longint'(vec_blk[8 * block + 1]) ||
@@ -1541,7 +1544,7 @@
     for (int index = 0; index < 256; index++)
       if (standard_table_word(index) !== vec_q15[index])
         fail($sformatf("standard table word %0d: bench %h, file %h", index, standard_table_word(index), vec_q15[index]));
-    $readmemh("tests/cases/regs_reset.hex", vec_regs);
+    $readmemh({CASE_PATH, "regs_reset.hex"}, vec_regs);
     power_up();
     count = int'(vec_regs[0]);
     if (count < 1 || count > 15)
@@ -1552,6 +1555,118 @@
     run_case("rot");
     random_traffic_settings();
     run_case("drift");
+  endtask
+
+  // FABRIC RESET WITH A SLOW CORE CLOCK
+  // With clk slower than hclk, the core can still see a withdrawn request one hclk cycle after the fabric's
+  // registers were reset. A write that the core decodes then must still go to the lane that was sent, so
+  // after each cut write every other lane must read its old word.
+  task automatic read_table_word(input int lane, input int index, output logic [31:0] word, output bit okay);
+    reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
+    reg_read(REG_TABLE_DATA, word, okay);
+    if (okay)
+      table_addr_m[7:0] = table_addr_m[7:0] + 8'd1;
+  endtask
+
+  task automatic test_slow_core();
+    int id_write;
+    int lane;
+    int index;
+    int stored;
+    logic [31:0] value;
+    logic [31:0] word;
+    bit okay;
+    watchdog_ns = 400000.0;
+    if (clk_period_ns <= hclk_period_ns)
+      fail($sformatf("slow_core needs clk slower than hclk, got %0.3f ns", clk_period_ns));
+    power_up();
+    load_standard_table();
+    stored = 0;
+    for (int trial = 0; trial < 60; trial++) begin
+      lane = 1 + trial % 3;
+      index = random_below(256);
+      value = random32();
+      reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
+      hstep(1 + random_below(2));
+      ahb_push(1'b1, HTRANS_NONSEQ, 1'b1, REG_TABLE_DATA, 3'b010, value, 0, id_write);
+      hstep(2 + (trial / 3) % 5);
+      hresetn_n = 1'b0;
+      hstep();
+      hresetn_n = 1'b1;
+      fabric_reset_model();
+      if (rsp_state[id_write % AHB_SLOTS] == RSP_DONE)
+        fail("bench: table write not cut by the fabric reset");
+      wait_status(3'b111, 3'b010, "core idle after the fabric reset");
+      for (int target = 0; target < 4; target++) begin
+        read_table_word(target, index, word, okay);
+        if (!okay) begin
+          fail($sformatf("table read of lane %0d index %0d after a cut write did not end OKAY", target, index));
+        end else if (target == lane && word === value && word !== table_m[target][index]) begin
+          table_m[target][index] = word;
+          stored++;
+        end else if (word !== table_m[target][index]) begin
+          fail($sformatf("write of %h to lane %0d index %0d cut by a fabric reset left %h in lane %0d, expected %h",
+                         value, lane, index, word, target, table_m[target][index]));
+          table_m[target][index] = word;
+        end
+      end
+    end
+    note($sformatf("table writes cut by a fabric reset: %0d of 60 stored", stored));
+    if (stored == 0)
+      fail("scenario: no cut table write reached the core");
+  endtask
+
+  // COUNTERS ACROSS THEIR HIGH CARRIES
+  // SLIPS_INSERTED passes 65,536 at one insertion a block (drift just under half a sample and every
+  // correction at its positive limit). With +drops, OVERFLOW_BEATS then passes 2^24 at one dropped beat a
+  // cycle with te_smp held and the ring full, which takes about 16.8 million cycles and so stays out of the
+  // sign-off runs (make bench-carries). Each count is read with the input stopped. The run is given a
+  // 0.3 ns clk (+clk_ns) because hclk, idle while coasting, costs simulation time at every edge and the
+  // RTL has no delays.
+  task automatic test_counter_carries();
+    logic [31:0] first;
+    logic [31:0] filled;
+    bit okay;
+    longint beats;
+    watchdog_ns = 24.0e6;
+    power_up();
+    load_standard_table();
+    traffic_defaults();
+    core_enable(32'h7FFF_FFFF);
+    coast_start();
+    coast_tc = 1'b1;
+    coast_fe = 1'b1;
+    wait (coast_blocks >= 65600);
+    coast_fe = 1'b0;
+    coast_settle();
+    coast_tc = 1'b0;
+    note($sformatf("%0d blocks at one insertion each", coast_blocks));
+    reg_expect(REG_SLIPS_INSERTED, 32'(coast_blocks), "SLIPS_INSERTED past 65,536");
+    reg_expect(REG_SLIPS_DELETED, 32'h0, "SLIPS_DELETED after the insertions");
+    reg_expect(REG_FRAMING_ERRORS, 32'h0, "FRAMING_ERRORS after the insertions");
+    if (!$test$plusargs("drops"))
+      return;
+
+    reg_read(REG_OVERFLOW_BEATS, first, okay);
+    if (!okay)
+      fail("OVERFLOW_BEATS read did not end OKAY");
+    coast_smp_ready = 1'b0;
+    coast_fe = 1'b1;
+    #(2000.0 * clk_period_ns);
+    coast_fe = 1'b0;
+    cstep(8);
+    reg_read(REG_OVERFLOW_BEATS, filled, okay);
+    if (!okay || filled - first < 32'd1000)
+      fail($sformatf("scenario: OVERFLOW_BEATS went from %0d to %0d with te_smp held", first, filled));
+    if (filled >= 32'h0100_0000)
+      fail($sformatf("scenario: OVERFLOW_BEATS already %0d before the long drop phase", filled));
+    beats = (longint'(1) << 24) - longint'(filled) + 4096;
+    coast_fe_budget = beats;
+    coast_fe = 1'b1;
+    #(real'(beats) * clk_period_ns);
+    wait (coast_fe_budget == 0);
+    cstep(8);
+    reg_expect(REG_OVERFLOW_BEATS, filled + 32'(beats), "OVERFLOW_BEATS past 2^24");
   endtask
 
   task automatic run_test();
@@ -1565,6 +1680,8 @@
       "stall_drops": test_stall_drops();
       "ahb": test_ahb();
       "vectors": test_vectors();
+      "slow_core": test_slow_core();
+      "counter_carries": test_counter_carries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cstep(20);

@@ -19,25 +19,25 @@ module mukdahan_fdr_tb;
   logic         hclk = 1'b0;
   logic         hresetn = 1'b0;
   logic         fe_valid = 1'b0;
-  logic [127:0] fe_data = '0;
+  logic [WIDTH-1:0] fe_data = '0;
   logic         xbi_valid = 1'b0;
-  logic [127:0] xbi_data = '0;
+  logic [WIDTH-1:0] xbi_data = '0;
   logic         te_smp_valid;
-  logic [127:0] te_smp_data;
+  logic [WIDTH-1:0] te_smp_data;
   logic         te_smp_last;
   logic         te_smp_ready = 1'b0;
   logic         te_bin_valid = 1'b0;
-  logic [127:0] te_bin_data = '0;
+  logic [WIDTH-1:0] te_bin_data = '0;
   logic         te_bin_last = 1'b0;
   logic         te_bin_ready;
   logic         eq_valid;
-  logic [127:0] eq_data;
+  logic [WIDTH-1:0] eq_data;
   logic         eq_last;
   logic         eq_ready = 1'b0;
   logic         tc_valid = 1'b0;
   logic [23:0]  tc_data = '0;
   logic         xbo_valid;
-  logic [127:0] xbo_data;
+  logic [WIDTH-1:0] xbo_data;
   logic         ahb_hsel = 1'b0;
   logic [11:0]  ahb_haddr = '0;
   logic [1:0]   ahb_htrans = 2'b00;
@@ -57,7 +57,13 @@ module mukdahan_fdr_tb;
   logic foreign_ready = 1'b1;
   assign ahb_hready = foreign_dphase ? foreign_ready : ahb_hreadyout;
 
+`ifdef FDR_TB_LANES
+  mukdahan_fdr #(
+    .LANES (LANES)
+  ) dut (
+`else
   mukdahan_fdr dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -125,33 +131,36 @@ module mukdahan_fdr_tb;
     return int'(value % limit);
   endfunction
 
-  function automatic logic [127:0] random128();
-    return {random32(), random32(), random32(), random32()};
+  function automatic logic [WIDTH-1:0] random_beat();
+    logic [WIDTH-1:0] beat;
+    for (int lane = 0; lane < LANES; lane++)
+      beat[32*lane +: 32] = random32();
+    return beat;
   endfunction
 
   // CORE-SIDE STATE
   // Samples of the ports, as they stood in the cycle before the current clk edge
   logic         s_rst_n;
   logic         s_fe_valid;
-  logic [127:0] s_fe_data;
+  logic [WIDTH-1:0] s_fe_data;
   logic         s_tc_valid;
   logic [23:0]  s_tc_data;
   logic         s_smp_valid;
-  logic [127:0] s_smp_data;
+  logic [WIDTH-1:0] s_smp_data;
   logic         s_smp_last;
   logic         s_smp_ready;
   logic         s_bin_valid;
-  logic [127:0] s_bin_data;
+  logic [WIDTH-1:0] s_bin_data;
   logic         s_bin_last;
   logic         s_bin_ready;
   logic         s_eq_valid;
-  logic [127:0] s_eq_data;
+  logic [WIDTH-1:0] s_eq_data;
   logic         s_eq_last;
   logic         s_eq_ready;
   logic         s_xbi_valid;
-  logic [127:0] s_xbi_data;
+  logic [WIDTH-1:0] s_xbi_data;
   logic         s_xbo_valid;
-  logic [127:0] s_xbo_data;
+  logic [WIDTH-1:0] s_xbo_data;
 
   real last_clk_edge_ns = 0.0;
 
@@ -172,7 +181,7 @@ module mukdahan_fdr_tb;
   logic signed [31:0] acc_m = '0;
   int corr_m = 0;
   bit feq_valid_m = 1'b0;
-  logic [127:0] feq_data_m = '0;
+  logic [WIDTH-1:0] feq_data_m = '0;
   bit tcq_valid_m = 1'b0;
   logic [23:0] tcq_data_m = '0;
   longint w_m = 0;
@@ -203,7 +212,7 @@ module mukdahan_fdr_tb;
     longint       nsc;
     bit           stall;
     bit           fe_valid;
-    logic [127:0] fe_data;
+    logic [WIDTH-1:0] fe_data;
     bit           tc_valid;
     logic [23:0]  tc_data;
     bit           bin_ready;
@@ -233,7 +242,7 @@ module mukdahan_fdr_tb;
   longint blk_cyc [$];
 
   typedef struct {
-    logic [127:0] data;
+    logic [WIDTH-1:0] data;
     bit           last;
     int           index;
     longint       nsc;
@@ -241,7 +250,7 @@ module mukdahan_fdr_tb;
   } smp_beat_t;
 
   typedef struct {
-    logic [127:0] data;
+    logic [WIDTH-1:0] data;
     bit           last;
     int           index;
     longint       nsc;
@@ -270,20 +279,20 @@ module mukdahan_fdr_tb;
   // Output hold tracking
   logic         prev_smp_valid = 1'b0;
   logic         prev_smp_ready = 1'b0;
-  logic [127:0] prev_smp_data = '0;
+  logic [WIDTH-1:0] prev_smp_data = '0;
   logic         prev_smp_last = 1'b0;
   logic         prev_eq_valid = 1'b0;
   logic         prev_eq_ready = 1'b0;
-  logic [127:0] prev_eq_data = '0;
+  logic [WIDTH-1:0] prev_eq_data = '0;
   logic         prev_eq_last = 1'b0;
 
   // Crossing bus model
   bit xw_valid = 1'b0;
   bit xw_known = 1'b0;
-  logic [127:0] xw_data = '0;
+  logic [WIDTH-1:0] xw_data = '0;
   bit xe_valid = 1'b0;
   bit xe_known = 1'b0;
-  logic [127:0] xe_data = '0;
+  logic [WIDTH-1:0] xe_data = '0;
   longint xbo_beats = 0;
 
   // Tables as loaded, and the fabric's registers
@@ -316,7 +325,7 @@ module mukdahan_fdr_tb;
   int eng_tx_beat = 0;
   longint eng_tx_blocks = 0;
   bit eng_bin_valid = 1'b0;
-  logic [127:0] eng_bin_data = '0;
+  logic [WIDTH-1:0] eng_bin_data = '0;
   bit eng_bin_last = 1'b0;
   bit eng_smp_ready_n = 1'b0;
   int bad_last_sent = 0;
@@ -361,7 +370,7 @@ module mukdahan_fdr_tb;
   longint fr_sent = 0;
   longint fr_edge0 = -1;
   bit fe_valid_n = 1'b0;
-  logic [127:0] fe_data_n = '0;
+  logic [WIDTH-1:0] fe_data_n = '0;
 
   int tc_mode = 0;                      // 0 off, 1 random in beats 8 to 39, 2 random in any cycle
   int tc_at_start = 0;                  // tc beats registered at a block start edge
@@ -373,17 +382,17 @@ module mukdahan_fdr_tb;
 
   int xbi_pct = 50;
   bit xbi_valid_n = 1'b0;
-  logic [127:0] xbi_data_n = '0;
+  logic [WIDTH-1:0] xbi_data_n = '0;
 
   // VECTOR CASES
   logic [31:0]  vec_info [16];
   logic [31:0]  vec_seg [64];
   logic [31:0]  vec_blk [1024];
   logic [31:0]  vec_tab [1024];
-  logic [127:0] vec_in [4096];
-  logic [127:0] vec_smp [8192];
-  logic [127:0] vec_bin [8192];
-  logic [127:0] vec_eq [8192];
+  logic [WIDTH-1:0] vec_in [4096];
+  logic [WIDTH-1:0] vec_smp [8192];
+  logic [WIDTH-1:0] vec_bin [8192];
+  logic [WIDTH-1:0] vec_eq [8192];
   logic [31:0]  vec_q15 [256];
   logic [31:0]  vec_regs [32];
   logic [31:0]  fr_info [8];
@@ -560,9 +569,9 @@ module mukdahan_fdr_tb;
         index = 4 * case_block;
         if (expected.index == 0 && s_smp_data[31:0] !== fr_blocks[index + 2])
           fail($sformatf("full-rate block %0d: beat 0 lane 0 %h, file has %h", case_block, s_smp_data[31:0], fr_blocks[index + 2]));
-        if (expected.index == 63) begin
-          if (s_smp_data[127:96] !== fr_blocks[index + 3])
-            fail($sformatf("full-rate block %0d: beat 63 lane 3 %h, file has %h", case_block, s_smp_data[127:96], fr_blocks[index + 3]));
+        if (expected.index == BLOCK_BEATS - 1) begin
+          if (s_smp_data[WIDTH-1 -: 32] !== fr_blocks[index + 3])
+            fail($sformatf("full-rate block %0d: last beat, last lane %h, file has %h", case_block, s_smp_data[WIDTH-1 -: 32], fr_blocks[index + 3]));
           fr_checked++;
         end
       end
@@ -601,21 +610,21 @@ module mukdahan_fdr_tb;
       return;
     end
     mu = mu_fifo[0];
-    for (int lane = 0; lane < 4; lane++) begin
-      k = 4 * bin_m + lane;
+    for (int lane = 0; lane < LANES; lane++) begin
+      k = LANES * bin_m + lane;
       phi = phase_index(k, mu);
       beat.data[32*lane +: 32] = rotate_word(s_bin_data[32*lane +: 32], phi, table_m[lane][phi[7:0]]);
     end
-    beat.last = (bin_m == 63);
+    beat.last = (bin_m == BLOCK_BEATS - 1);
     beat.index = bin_m;
     beat.nsc = nsc;
     beat.block = bin_block_m;
     exp_eq.push_back(beat);
     bins_taken++;
-    if (s_bin_last != (bin_m == 63))
+    if (s_bin_last != (bin_m == BLOCK_BEATS - 1))
       framing_m++;
     bin_m++;
-    if (bin_m == 64) begin
+    if (bin_m == BLOCK_BEATS) begin
       bin_m = 0;
       void'(mu_fifo.pop_front());
       bin_block_m++;
@@ -692,10 +701,10 @@ module mukdahan_fdr_tb;
 
     // framer write at the ring limit
     if (feq_valid_m && (enable_before || busy_before)) begin
-      if (w_before + 8 - p_before <= RING_SAMPLES) begin
-        for (int lane = 0; lane < 4; lane++)
+      if (w_before + 2 * LANES - p_before <= RING_SAMPLES) begin
+        for (int lane = 0; lane < LANES; lane++)
           ring_m[(w_before + lane) % RING_SAMPLES] = feq_data_m[32*lane +: 32];
-        w_m = w_before + 4;
+        w_m = w_before + LANES;
       end else begin
         overflow_m++;
       end
@@ -735,15 +744,15 @@ module mukdahan_fdr_tb;
     end
 
     if (issue) begin
-      for (int lane = 0; lane < 4; lane++)
-        beat.data[32*lane +: 32] = ring_m[(p_m + 4 * issue_index + lane) % RING_SAMPLES];
-      beat.last = (issue_index == 63);
+      for (int lane = 0; lane < LANES; lane++)
+        beat.data[32*lane +: 32] = ring_m[(p_m + LANES * issue_index + lane) % RING_SAMPLES];
+      beat.last = (issue_index == BLOCK_BEATS - 1);
       beat.index = issue_index;
       beat.nsc = nsc;
       beat.block = blocks_started - 1;
       exp_smp.push_back(beat);
       beat_m = issue_index + 1;
-      if (beat_m == 64) begin
+      if (beat_m == BLOCK_BEATS) begin
         beat_m = 0;
         busy_m = 1'b0;
       end
@@ -799,14 +808,14 @@ module mukdahan_fdr_tb;
     end else if (seq_restart) begin
       return;
     end
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       number = sample_number(s_smp_data[32*lane +: 32]);
       if ($signed(number - seq_floor) < 0)
         fail($sformatf("te_smp block %0d beat %0d lane %0d carries sample %0d, sent while disabled (first sample after the enable request %0d)",
                        block, index, lane, number, seq_floor));
-      else if (number !== seq_base + 32'(4 * index + lane))
+      else if (number !== seq_base + 32'(LANES * index + lane))
         fail($sformatf("te_smp block %0d beat %0d lane %0d carries sample %0d, expected %0d", block, index, lane, number,
-                       seq_base + 32'(4 * index + lane)));
+                       seq_base + 32'(LANES * index + lane)));
     end
     seq_beats++;
   endtask
@@ -846,7 +855,7 @@ module mukdahan_fdr_tb;
     bit expected_ready;
     bit saved_stall;
     bit saved_fe_valid;
-    logic [127:0] saved_fe_data;
+    logic [WIDTH-1:0] saved_fe_data;
     bit saved_tc_valid;
     logic [23:0] saved_tc_data;
     longint saved_cyc;
@@ -936,10 +945,10 @@ module mukdahan_fdr_tb;
     endcase
   endfunction
 
-  function automatic logic [127:0] mixed_bins();
-    logic [127:0] beat;
+  function automatic logic [WIDTH-1:0] mixed_bins();
+    logic [WIDTH-1:0] beat;
     int style;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       style = random_below(4);
       style = (style < 2) ? 0 : style - 1;
       beat[32*lane +: 32] = {mixed_value(style), mixed_value(style)};
@@ -976,7 +985,7 @@ module mukdahan_fdr_tb;
         if (eng_rx_beat == 0 && eng_rx_blocks - eng_tx_blocks > 3)
           fail("te_smp block taken while four earlier blocks' bins are outstanding");
         eng_rx_beat++;
-        if (eng_rx_beat == 64) begin
+        if (eng_rx_beat == BLOCK_BEATS) begin
           eng_pend_cyc.push_back(cyc);
           eng_pend_block.push_back(eng_rx_blocks);
           eng_rx_blocks++;
@@ -987,7 +996,7 @@ module mukdahan_fdr_tb;
       if (bin_hs && !eng_junk && eng_bin_valid) begin
         eng_bin_valid = 1'b0;
         eng_tx_beat++;
-        if (eng_tx_beat == 64) begin
+        if (eng_tx_beat == BLOCK_BEATS) begin
           eng_tx_beat = 0;
           void'(eng_pend_cyc.pop_front());
           void'(eng_pend_block.pop_front());
@@ -1004,12 +1013,12 @@ module mukdahan_fdr_tb;
         if (present) begin
           eng_bin_valid = 1'b1;
           if (eng_vector_bins)
-            eng_bin_data = vec_bin[64 * (head - eng_vector_base) + eng_tx_beat];
+            eng_bin_data = vec_bin[BLOCK_BEATS * (head - eng_vector_base) + eng_tx_beat];
           else if (eng_bin_style == 1)
             eng_bin_data = mixed_bins();
           else
-            eng_bin_data = random128();
-          eng_bin_last = (eng_tx_beat == 63);
+            eng_bin_data = random_beat();
+          eng_bin_last = (eng_tx_beat == BLOCK_BEATS - 1);
           if (eng_bad_last == 2) begin
             if (eng_bad_budget > 0) begin
               eng_bin_last = !eng_bin_last;
@@ -1017,7 +1026,7 @@ module mukdahan_fdr_tb;
               bad_last_sent++;
             end
           end else if (eng_bad_last != 0) begin
-            if ((head % 5 == 2 && eng_tx_beat == 10) || (head % 5 == 4 && eng_tx_beat == 63) ||
+            if ((head % 5 == 2 && eng_tx_beat == 10) || (head % 5 == 4 && eng_tx_beat == BLOCK_BEATS - 1) ||
                 (head % 7 == 3 && (eng_tx_beat == 0 || eng_tx_beat == 62))) begin
               eng_bin_last = !eng_bin_last;
               bad_last_sent++;
@@ -1035,7 +1044,7 @@ module mukdahan_fdr_tb;
       2: eng_smp_ready_n = s_smp_valid;
       default: eng_smp_ready_n = 1'b0;
     endcase
-    if (smp_drop_armed && !smp_drop_active && smp_hs && last_smp_taken_index == (smp_drop_pos + 63) % 64) begin
+    if (smp_drop_armed && !smp_drop_active && smp_hs && last_smp_taken_index == (smp_drop_pos + BLOCK_BEATS - 1) % BLOCK_BEATS) begin
       if (smp_drop_residue < 0 || smp_drop_pos != 0 ||
           ((blk_p[last_smp_taken_block] + blk_hop[last_smp_taken_block]) % 8) == smp_drop_residue) begin
         smp_drop_active = 1'b1;
@@ -1076,19 +1085,19 @@ module mukdahan_fdr_tb;
       eq_ready_n = 1'b0;
   endtask
 
-  function automatic logic [127:0] next_samples();
-    logic [127:0] beat;
-    for (int lane = 0; lane < 4; lane++)
+  function automatic logic [WIDTH-1:0] next_samples();
+    logic [WIDTH-1:0] beat;
+    for (int lane = 0; lane < LANES; lane++)
       beat[32*lane +: 32] = scramble(fe_counter + lane + fe_salt);
-    fe_counter = fe_counter + 4;
+    fe_counter = fe_counter + LANES;
     return beat;
   endfunction
 
   task automatic fe_edge();
     bit valid;
-    logic [127:0] data;
+    logic [WIDTH-1:0] data;
     valid = 1'b0;
-    data = hold_idle_data ? fe_data : random128();
+    data = hold_idle_data ? fe_data : random_beat();
     if (fr_edge0 < 0 && fe_mode == 4 && s_fe_valid)
       fr_edge0 = cyc;
     case (fe_mode)
@@ -1114,8 +1123,8 @@ module mukdahan_fdr_tb;
         if (fr_cycle < fr_cycles) begin
           valid = (fr_cycle % 4) != 3;
           if (valid) begin
-            for (int lane = 0; lane < 4; lane++)
-              data[32*lane +: 32] = 32'(4 * fr_sent + lane);
+            for (int lane = 0; lane < LANES; lane++)
+              data[32*lane +: 32] = 32'(LANES * fr_sent + lane);
             fr_sent++;
           end
           fr_cycle++;
@@ -1179,7 +1188,63 @@ module mukdahan_fdr_tb;
   task automatic xbi_edge();
     xbi_valid_n = (random_below(100) < xbi_pct);
     if (xbi_valid_n || !hold_idle_data)
-      xbi_data_n = random128();
+      xbi_data_n = random_beat();
+  endtask
+
+  // LONG RUNS
+  // While coasting, the bench drives fixed traffic and only counts handshakes. The model and the port checks
+  // rest, because a carry into the high counter bytes takes millions of cycles.
+  bit coasting = 1'b0;
+  bit coast_fe = 1'b0;
+  longint coast_fe_budget = -1;         // beats left to send (-1: no limit)
+  bit coast_tc = 1'b0;
+  bit coast_smp_ready = 1'b1;
+  longint coast_blocks = 0;             // blocks taken on te_smp
+  longint coast_bin_blocks = 0;         // blocks whose bins have all been taken
+  int coast_bin_beat = 0;
+
+  // The engine returns a block's bins once it has taken the block's last beat
+  task automatic coast_edge();
+    cyc++;
+    last_clk_edge_ns = $realtime;
+    if (te_smp_valid && te_smp_ready && te_smp_last)
+      coast_blocks++;
+    if (te_bin_valid && te_bin_ready) begin
+      coast_bin_beat++;
+      if (coast_bin_beat == BLOCK_BEATS) begin
+        coast_bin_beat = 0;
+        coast_bin_blocks++;
+      end
+    end
+    fe_valid_n = coast_fe && coast_fe_budget != 0;
+    if (fe_valid_n && coast_fe_budget > 0)
+      coast_fe_budget--;
+    tc_valid_n = coast_tc;
+    tc_data_n = 24'h7F_FFFF;
+    eng_smp_ready_n = coast_smp_ready;
+    eng_bin_valid = coast_bin_blocks < coast_blocks;
+    eng_bin_last = (coast_bin_beat == BLOCK_BEATS - 1);
+    eq_ready_n = 1'b1;
+    xbi_valid_n = 1'b0;
+  endtask
+
+  task automatic coast_start();
+    if (busy_m || exp_smp.size() > 0 || exp_eq.size() > 0 || mu_fifo.size() > 0)
+      fail("bench: coasting begun with traffic in flight");
+    fe_mode = 0;
+    tc_mode = 0;
+    hold_idle_data = 1'b1;
+    eng_bin_data = '0;
+    coasting = 1'b1;
+  endtask
+
+  // Wait until blocks have stopped and every block's bins are back
+  task automatic coast_settle();
+    longint blocks;
+    do begin
+      blocks = coast_blocks;
+      #(2000.0 * clk_period_ns);
+    end while (coast_blocks != blocks || coast_bin_blocks != coast_blocks || te_smp_valid);
   endtask
 
   task automatic clk_edge();
@@ -1187,6 +1252,10 @@ module mukdahan_fdr_tb;
     bit smp_hs;
     bit bin_hs;
     bit eq_hs;
+    if (coasting) begin
+      coast_edge();
+      return;
+    end
     sample_ports();
     cyc++;
     last_clk_edge_ns = $realtime;
@@ -1252,7 +1321,7 @@ module mukdahan_fdr_tb;
     tc_data = tc_data_n;
     te_smp_ready = eng_smp_ready_n;
     te_bin_valid = eng_bin_valid;
-    te_bin_data = (eng_bin_valid || eng_junk || hold_idle_data) ? eng_bin_data : random128();
+    te_bin_data = (eng_bin_valid || eng_junk || hold_idle_data) ? eng_bin_data : random_beat();
     te_bin_last = eng_bin_valid ? eng_bin_last : random32() & 1;
     eq_ready = eq_ready_n;
     xbi_valid = xbi_valid_n;
@@ -1816,6 +1885,7 @@ module mukdahan_fdr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("clk_ns=%f", clk_period_ns));
     random_state = {32'h9E37_79B9 ^ seed, 32'h7F4A_7C15 + seed * 32'h0001_0003};
     repeat (8)
       void'(random32());

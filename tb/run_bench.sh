@@ -22,7 +22,8 @@ fi
 
 ALL_TESTS=("+test=workload +seed=1" "+test=stalls +seed=2" "+test=stalls +seed=3" "+test=core_reset +seed=4"
            "+test=fabric_reset +seed=5" "+test=table_load +seed=6" "+test=overflow +seed=7"
-           "+test=stall_drops +seed=8" "+test=ahb +seed=9" "+test=vectors +seed=10")
+           "+test=stall_drops +seed=8" "+test=ahb +seed=9" "+test=vectors +seed=10"
+           "+test=slow_core +seed=11 +clk_ns=4.3" "+test=counter_carries +seed=12 +clk_ns=0.3")
 
 mkdir -p "$OUT"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \

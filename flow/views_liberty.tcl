@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(VIEW_CORNER)
+set design $::env(DESIGN)
+read_db $result/final.odb
+read_spef $result/final.spef
+
+# CONSTRAINTS
+# write_timing_model adds the driving cell of the clock port into every arc,
+# so the model is made from the func view without any driving cell. Port
+# delays, loads and derates are set aside by the command itself.
+set channel [open $::env(VIEW_SDC)]
+set lines [split [read $channel] "\n"]
+close $channel
+set model_sdc $::env(LOGS)/views_liberty_$corner.sdc
+set channel [open $model_sdc w]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+close $channel
+read_sdc $model_sdc
+set clocks {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    error "clock [get_property $clock name] is not propagated in [file tail $::env(VIEW_SDC)]"
+  }
+  lappend clocks [get_property $clock name]
+}
+
+# MODEL
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_LIB)
+
+set summary "[file tail $::env(VIEW_LIB)]: func model at $corner, clocks $clocks propagated"
+puts $summary
+set channel [open $reports/views_liberty_${corner}_summary.rpt w]
+puts $channel $summary
+close $channel
