@@ -258,7 +258,8 @@ lane, so that lane j's pins lie nearest lane j's logic.
 The AHB-Lite budgets are 45% of the fabric period, and the scan budgets 30% of
 the 10 ns shift period. In scan shift, chains 0 to 6 run on ``clk`` and chain 7
 on ``hclk``, both at 10 ns. The RTL ties ``scan_out`` low until the flow
-stitches the chains.
+stitches the chains. After stitching, each chain leaves through an AND with
+``scan_en``, so ``scan_out`` stays low in functional mode.
 
 Samples and bins
 ================

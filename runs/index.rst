@@ -86,3 +86,14 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 41,178
      - 5,550
      - run6
+   * - run 7
+     - ef4fe11 RTL, flow fa610c3
+     - detailed route, ECO and sign-off
+     - 21.9
+     - 0
+     - +10.5 (SS), +7.4 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 42,247
+     - 5,667
+     - run7

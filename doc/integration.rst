@@ -1,0 +1,652 @@
+==============================
+Mukdahan-FDR integration notes
+==============================
+
+Mukdahan-FDR is hardened as one flat ASAP7 block, ``mukdahan_fdr``, with
+LANES = 4. The die is 141.264 x 101.520 um with a core of 139.104 x 99.360 um,
+fixed at RTL freeze. It contains four ring SRAMs and four table SRAMs in two
+columns flush with the north edge (specification, section Floorplan). Signal
+pins are on M4 on the west and east edges and on M5 on the north and south
+edges, grouped by interface as in the specification, section Placement.
+Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
+straps. The behaviour at the ports is specified in the interface notes, and we
+repeat here only what bears on integration.
+
+Every measured figure below comes from run 7, which is the frozen RTL of
+commit ef4fe11 built with the flow of commit fa610c3 and checked with the
+tests of commit 1123a42, and from its sign-off output, unless the text says
+otherwise. Run 7 is not signed off (section Views).
+
+Clocks
+======
+
+The block has two clocks, both entering on the south edge. They are
+asynchronous to each other. Every crossing inside the block passes a
+synchronizer or the four-phase handshake, so the chip need not relate them.
+
+.. list-table:: Clocks, insertion delay of run 7
+   :header-rows: 1
+   :widths: 10 22 12 10 22 24
+
+   * - Clock
+     - Pin
+     - Functional
+     - Shift
+     - Mean insertion delay, SS / TT / FF
+     - Register latencies at SS
+   * - ``clk``
+     - south, M5, x = 42.2 um
+     - 888 ps (1.125 GHz)
+     - 10 ns
+     - 305.0 / 220.6 / 173.8 ps
+     - 282.8 to 322.0 ps, 4,723 registers
+   * - ``hclk``
+     - south, M5, x = 72.9 um
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 77.3 / 56.6 / 45.0 ps
+     - 76.2 to 78.7 ps, 157 registers
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
+modes. The SRAM clock pins sit earlier on the ``clk`` tree than the registers,
+at 236.3 to 262.2 ps at SS and 124.4 to 151.5 ps at FF.
+
+Port budgets and the mean arrival
+---------------------------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The mean is taken per corner over every
+register of the clock, with each register's latency midway between its early
+and late arrival, and with the clock gates and the SRAMs left out. The
+constraints give every input and output delay a reference pin, the register
+clock pin nearest that mean, so the budget moves with the tree at each corner.
+
+For the chip this means that a budget starts when the edge reaches the
+block's registers, which is the edge at the ``clk`` pin plus the mean
+insertion delay above. An input with a budget of 320 ps may therefore arrive
+up to 320 ps after that point, which at SS is about 305 + 320 = 625 ps after
+the edge at the ``clk`` pin. A chip clock tree that balances the block
+should give its ``clk`` and ``hclk`` pins the mean insertion delay as their
+sink latency.
+
+Port registers
+--------------
+
+A port register whose clock arrives before or after the mean gains or loses
+that offset against its budget. Sign-off requires every port register to lie
+within 5% of the period of the mean. We measured the spread on run 7 with
+OpenSTA, one corner per session, on the routed database with sign-off's
+extracted parasitics and the functional constraints. In the functional mode
+the last flop of each ``clk`` chain drives no port (section Scan), so ``clk``
+has 827 port registers there and 834 in shift.
+
+.. list-table:: Port registers, run 7 (negative is earlier than the mean)
+   :header-rows: 1
+   :widths: 10 14 40 36
+
+   * - Clock
+     - Port registers
+     - Farthest from the mean, SS / TT / FF
+     - Bound at sign-off
+   * - ``clk``
+     - 827
+     - -19.7 / -14.0 / +13.3 ps, the first flop of chain 3
+       (``eq_push_data[89]``) at SS and TT, the register of
+       ``xbi_data[107]`` at FF
+     - 44.4 ps (5% of 888 ps)
+   * - ``hclk``
+     - 153
+     - +1.3 / +1.2 / -1.2 ps, the DRIFT register bit loaded from
+       ``ahb_hwdata[21]`` at SS and TT, ``command_index[5]`` at FF
+     - 125 ps (5% of 2.5 ns)
+
+Resets
+======
+
+Both resets are active low, and neither reaches a flop's asynchronous input,
+because no ASAP7 scan flop has one. Every register with a reset uses it
+synchronously, so the clock of each domain must run while its reset is
+asserted.
+
+- ``rst_n`` resets the core (``clk`` domain). It is asynchronous and enters a
+  two-flop synchronizer. The core enters reset two ``clk`` edges after
+  ``rst_n`` falls and leaves it two edges after it rises, and ``rst_n`` must
+  be low for at least two rising ``clk`` edges. The path from the pin to the
+  synchronizer is bounded to 888 ps with no hold check, in both modes.
+- ``hresetn`` resets the AHB-Lite slave and the register file (``hclk``
+  domain). The slave uses it directly as a synchronous reset, so both its
+  fall and its rise must be synchronous to ``hclk``, and it is timed as an
+  AHB input with the same 1,125 ps budget. It must be low
+  for at least one rising ``hclk`` edge. A transfer whose address phase is in
+  the first ``hclk`` cycle after release is taken.
+
+After power-up, both resets are applied, the tables are loaded over AHB-Lite
+(they have no reset), and only then is CTRL.ENABLE set.
+
+Either domain can be reset alone, in mid-traffic, while the other runs on.
+The interface notes, section Resets, give the cycle-by-cycle behaviour.
+
+- Core reset alone. The core clears its copies of ENABLE and DRIFT, the
+  accumulator, the ring pointers, the delay FIFO, the pipeline, both link
+  stages, the crossing-bus valids and the four counters. While it is in reset
+  ``te_smp_valid``, ``te_bin_ready``, ``eq_valid`` and ``xbo_valid`` are low
+  and input on ``fe``, ``tc`` and ``xbi`` is ignored. The fabric then sends
+  CTRL and DRIFT again, so the core resumes with the programmed
+  configuration, an empty ring and the accumulator at 0. The tables and the
+  fabric registers are kept. A table access or counter read over AHB-Lite
+  ends in ERROR while STATUS.CORE_RESET is 1.
+- Fabric reset alone. CTRL, DRIFT and TABLE_ADDR return to 0, and the fabric
+  sends a configuration with ENABLE at 0, so the core finishes the block in
+  progress and stops. The counters, the accumulator and the tables in the core
+  are kept. Plain registers answer from the first cycle, and core accesses get
+  wait states for the first 16 ``hclk`` cycles.
+
+Note that a core reset also stops the crossing bus. ``xbo_valid`` is low
+while the core is in reset, and the other polarization's beats on ``xbi`` in
+that time are lost, as are those taken in the two cycles before the reset
+takes effect. The cross-polarization canceller therefore sees a gap whenever
+this chain is reset.
+
+Transform engine reset
+----------------------
+
+The transform engine is shared by both receive chains, and bins of blocks
+sent before a core reset can never be paired with a delay. The chip must
+therefore tie the resets together as follows (interface notes, section
+Transform engine reset).
+
+- The engine resets this chain's blocks with this block's ``rst_n``, for the
+  core's whole reset interval, that is while ``rst_n`` is low and for two
+  ``clk`` edges after it rises. It drops every block of this chain that it
+  holds.
+- ``rst_n`` of this block clears only this chain's blocks in the engine. A
+  reset of the whole engine must also reset the resampler blocks of both
+  chains, so the engine's reset must reach the ``rst_n`` of both
+  Mukdahan-FDR instances.
+
+Ports and budgets
+=================
+
+Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, clocks included, and
+every output as loading 10 fF, in both modes. These are the specification's
+targets. A weaker driver or a larger load must be timed at chip level with the
+block's views. Every port that switches meets a buffer before any logic
+(sign-off, run 7).
+
+The functional budgets below are the specification's targets, except where
+the last column names one that the project added. In scan shift every port
+has 30% of the 10 ns period, 3 ns, on the same clock. Every minimum delay is
+0, so an input may change from the reference edge on, and an output changes
+no sooner than that edge. Each pin and its width is listed in the interface
+notes, section Ports.
+
+.. list-table:: Port budgets from the mean clock arrival
+   :header-rows: 1
+   :widths: 36 6 8 16 12 22
+
+   * - Ports
+     - Dir
+     - Clock
+     - Functional
+     - Shift
+     - Source
+   * - ``fe_valid``, ``fe_data[127:0]``
+     - in
+     - clk
+     - 320 ps
+     - 3 ns
+     - specification
+   * - ``xbi_valid``, ``xbi_data[127:0]``
+     - in
+     - clk
+     - 450 ps
+     - 3 ns
+     - specification
+   * - ``te_smp_ready``, ``te_bin_valid``, ``te_bin_data[127:0]``,
+       ``te_bin_last``
+     - in
+     - clk
+     - 360 ps
+     - 3 ns
+     - specification
+   * - ``te_smp_valid``, ``te_smp_data[127:0]``, ``te_smp_last``,
+       ``te_bin_ready``
+     - out
+     - clk
+     - 360 ps
+     - 3 ns
+     - specification
+   * - ``eq_ready``
+     - in
+     - clk
+     - 400 ps
+     - 3 ns
+     - specification
+   * - ``eq_valid``, ``eq_data[127:0]``, ``eq_last``
+     - out
+     - clk
+     - 400 ps
+     - 3 ns
+     - specification
+   * - ``tc_valid``, ``tc_data[23:0]``
+     - in
+     - clk
+     - 400 ps
+     - 3 ns
+     - specification
+   * - ``xbo_valid``, ``xbo_data[127:0]``
+     - out
+     - clk
+     - 440 ps
+     - 3 ns
+     - specification
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     - hclk
+     - 1,125 ps (45%)
+     - 3 ns
+     - specification
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - hclk
+     - 1,125 ps (45%)
+     - 3 ns
+     - specification
+   * - ``hresetn``
+     - in
+     - hclk
+     - 1,125 ps (45%)
+     - 3 ns
+     - project, as an AHB input
+   * - ``rst_n``
+     - in
+     - none
+     - at most 888 ps to the synchronizer, no hold check
+     - the same
+     - specification
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - in, out
+     - clk
+     - 266.4 ps (30%)
+     - 3 ns
+     - project in the functional mode
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - in, out
+     - hclk
+     - 750 ps (30%)
+     - 3 ns
+     - project in the functional mode
+   * - ``scan_en``
+     - in
+     - none
+     - held at 0
+     - held at 1
+     - specification (modes)
+
+The ``scan_in`` ports keep a budget in the functional mode because the scan
+flop's SI check does not depend on SE, so the first SI of each chain is timed
+in every mode. In the functional mode ``scan_out`` is held low by ``scan_en``
+(section Scan), so its budget there times no path.
+
+Every output, ``te_bin_ready`` and ``ahb_hreadyout`` included, comes from a
+register, and ``scan_out`` passes only an AND with ``scan_en`` after it. The
+only path from an input to an output is therefore the one from ``scan_en`` to
+each ``scan_out``, which is timed in section Scan enable.
+
+Supplies and IR drop
+====================
+
+The block has one supply, ``VDD``, and its ground, ``VSS``. Both have their
+pins on the two top strap layers, as 13 vertical M9 straps of each net over
+the full core height and as horizontal M8 straps over the full core width
+(9 of ``VDD`` and 10 of ``VSS``). The IR analysis below feeds the block at the M9 straps, so the
+chip grid should connect there. The grid below them is as follows, read from
+the run 7 database.
+
+.. list-table:: Power grid of run 7
+   :header-rows: 1
+   :widths: 12 14 14 18 42
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um, 2.16 um over the SRAMs
+     - mesh, and the straps that reach the SRAMs' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - mesh
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - mesh
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+     - top straps, supply pins
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10.8 um
+     - top straps, supply pins
+
+``VDD`` and ``VSS`` straps on M8 and M9 are 1.6 um wide with 1.0 um between
+them, so each 10.8 um pitch holds one pair.
+
+The static IR drop limit is 3% per rail, and it covers the whole path from
+the chip's supply to every cell. A drop in the chip grid up to the block's
+pins adds to the block's own drop, so the block takes only part of the 3%.
+
+.. list-table:: Static IR drop of run 7, fed at the M9 pins, 0.7 V
+   :header-rows: 1
+   :widths: 12 18 16 28 26
+
+   * - Rail
+     - Block's drop
+     - In mV
+     - Worst point
+     - Left for the chip grid
+   * - ``VDD``
+     - 1.32%
+     - 9.23 mV
+     - ring SRAM of lane 0 at (20.26, 83.76) um
+     - 1.68% (11.8 mV)
+   * - ``VSS``
+     - 1.06%
+     - 7.45 mV
+     - ring SRAM of lane 0 at (20.26, 83.38) um
+     - 1.94% (13.6 mV)
+
+The drop was found with the 78.3 mW of the testbench's sustained workload run
+at TT, with ideal supplies at the M9 straps. Of that power, 52.4 mW is in the
+eight SRAMs, which is what their typical-only Liberty gives for the workload
+plus the specification's estimates of 3 mW for each ring SRAM and 1.5 mW for
+each table. The activity comes from a simulation without cell delays, so glitch
+power is not included. The SRAM share and therefore the drop are estimates.
+
+Scan
+====
+
+The block has full scan with the kit's SDFH flops in eight chains. Chains 0
+to 6 shift on ``clk`` and chain 7 on ``hclk``, both at 100 MHz, so both clocks
+must run in shift. No chain crosses a clock domain, so none has a lockup
+latch, and no chain ends on a synchronizer's first stage.
+
+.. list-table:: Scan chains of run 7 (4,880 flops)
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_in`` to ``scan_out``
+   * - 0
+     - clk
+     - 675
+     - inverted
+   * - 1
+     - clk
+     - 674
+     - not inverted
+   * - 2
+     - clk
+     - 675
+     - inverted
+   * - 3
+     - clk
+     - 675
+     - inverted
+   * - 4
+     - clk
+     - 675
+     - inverted
+   * - 5
+     - clk
+     - 674
+     - not inverted
+   * - 6
+     - clk
+     - 675
+     - inverted
+   * - 7
+     - hclk
+     - 157
+     - inverted
+
+The SDFH flop has only a QN output, so every link of a chain inverts, and a
+chain with an odd number of flops shifts its pattern out inverted. Scan
+patterns must allow for this. A full load takes 675 shift cycles, 6.75 us at
+100 MHz.
+
+Each ``scan_out`` passes an AND with ``scan_en`` before its output buffer, so
+``scan_out`` is low whenever ``scan_en`` is 0, in reset and in the functional
+mode alike.
+
+Scan enable
+-----------
+
+``scan_en`` is held at 0 in the functional mode and at 1 in shift, and
+sign-off times no path from it. It reaches every scan flop's SE through a
+buffer tree of its own, the SE pin of every clock gate and the AND in front of
+every ``scan_out``. We timed it on run 7 in a session of our own, with
+``scan_en`` freed in the shift constraints and given the 3 ns budget of the
+other shift inputs from the mean arrival of each clock. The ``scan_out``
+ports kept their 3 ns shift budget and minimum of 0.
+
+.. list-table:: scan_en in shift at 100 MHz, run 7
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - delay from the pin to the latest SE pin
+     - 377 ps (clock gate of lane 0's stage 7)
+     - 220 ps (the same gate)
+   * - delay from the pin to the latest ``scan_out``
+     - 272 ps
+     - 150 ps
+   * - setup slack at SE pins with 3 ns from the mean arrival, ``clk``
+     - 6,347 ps
+     - 6,623 ps
+   * - setup slack at SE pins with 3 ns from the mean arrival, ``hclk``
+     - 6,539 ps
+     - 6,728 ps
+   * - hold slack at SE pins with a minimum of 0, ``clk``
+     - 103.8 ps
+     - 49.5 ps
+   * - hold slack at SE pins with a minimum of 0, ``hclk``
+     - 228.8 ps
+     - 123.4 ps
+   * - setup slack at ``scan_out``, both clocks
+     - 3,697 ps
+     - 3,823 ps
+   * - hold slack at ``scan_out``, both clocks
+     - 212.8 ps
+     - 112.0 ps
+
+In that session every path from ``scan_en`` met setup and hold at both
+corners, so it can
+switch between shift and capture with the clocks running at 100 MHz,
+provided it changes no sooner than the mean clock arrival and no later than
+3 ns after it. Capture at the functional period has not been timed.
+
+SRAM macros
+===========
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 14 22 8 18 14 24
+
+   * - Use
+     - Macro
+     - Count
+     - Size
+     - Clock pins
+     - Power of each, run 7 workload at TT
+   * - ring
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6 um
+     - ``rclk``, ``wclk``
+     - 5.44 mW (Liberty) and 3 mW (estimate)
+   * - tables
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.0 um
+     - ``clk``
+     - 3.16 mW (Liberty) and 1.5 mW (estimate)
+
+The kit gives these macros an abstract and one typical Liberty view (0.7 V,
+25 C) and no layout. The block's GDS therefore holds them as empty cells, and
+chip-level DRC and LVS must treat them as black boxes, as the block's sign-off
+does. The same typical view is used at every corner with a 10% derate instead
+of the 5% of the standard cells.
+Every figure that rests on the macros is an estimate: the timing of paths
+into and out of them, their power, and the IR drop.
+
+LANES
+=====
+
+LANES is the block's sizing parameter, with a range of 2 to 4 in the
+specification. The RTL accepts 2 and 4, since 3 divides neither 256 nor
+1,024. The block is built at LANES = 4, and every view and figure here is
+for that build. LANES sets the width of the sample and bin buses
+(32 x LANES bits) and the throughput (one block every 256 / LANES cycles), and
+the ID register reports it in bits [7:0]. A build at LANES = 2 has been linted
+but not simulated or implemented, so it would need a run of its own.
+
+Throughput and the sustained input bound
+========================================
+
+At LANES = 4, ``te_smp`` carries at most one block of 192 new samples in 64
+cycles, which is exactly the full input rate of three samples a cycle
+(valid three cycles in four), 3.375 GS/s. The ring's slack of 560 samples
+absorbs whatever the link cannot take at once (interface notes, section
+Throughput and the ring bound). The sustained input must stay within
+
+::
+
+    3 x (1 - s) x (192 - i) / 192 samples a cycle
+
+where s is the fraction of cycles in which the reader is held (by a stall or
+a full delay FIFO) and i the insertions less deletions per block.
+
+- At full rate the block rides out about 187 stall cycles in a row
+  (specification, section Throughput and ring slack).
+- Above the bound the ring fills, and each further input beat is dropped and
+  counted in OVERFLOW_BEATS. The front end is never held back, since ``fe``
+  has no ready.
+- At full rate no link rate is left to win samples back, so sustained
+  insertions overflow the ring. A 100 ppm offset fills the slack in about
+  1.7 ms.
+
+The chip must therefore keep the front end's rate, the downstream stalls and
+the drift within the bound, or read OVERFLOW_BEATS to detect a loss.
+
+Crossing bus
+============
+
+The other polarization's sample bus passes from ``xbi`` on the west edge to
+``xbo`` on the east edge through exactly two register stages on ``clk``, one
+at each edge. A beat on ``xbi`` at edge t is on ``xbo`` after edge t + 1,
+exactly two cycles later. The bus is never stalled and its data is not looked
+at. Its valid bits are reset with the core and its data bits have no reset.
+The source and the canceller must therefore be synchronous to this block's
+``clk``, with the budgets of 450 ps in and 440 ps out.
+
+Views
+=====
+
+``make views`` builds the hand-off views from the routed database into
+``build/mukdahan_fdr/views/``.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - View
+     - File
+     - Content
+   * - layout
+     - ``mukdahan_fdr.gds``
+     - the routed and filled block, with the SRAMs as empty cells
+   * - abstract
+     - ``mukdahan_fdr.lef``
+     - outline, signal and supply pins, obstructions
+   * - timing models
+     - ``mukdahan_fdr_SS.lib``, ``mukdahan_fdr_TT.lib``,
+       ``mukdahan_fdr_FF.lib``
+     - the functional mode at each corner, from the routed block with
+       extracted parasitics
+   * - simulation netlist
+     - ``mukdahan_fdr.v``
+     - the final netlist without physical-only cells or supplies
+   * - LVS netlist
+     - ``mukdahan_fdr_lvs.v``
+     - the final netlist with tap, fill and decap cells and the supply pins
+   * - parasitics
+     - ``mukdahan_fdr.spef``
+     - extracted from the routed block, for every corner, since ASAP7 has one
+       RC set
+   * - constraints
+     - ``mukdahan_fdr_func.sdc``, ``mukdahan_fdr_shift.sdc``
+     - each mode's constraints for the routed block, with the reference pins
+       of the mean arrival written out
+   * - model check
+     - ``model_check.rpt``
+     - the SS timing model against the routed block on four port paths,
+       within 2 ps
+
+The timing models cover the functional mode only. Timing in shift is done
+with the netlist, the parasitics and the shift constraints.
+
+The views listed are those of run 7, built from its routed database at the
+release commit named in the README.
+
+Run 7 is not signed off. Its sign-off passed every check that judges the
+design, and the worst slacks of both modes are below. Antennas were not
+checked, because the kit has no antenna rules. The verdict is still a fail,
+on three checks that concern only the project's own list of open misses and
+its record of figures, which still held run 5's entries.
+
+.. list-table:: Worst slack of run 7 at sign-off
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, functional
+     - 21.9 ps
+     - 161.7 ps
+     - 216.5 ps
+   * - hold, functional and shift
+     - 10.5 ps
+     - 12.0 ps
+     - 7.4 ps
+   * - setup, shift
+     - 508.7 ps
+     - 614.5 ps
+     - 674.3 ps
+
+The worst hold paths are from ``scan_in[6]`` (SS) and ``scan_in[5]`` (TT, FF)
+into the first flop of chains 6 and 5, so every input meets hold with the
+minimum delay of 0 given in section Ports and budgets. The worst slew is
+272 ps at SS, against the limit of 320 ps.
