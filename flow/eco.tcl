@@ -7,6 +7,7 @@ if {![grt::have_routes]} {
 }
 set block [ord::get_db_block]
 set margin $::env(HOLD_ECO_MARGIN)
+set setup_margin $::env(SETUP_ECO_MARGIN)
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
@@ -58,25 +59,24 @@ proc corner_slacks {} {
   return $slacks
 }
 
-proc hold_misses {limit} {
-  set count 0
-  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $limit] {
-    incr count
-  }
-  return $count
+proc misses {delay limit} {
+  llength [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $limit]
 }
 
 set before [corner_slacks]
 set buffers_before [hold_buffers]
-set misses [hold_misses $margin]
+set misses [misses min $margin]
+set setup_misses [misses max $setup_margin]
 tee -quiet -file $reports/eco_hold_before.rpt {report_checks -path_delay min -group_path_count 10 \
   -format full_clock_expanded -digits 1}
 puts [format "Before: hold %.1f ps (slow), %.1f ps (fast), %d endpoints under the %s ps margin, %d hold buffers" \
   [dict get $before slow hold] [dict get $before fast hold] $misses $margin $buffers_before]
+puts [format "Before: setup %.1f ps (slow), %d endpoints under the %s ps margin" \
+  [dict get $before slow setup] $setup_misses $setup_margin]
 
-if {$misses == 0} {
-  set line "No hold miss within $margin ps: 11_eco.odb is 10_droute.odb unchanged"
+if {$misses == 0 && $setup_misses == 0} {
+  set line "No hold miss within $margin ps and no setup miss within $setup_margin ps: 11_eco.odb is 10_droute.odb unchanged"
   puts $line
   set channel [open $reports/eco_summary.rpt w]
   puts $channel $line
@@ -85,8 +85,11 @@ if {$misses == 0} {
   exit
 }
 
-# HOLD REPAIR
-# Setup keeps a margin of 0, and without -allow_setup_violations no buffer
+# SETUP AND HOLD REPAIR
+# Placement varies from one build to the next by about 25 ps of setup on the
+# multiplier paths, so a setup miss left by repair at global route is mended
+# here by threshold swaps and sizing, with no buffer added or removed. Hold repair then
+# keeps setup at a margin of 0, and without -allow_setup_violations no buffer
 # may take a setup path below it.
 set masters {}
 set nets_before {}
@@ -104,7 +107,13 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -setup_margin 0 -hold_margin $margin
+if {$setup_misses} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -repair_tns 100
+}
+if {[misses min $margin]} {
+  repair_timing -hold -setup_margin 0 -hold_margin $margin
+}
 
 # LEGAL PLACES FOR NEW CELLS
 # Every cell that was already placed is locked, so that only new and resized
@@ -266,8 +275,7 @@ set channel [open $reports/eco_summary.rpt a]
 puts $channel [join $table \n]
 close $channel
 
-# Hold repair must not cost setup: a setup slack that was met stays met, and
-# one that was missed gets no worse.
+# A setup slack that was met stays met, and one that was missed gets no worse.
 foreach corner {slow fast} {
   set setup_before [dict get $before $corner setup]
   set setup_after [dict get $after $corner setup]
