@@ -97,3 +97,25 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 42,247
      - 5,667
      - run7
+   * - run 8
+     - ef4fe11 RTL, flow 1123a42, clean clone
+     - detailed route; stopped in sign-off
+     - -4.9
+     - -7.7
+     - +7.1 (SS), +5.3 (FF), flow's report
+     - 0
+     - 0 router markers; drc not run
+     - 42,250
+     - 5,667
+     - run8
+   * - run 9 (release 1.0)
+     - ef4fe11 RTL, flow db4278e, clean clone
+     - sign-off PASS, own checks pass
+     - 15.5
+     - 0
+     - +32.0 (SS), +10.0 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 42,294
+     - 5,669
+     - README (Results)
