@@ -127,10 +127,12 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten
 # only when that changes, so that make redoes a stage on a change of content
-# and not of date.
+# and not of date. Only the inputs' contents are hashed, not their paths, so
+# that the same build folder reached by another path keeps its stages.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(foreach variable,$(1),$(variable)=$($(variable)))"; } \
+	@set -o pipefail; { for input in $(filter-out FORCE,$^); do sha256sum < $$input || exit 1; done; \
+	  echo "$(foreach variable,$(1),$(variable)=$($(variable)))"; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef

@@ -10,14 +10,14 @@ VIEW_ENV      = env VIEWS=$(VIEWS) LOGS=$(LOGS)
 VIEW_INPUTS := $(addprefix $(RESULT)/,final.odb final.spef final.gds)
 ifneq ($(wildcard $(RESULT)/final.odb),)
 ifeq ($(wildcard $(STAMPS)/final),)
-VIEW_COPY   := $(shell sha256sum $(VIEW_INPUTS))
+VIEW_COPY   := $(shell cat $(VIEW_INPUTS) | sha256sum)
 VIEW_INPUTS :=
 endif
 endif
 
 .PHONY: views
 
-views: $(VIEWS)/model_check.rpt \
+views: $(VIEWS)/model_check.rpt $(REPORTS)/views_check_fails_summary.rpt \
   $(foreach check,gds lef lvs liberty $(VIEW_MODES),$(REPORTS)/views_read_$(check)_summary.rpt)
 	@echo "views: done, in $(VIEWS)"
 
@@ -124,11 +124,11 @@ $(REPORTS)/views_read_%_summary.rpt: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spe
 
 # MODEL AGAINST THE DESIGN
 # The SS model and the routed design are timed alike on a few port paths,
-# each in its own session. The model's output tables take a lumped load, which
-# puts them a fraction of a picosecond off the routed wire under 10 fF, so the
-# tolerance is 2 ps.
+# each in its own session, outputs at several loads. The model's output
+# tables are indexed from 1.44 fF; a smaller load is extrapolated by the
+# reader, so the 0 fF rows are shown and not judged. The tolerance is 2 ps.
 VIEW_CHECK_PATHS     := fe_valid clk xbo_valid clk ahb_hsel hclk ahb_hreadyout hclk
-VIEW_CHECK_LOADS     := 0 10
+VIEW_CHECK_LOADS     := 0 1.44 10 20
 VIEW_CHECK_TOLERANCE := 2
 VIEW_CHECK_ENV        = $(VIEW_ENV) VIEW_CHECK_PATHS='$(VIEW_CHECK_PATHS)' VIEW_CHECK_LOADS='$(VIEW_CHECK_LOADS)'
 
@@ -141,6 +141,20 @@ $(VIEWS)/model_check.rpt: $(LOGS)/views_check_design.tcl $(VIEWS)/$(DESIGN)_SS.l
   $(addprefix $(FLOW_DIR)/,views.mk views_check_model.tcl)
 	$(call run_stage,$(VIEW_CHECK_ENV) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) VIEW_LIB=$(VIEWS)/$(DESIGN)_SS.lib \
 	  sta -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/views_check_model.tcl,views_check_model)
+
+# The check must fail on the model as write_timing_model gives it, whose
+# output pins carry the port's own capacitance a second time.
+VIEW_FAIL_DIR := $(LOGS)/views_check_fails
+$(REPORTS)/views_check_fails_summary.rpt: $(VIEWS)/model_check.rpt
+	@rm -rf $(VIEW_FAIL_DIR); mkdir -p $(VIEW_FAIL_DIR)
+	@if $(FLOW_ENV) $(VIEW_CHECK_ENV) VIEWS=$(VIEW_FAIL_DIR) REPORTS=$(VIEW_FAIL_DIR) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
+	  VIEW_LIB=$(LOGS)/views_liberty_SS_raw.lib sta -no_init -no_splash -threads $(THREADS) -exit \
+	  $(FLOW_DIR)/views_check_model.tcl > $(VIEW_FAIL_DIR)/check.log 2>&1; then \
+	  echo "views_check_fails: FAIL, the model check passed the uncorrected model, log in $(VIEW_FAIL_DIR)/check.log"; exit 1; fi
+	@if ! grep -q "model figures differ from the design" $(VIEW_FAIL_DIR)/check.log; then \
+	  tail -5 $(VIEW_FAIL_DIR)/check.log; echo "views_check_fails: FAIL, the check ended without its verdict"; exit 1; fi
+	@echo "views_check_fails: the model check rejected the uncorrected model: $$(grep -c ' MISS$$' $(VIEW_FAIL_DIR)/check.log) misses" \
+	  | tee $@
 
 # Stamps and views that only pattern rules name are kept, or make would
 # delete them as intermediates.

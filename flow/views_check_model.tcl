@@ -57,20 +57,31 @@ foreach {port clock} $::env(VIEW_CHECK_PATHS) {
 }
 
 # COMPARISON
+# Output tables start at their first load index; a smaller load is read by
+# extrapolation, so it is shown but not judged.
 set tolerance $::env(VIEW_CHECK_TOLERANCE)
+set channel [open $::env(VIEW_LIB)]
+set library [read $channel]
+close $channel
+if {![regexp {variable_1 : total_output_net_capacitance;\s*index_1\("\s*([0-9.]+)} $library -> first_load]} {
+  error "no output load table template in [file tail $::env(VIEW_LIB)]"
+}
 set lines {}
 lappend lines "Model [file tail $::env(VIEW_LIB)] against the routed design with extracted parasitics, func mode."
 lappend lines "Both without port delays, loads, driving cells, derates or uncertainty; values in ps, loads in fF."
-lappend lines "A difference above $tolerance ps fails."
+lappend lines "A difference above $tolerance ps fails. Loads below the tables' first index, $first_load fF, are extrapolated by the reader and not judged."
 lappend lines ""
 lappend lines [format "%-16s %-5s %-22s %9s %9s %7s  %s" port edge arc design model diff "register pin"]
 set misses 0
+set judged 0
 dict for {key design_value} $design_figures {
   lassign $key port edge arc load
   set model_value [dict get $figures $key]
   set difference [expr {$model_value - $design_value}]
   set verdict ""
-  if {abs($difference) > $tolerance} {
+  if {$load ne "" && $load < $first_load} {
+    set verdict "  below the table, not judged"
+  } elseif {[incr judged] && abs($difference) > $tolerance} {
     incr misses
     set verdict "  MISS"
   }
@@ -90,9 +101,6 @@ lappend lines [string trimright [read $channel]]
 close $channel
 lappend lines ""
 lappend lines "Clock tree arcs of the model (rise, fall):"
-set channel [open $::env(VIEW_LIB)]
-set library [read $channel]
-close $channel
 foreach clock [dict keys $clock_periods] {
   set start [string first "pin(\"$clock\")" $library]
   set group [string range $library $start [string first "pin(" $library [expr {$start + 1}]]]
@@ -109,7 +117,7 @@ if {$misses} {
 set channel [open $::env(VIEWS)/model_check.rpt w]
 puts $channel [join $lines "\n"]
 close $channel
-set summary "views_check_model: [dict size $figures] figures of [file tail $::env(VIEW_LIB)] within $tolerance ps of the design"
+set summary "views_check_model: $judged of [dict size $figures] figures of [file tail $::env(VIEW_LIB)] judged, all within $tolerance ps of the design"
 puts $summary
 set channel [open $::env(REPORTS)/views_check_model_summary.rpt w]
 puts $channel $summary
