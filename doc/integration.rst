@@ -12,10 +12,13 @@ Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
 straps. The behaviour at the ports is specified in the interface notes, and we
 repeat here only what bears on integration.
 
-Every measured figure below comes from run 7, which is the frozen RTL of
-commit ef4fe11 built with the flow of commit fa610c3 and checked with the
-tests of commit 1123a42, and from its sign-off output, unless the text says
-otherwise. Run 7 is not signed off (section Views).
+Every measured figure below comes from run 10 and its sign-off output,
+unless the text says otherwise. Run 10 is release 1.0, commit b3fc0db, built
+by one ``make signoff`` from a clean clone with an empty build folder, and it
+gave SIGNOFF PASS (section Sign-off). The port-register figures are sign-off's
+own. The insertion delay, scan enable, pin, grid and chain figures are written
+by ``make integration-figures`` into ``build/mukdahan_fdr/integration/``,
+which was added after the release commit and run on run 10's build folder.
 
 Clocks
 ======
@@ -24,7 +27,7 @@ The block has two clocks, both entering on the south edge. They are
 asynchronous to each other. Every crossing inside the block passes a
 synchronizer or the four-phase handshake, so the chip need not relate them.
 
-.. list-table:: Clocks, insertion delay of run 7
+.. list-table:: Clocks, insertion delay of run 10
    :header-rows: 1
    :widths: 10 22 12 10 22 24
 
@@ -38,18 +41,18 @@ synchronizer or the four-phase handshake, so the chip need not relate them.
      - south, M5, x = 42.2 um
      - 888 ps (1.125 GHz)
      - 10 ns
-     - 305.0 / 220.6 / 173.8 ps
-     - 282.8 to 322.0 ps, 4,723 registers
+     - 312.3 / 226.5 / 178.8 ps
+     - 293.2 to 329.6 ps, 4,723 registers
    * - ``hclk``
      - south, M5, x = 72.9 um
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 77.3 / 56.6 / 45.0 ps
-     - 76.2 to 78.7 ps, 157 registers
+     - 76.7 / 56.1 / 44.6 ps
+     - 75.7 to 78.0 ps, 157 registers
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
 modes. The SRAM clock pins sit earlier on the ``clk`` tree than the registers,
-at 236.3 to 262.2 ps at SS and 124.4 to 151.5 ps at FF.
+at 229.9 to 271.1 ps at SS and 121.2 to 152.4 ps at FF.
 
 Port budgets and the mean arrival
 ---------------------------------
@@ -64,7 +67,7 @@ clock pin nearest that mean, so the budget moves with the tree at each corner.
 For the chip this means that a budget starts when the edge reaches the
 block's registers, which is the edge at the ``clk`` pin plus the mean
 insertion delay above. An input with a budget of 320 ps may therefore arrive
-up to 320 ps after that point, which at SS is about 305 + 320 = 625 ps after
+up to 320 ps after that point, which at SS is about 312 + 320 = 632 ps after
 the edge at the ``clk`` pin. A chip clock tree that balances the block
 should give its ``clk`` and ``hclk`` pins the mean insertion delay as their
 sink latency.
@@ -74,13 +77,12 @@ Port registers
 
 A port register whose clock arrives before or after the mean gains or loses
 that offset against its budget. Sign-off requires every port register to lie
-within 5% of the period of the mean. We measured the spread on run 7 with
-OpenSTA, one corner per session, on the routed database with sign-off's
-extracted parasitics and the functional constraints. In the functional mode
-the last flop of each ``clk`` chain drives no port (section Scan), so ``clk``
-has 827 port registers there and 834 in shift.
+within 5% of the period of the mean, and the table gives the farthest register
+that sign-off reported at each corner in the functional mode. In that mode the
+last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
+827 port registers there and 834 in shift.
 
-.. list-table:: Port registers, run 7 (negative is earlier than the mean)
+.. list-table:: Port registers, run 10 (negative is earlier than the mean)
    :header-rows: 1
    :widths: 10 14 40 36
 
@@ -90,14 +92,13 @@ has 827 port registers there and 834 in shift.
      - Bound at sign-off
    * - ``clk``
      - 827
-     - -19.7 / -14.0 / +13.3 ps, the first flop of chain 3
-       (``eq_push_data[89]``) at SS and TT, the register of
-       ``xbi_data[107]`` at FF
+     - +17.3 / +15.0 / +14.0 ps, the register of ``te_smp_data[25]``
+       at SS and of ``te_smp_data[15]`` at TT and FF
      - 44.4 ps (5% of 888 ps)
    * - ``hclk``
      - 153
-     - +1.3 / +1.2 / -1.2 ps, the DRIFT register bit loaded from
-       ``ahb_hwdata[21]`` at SS and TT, ``command_index[5]`` at FF
+     - +1.4 / +1.4 / +1.4 ps, ``u_ahb_regs.counter_select[0]`` at every
+       corner
      - 125 ps (5% of 2.5 ns)
 
 Resets
@@ -171,7 +172,7 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, clocks included, and
 every output as loading 10 fF, in both modes. These are the specification's
 targets. A weaker driver or a larger load must be timed at chip level with the
 block's views. Every port that switches meets a buffer before any logic
-(sign-off, run 7).
+(sign-off, run 10).
 
 The functional budgets below are the specification's targets, except where
 the last column names one that the project added. In scan shift every port
@@ -301,11 +302,11 @@ Supplies and IR drop
 The block has one supply, ``VDD``, and its ground, ``VSS``. Both have their
 pins on the two top strap layers, as 13 vertical M9 straps of each net over
 the full core height and as horizontal M8 straps over the full core width
-(9 of ``VDD`` and 10 of ``VSS``). The IR analysis below feeds the block at the M9 straps, so the
-chip grid should connect there. The grid below them is as follows, read from
-the run 7 database.
+(9 of ``VDD`` and 10 of ``VSS``). The IR analysis below feeds the block at
+the M9 straps, so the chip grid should connect there. The grid below them is
+as follows, read from the run 10 database.
 
-.. list-table:: Power grid of run 7
+.. list-table:: Power grid of run 10
    :header-rows: 1
    :widths: 12 14 14 18 42
 
@@ -352,7 +353,7 @@ The static IR drop limit is 3% per rail, and it covers the whole path from
 the chip's supply to every cell. A drop in the chip grid up to the block's
 pins adds to the block's own drop, so the block takes only part of the 3%.
 
-.. list-table:: Static IR drop of run 7, fed at the M9 pins, 0.7 V
+.. list-table:: Static IR drop of run 10, fed at the M9 pins, 0.7 V
    :header-rows: 1
    :widths: 12 18 16 28 26
 
@@ -363,16 +364,16 @@ pins adds to the block's own drop, so the block takes only part of the 3%.
      - Left for the chip grid
    * - ``VDD``
      - 1.32%
-     - 9.23 mV
+     - 9.25 mV
      - ring SRAM of lane 0 at (20.26, 83.76) um
-     - 1.68% (11.8 mV)
+     - 1.68% (11.7 mV)
    * - ``VSS``
-     - 1.06%
-     - 7.45 mV
-     - ring SRAM of lane 0 at (20.26, 83.38) um
-     - 1.94% (13.6 mV)
+     - 1.17%
+     - 8.21 mV
+     - clock gate of the reader's ring address 3 at (36.75, 64.80) um
+     - 1.83% (12.8 mV)
 
-The drop was found with the 78.3 mW of the testbench's sustained workload run
+The drop was found with the 78.4 mW of the testbench's sustained workload run
 at TT, with ideal supplies at the M9 straps. Of that power, 52.4 mW is in the
 eight SRAMs, which is what their typical-only Liberty gives for the workload
 plus the specification's estimates of 3 mW for each ring SRAM and 1.5 mW for
@@ -387,7 +388,7 @@ to 6 shift on ``clk`` and chain 7 on ``hclk``, both at 100 MHz, so both clocks
 must run in shift. No chain crosses a clock domain, so none has a lockup
 latch, and no chain ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains of run 7 (4,880 flops)
+.. list-table:: Scan chains of run 10 (4,880 flops)
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -443,12 +444,15 @@ Scan enable
 ``scan_en`` is held at 0 in the functional mode and at 1 in shift, and
 sign-off times no path from it. It reaches every scan flop's SE through a
 buffer tree of its own, the SE pin of every clock gate and the AND in front of
-every ``scan_out``. We timed it on run 7 in a session of our own, with
-``scan_en`` freed in the shift constraints and given the 3 ns budget of the
-other shift inputs from the mean arrival of each clock. The ``scan_out``
-ports kept their 3 ns shift budget and minimum of 0.
+every ``scan_out``. ``make integration-figures`` times it in a session of
+its own, with ``scan_en`` freed in the shift constraints and given the 3 ns
+budget of the other shift inputs from the mean arrival of each clock. The
+``scan_out`` ports keep their 3 ns shift budget and minimum of 0. The delays
+count from the input delay's edge at the pin, so they include the driving
+cell, and the latest pin is the one with the longest delay, whatever its
+slack.
 
-.. list-table:: scan_en in shift at 100 MHz, run 7
+.. list-table:: scan_en in shift at 100 MHz, run 10
    :header-rows: 1
    :widths: 40 30 30
 
@@ -456,29 +460,29 @@ ports kept their 3 ns shift budget and minimum of 0.
      - SS
      - FF
    * - delay from the pin to the latest SE pin
-     - 377 ps (clock gate of lane 0's stage 7)
-     - 220 ps (the same gate)
+     - 388 ps (``u_eq_link.spare_data[110]``)
+     - 236 ps (first stage of the core reset synchronizer)
    * - delay from the pin to the latest ``scan_out``
-     - 272 ps
-     - 150 ps
+     - 255 ps
+     - 138 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``clk``
-     - 6,347 ps
-     - 6,623 ps
+     - 6,380 ps
+     - 6,652 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``hclk``
-     - 6,539 ps
-     - 6,728 ps
+     - 6,556 ps
+     - 6,746 ps
    * - hold slack at SE pins with a minimum of 0, ``clk``
-     - 103.8 ps
-     - 49.5 ps
+     - 98.6 ps
+     - 44.8 ps
    * - hold slack at SE pins with a minimum of 0, ``hclk``
-     - 228.8 ps
-     - 123.4 ps
+     - 220.6 ps
+     - 119.6 ps
    * - setup slack at ``scan_out``, both clocks
-     - 3,697 ps
-     - 3,823 ps
+     - 3,709 ps
+     - 3,833 ps
    * - hold slack at ``scan_out``, both clocks
-     - 212.8 ps
-     - 112.0 ps
+     - 201.3 ps
+     - 105.7 ps
 
 In that session every path from ``scan_en`` met setup and hold at both
 corners, so it can
@@ -498,7 +502,7 @@ SRAM macros
      - Count
      - Size
      - Clock pins
-     - Power of each, run 7 workload at TT
+     - Power of each, run 10 workload at TT
    * - ring
      - ``fakeregfile_128x64``
      - 4
@@ -528,8 +532,9 @@ specification. The RTL accepts 2 and 4, since 3 divides neither 256 nor
 1,024. The block is built at LANES = 4, and every view and figure here is
 for that build. LANES sets the width of the sample and bin buses
 (32 x LANES bits) and the throughput (one block every 256 / LANES cycles), and
-the ID register reports it in bits [7:0]. A build at LANES = 2 has been linted
-but not simulated or implemented, so it would need a run of its own.
+the ID register reports it in bits [7:0]. At LANES = 2 the RTL is linted and
+the testbench runs outside sign-off (``make bench-lanes2``), but the block has
+not been implemented, so it would need a run of its own.
 
 Throughput and the sustained input bound
 ========================================
@@ -574,7 +579,10 @@ Views
 =====
 
 ``make views`` builds the hand-off views from the routed database into
-``build/mukdahan_fdr/views/``.
+``build/mukdahan_fdr/views/`` and reads each one back with the tool that
+consumes it. The views of release 1.0 are built from run 10's routed
+database at commit b3fc0db, and in that build every view was read back
+without error.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -585,7 +593,9 @@ Views
      - Content
    * - layout
      - ``mukdahan_fdr.gds``
-     - the routed and filled block, with the SRAMs as empty cells
+     - the routed and filled block, merged with the layout of each SRAM that
+       the platform holds. ASAP7 holds none of the two, so both stay empty
+       cells.
    * - abstract
      - ``mukdahan_fdr.lef``
      - outline, signal and supply pins, obstructions
@@ -610,22 +620,78 @@ Views
        of the mean arrival written out
    * - model check
      - ``model_check.rpt``
-     - the SS timing model against the routed block on four port paths,
+     - the SS timing model against the routed block on four port paths
+       (``fe_valid``, ``xbo_valid``, ``ahb_hsel``, ``ahb_hreadyout``),
        within 2 ps
 
 The timing models cover the functional mode only. Timing in shift is done
 with the netlist, the parasitics and the shift constraints.
 
-The views listed are those of run 7, built from its routed database at the
-release commit named in the README.
+The output pins of the timing models carry no capacitance of their own. Each
+output's delay and slew tables are indexed by the load outside the block,
+because the port's own wire and pin are already in the extracted block, and
+a pin capacitance would add them to that load a second time. The first index
+of the tables is 1.44 fF, so a load below it is extrapolated by the reader.
 
-Run 7 is not signed off. Its sign-off passed every check that judges the
-design, and the worst slacks of both modes are below. Antennas were not
-checked, because the kit has no antenna rules. The verdict is still a fail,
-on three checks that concern only the project's own list of open misses and
-its record of figures, which still held run 5's entries.
+The model check of run 10 times the SS model and the routed block alike,
+without port delays, loads, driving cells, derates or uncertainty. It judged
+20 of its 24 figures, and every one is within 0.1 ps of the block, against the
+check's tolerance of 2 ps. The other four are the outputs at 0 fF, below the
+tables, where the model reads ``ahb_hreadyout`` 2.1 ps early (rise) and
+``xbo_valid`` 0.5 ps early. Setup and hold are the checks that the model puts
+on an input against the clock at the block's pin, and the clock-to-output
+delays count from the clock pin.
 
-.. list-table:: Worst slack of run 7 at sign-off
+.. list-table:: Model check of run 10 at SS, block against model
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Port
+     - Figure
+     - Rise
+     - Fall
+   * - ``ahb_hreadyout``
+     - clock to output at 1.44 fF
+     - 360.9 / 361.0 ps
+     - 355.9 / 356.0 ps
+   * - ``ahb_hreadyout``
+     - clock to output at 10 fF
+     - 383.8 / 383.9 ps
+     - 374.5 / 374.6 ps
+   * - ``ahb_hreadyout``
+     - clock to output at 20 fF
+     - 409.3 / 409.4 ps
+     - 394.1 / 394.2 ps
+   * - ``xbo_valid``
+     - clock to output at 10 fF
+     - 523.9 / 523.9 ps
+     - 539.0 / 539.1 ps
+   * - ``fe_valid``
+     - setup
+     - -32.2 / -32.2 ps
+     - -46.2 / -46.2 ps
+   * - ``fe_valid``
+     - hold
+     - 145.2 / 145.2 ps
+     - 161.5 / 161.5 ps
+   * - ``ahb_hsel``
+     - setup
+     - 172.6 / 172.6 ps
+     - 134.4 / 134.4 ps
+   * - ``ahb_hsel``
+     - hold
+     - -46.2 / -46.2 ps
+     - -21.7 / -21.7 ps
+
+Sign-off
+--------
+
+Run 10 gave SIGNOFF PASS, with 27 checks passed and lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable. Antennas were not checked,
+because the kit has no antenna rules. Every own check of the project passed
+in the same run. The worst slacks of both modes are below.
+
+.. list-table:: Worst slack of run 10 at sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -634,19 +700,24 @@ its record of figures, which still held run 5's entries.
      - TT
      - FF
    * - setup, functional
-     - 21.9 ps
-     - 161.7 ps
-     - 216.5 ps
-   * - hold, functional and shift
-     - 10.5 ps
-     - 12.0 ps
-     - 7.4 ps
+     - 22.0 ps
+     - 167.1 ps
+     - 220.5 ps
+   * - hold, functional
+     - 32.1 ps
+     - 19.7 ps
+     - 11.0 ps
    * - setup, shift
-     - 508.7 ps
-     - 614.5 ps
-     - 674.3 ps
+     - 503.1 ps
+     - 609.3 ps
+     - 669.9 ps
+   * - hold, shift
+     - 32.1 ps
+     - 19.7 ps
+     - 11.0 ps
 
-The worst hold paths are from ``scan_in[6]`` (SS) and ``scan_in[5]`` (TT, FF)
-into the first flop of chains 6 and 5, so every input meets hold with the
-minimum delay of 0 given in section Ports and budgets. The worst slew is
-272 ps at SS, against the limit of 320 ps.
+Every input meets hold with the minimum delay of 0 given in section Ports
+and budgets. The worst hold path at TT is a port path, from ``scan_in[6]``
+into the first flop of chain 6, while at SS and FF the worst hold paths lie
+inside the block. The worst slew is 268 ps at SS, against the limit of
+320 ps.

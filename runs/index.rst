@@ -108,7 +108,7 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 42,250
      - 5,667
      - run8
-   * - run 9 (release 1.0)
+   * - run 9 (superseded as release)
      - ef4fe11 RTL, flow db4278e, clean clone
      - sign-off PASS, own checks pass
      - 15.5
@@ -118,4 +118,15 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 0 router markers; drc 0 beyond stock
      - 42,294
      - 5,669
-     - README (Results)
+     - run10
+   * - run 10 (release 1.0)
+     - ef4fe11 RTL, flow b3fc0db, clean clone
+     - sign-off PASS, own checks pass, views built
+     - 22.0
+     - 0
+     - +32.1 (SS), +11.0 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 42,281
+     - 5,676
+     - run10

@@ -2,72 +2,74 @@
 
 Mukdahan-FDR is the fractional resampler and timing interpolator of one receive chain of an E-band modem. It stores the front end's samples in a ring of four SRAMs, sends them to the shared transform engine as overlap-save blocks of 256 samples with a hop of 192 (191 or 193 when the timing accumulator slips), and rotates the returning bins by the block's fractional delay before they go to the equalizer. The other polarization's sample bus crosses the block in exactly two register stages. It is one flat ASAP7 block, `mukdahan_fdr`, at 1.125 GHz, with LANES = 4, four 1R1W 128x64 ring SRAMs and four 256x32 quarter-wave tables.
 
-![Routed layout, run 9 (release 1.0)](runs/final.png)
+![Routed layout, run 10 (release 1.0)](runs/final.png)
 
-*The routed block of run 9 (release 1.0), without fill: ring SRAMs (left pair of columns) and table SRAMs (right pair) flush with the north edge, the placed cells, and the M7 routing.*
+*The routed block of run 10 (release 1.0), without fill: ring SRAMs (left pair of columns) and table SRAMs (right pair) flush with the north edge, the placed cells, and the M7 routing.*
 
 ## Results
 
-Release 1.0 is commit db4278e. Run 9 is one `make signoff` from a clean clone of that commit with an empty build folder: the flow from RTL to GDS, every sign-off check in the func and shift modes at SS, TT and FF, and every own check. It gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. `signoff run signoff/mukdahan_fdr.toml --release` was then run on the same build and gave SIGNOFF PASS (28 checks passed, the figure record among them). `make views` on that build did not complete (see Open). The figures below are run 9's; runs/signoff.csv holds the figures that sign-off recorded.
+Release 1.0 is commit b3fc0db. Run 10 is one `make signoff` from a clean clone of that commit with an empty build folder: the flow from RTL to GDS, every sign-off check in the func and shift modes at SS, TT and FF, and every own check. It gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view, and `signoff run signoff/mukdahan_fdr.toml --release` gave SIGNOFF PASS (28 checks passed, the figure record among them). The figures below are run 10's; runs/signoff.csv holds the figures that sign-off recorded, and runs/run10.rst compares them with run 9.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 888 ps | +15.5 ps func (TT +158.4, FF +215.5) | run 9 |
-| fabric clock | 2.5 ns | met in the same check (hclk +788.9 ps in the flow's final report) | run 9 |
-| scan shift | 10 ns | setup +513.3 ps at SS | run 9 |
-| hold, func and shift | met at SS and FF | SS +32.0 ps, TT +18.1 ps, FF +10.0 ps, in both modes | run 9 |
-| slew, capacitance and fanout | Liberty and SDC limits at every corner | no violation | run 9 |
-| clock | built tree, clock-pin slew at most 60 ps | mean insertion 305 ps at SS, skew 41.6 ps, slew 49.8 ps | run 9 |
-| port registers from the mean arrival | within 44.4 ps | 17.8 ps | run 9 |
-| cells | about 48,000 (ceiling 96,000) | 33,145 synthesized; 38,897 placed with scan, the clock tree and 3,950 hold buffers | run 9 |
+| core clock, setup at SS with 5% OCV | 888 ps | +22.0 ps func (TT +167.1, FF +220.5, output checks binding there) | run 10 |
+| fabric clock | 2.5 ns | met in the same check (hclk +711.0 ps in the flow's final report) | run 10 |
+| scan shift | 10 ns | setup +503.1 ps at SS | run 10 |
+| hold, func and shift | met at SS and FF | SS +32.1 ps, TT +19.7 ps, FF +11.0 ps, in both modes | run 10 |
+| slew, capacitance and fanout | Liberty and SDC limits at every corner | no violation; worst slew 268 ps against 320 ps | run 10 |
+| clock | built tree, clock-pin slew at most 60 ps | mean insertion 312.3 ps at SS (registers 293.2 to 329.6 ps), slew 48.3 ps | run 10, make integration-figures |
+| port registers from the mean arrival | within 44.4 ps | 17.3 ps | run 10 |
+| cells | about 48,000 (ceiling 96,000) | 33,145 synthesized; 38,884 placed with scan, the clock tree and 3,902 hold buffers | run 10 |
 | LANES | 2 to 4 | 4, the maximum | RTL freeze ef4fe11 |
-| reader and rotator throughput | at most 64 cycles a block | 64.00 and 64.00 | bench workload, run 9 |
-| bin latency | at most 11 cycles | 9 edges, asserted in every run | bench, run 9 |
-| crossing bus | exactly 2 cycles | 2, asserted every cycle | bench, run 9 |
-| die area | at most 14,342 um2 | 14,341 um2 (141.264 x 101.520 um) | run 9 |
-| outline | 1.4:1, long edges north and south | 1.400; core fixed at 139.104 x 99.360 um | run 9, own-outline |
-| utilization | 52% at the start | 52.4% at the floorplan, 59.3% routed | run 9 |
-| SLVT share | at most 35% of cells | 2.4% | run 9, own-slvt |
-| static IR drop | 3% per rail | VDD 1.32%, VSS 1.06%, at 78.2 mW (52.4 mW of it SRAM estimates) | run 9 |
-| routing layers | signals M1 to M7, power M8 and M9 | held; 0 router violations | run 9 |
-| DRC and LVS | no class beyond a stock block | DRC 0 (23,565 stock markers not judged), LVS pass | run 9 |
-| stall setup at SS without exceptions | met | te_smp_ready +260.1 ps, eq_ready +237.2 ps, the stall register to 186 endpoints +74.4 ps | run 9, own-stall |
-| random stalls and drift, bit-exact | no lost or repeated bin | the stalls runs pass on the RTL and on the synthesized and final netlists | run 9, bench and gatesim |
-| scan | every chain shifts | 8 chains (675, 674, 675, 675, 675, 674, 675 flops on clk, 157 on hclk) | run 9, own-scan-shift |
-| scan shift timing with scan_en free | met | hold +32.0 ps at SS, +10.0 ps at FF | run 9, own-scan-timing |
-| control outputs after reset | none unknown | none, RTL and final netlist | run 9, own-fourstate |
-| coverage and mutants | | lines 99.3%, branches 99.5%; mutants 30 of 30, control 17 of 20 | run 9 |
+| reader and rotator throughput | at most 64 cycles a block | 64.00 and 64.00 | bench workload, run 10 |
+| bin latency | at most 11 cycles | 9 edges, asserted in every run | bench, run 10 |
+| crossing bus | exactly 2 cycles | 2, asserted every cycle | bench, run 10 |
+| die area | at most 14,342 um2 | 14,341 um2 (141.264 x 101.520 um) | run 10 |
+| outline | 1.4:1, long edges north and south | 1.400; core fixed at 139.104 x 99.360 um | run 10, own-outline |
+| utilization | 52% at the start | 52.4% at the floorplan, 59.4% routed | run 10 |
+| SLVT share | at most 35% of cells | 2.4% | run 10, own-slvt |
+| static IR drop | 3% per rail | VDD 1.32%, VSS 1.17%, at 78.4 mW (52.4 mW of it SRAM estimates) | run 10 |
+| routing layers | signals M1 to M7, power M8 and M9 | held; 0 router violations | run 10 |
+| DRC and LVS | no class beyond a stock block | DRC 0 (23,289 stock markers not judged), LVS pass | run 10 |
+| stall setup at SS without exceptions | met | te_smp_ready +244.7 ps, eq_ready +217.8 ps, the stall register to 186 endpoints +148.0 ps | run 10, own-stall |
+| random stalls and drift, bit-exact | no lost or repeated bin | the stalls runs pass on the RTL and on the synthesized and final netlists | run 10, bench and gatesim |
+| scan | every chain shifts | 8 chains (675, 674, 675, 675, 675, 674, 675 flops on clk, 157 on hclk) | run 10, own-scan-shift |
+| scan shift timing with scan_en free | met | hold +29.3 ps at SS, +12.3 ps at FF | run 10, own-scan-timing |
+| control outputs after reset | none unknown | none, RTL and final netlist | run 10, own-fourstate |
+| coverage and mutants | | lines 99.3%, branches 99.5%; mutants 29 of 30, control 17 of 20 | run 10 |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC | all built and read back; SS model within 0.1 ps of the block on 20 judged figures | run 10, make views |
 
 The SRAMs have typical-only timing and power views, so every figure on a path or a supply that touches them is an estimate.
 
 ## Status
 
-The design is **signed off**: run 9 gave SIGNOFF PASS with every own check passing, and signoff/pending is empty. The closure from run 5 is recorded in runs/run5.rst to runs/run8.rst and in the run table (runs/index.rst).
+The design is **signed off**: run 10 gave SIGNOFF PASS with every own check passing, and signoff/pending is empty. The closure from run 5 is recorded in runs/run5.rst to runs/run10.rst and in the run table (runs/index.rst).
 
 ### Closed
 - Specification, interface notes, integration notes and the review table (doc/).
 - Reference model, its unit tests and generated vectors at LANES = 4 and 2.
 - RTL of every unit, frozen at ef4fe11; lint clean at LANES = 4 and 2.
 - Top-level testbench, twelve runs; coverage and mutants in CI.
-- Constraints by mode; the flow from synthesis to GDS with its own clock-branch balancing and a post-route hold ECO stage; `make signoff` with the own checks; `make views`.
-- Timing closure (runs/run6.rst to runs/run8.rst and run 9): hold, slew and the four-state outputs, which missed in run 5, are fixed at their causes; the clock tree is balanced by the flow with 120 ps less insertion; the outline is fixed in the flow.
+- Constraints by mode; the flow from synthesis to GDS with its own clock-branch balancing and a post-route ECO stage; `make signoff` with the own checks.
+- Timing closure (runs/run6.rst to runs/run10.rst): hold, slew and the four-state outputs, which missed in run 5, are fixed at their causes; the clock tree is balanced by the flow with 120 ps less insertion; the outline is fixed in the flow.
+- Hand-off views of release 1.0, built by `make views` from run 10's routed database in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
 
 ### Open
 - signoff/pending is empty: no sign-off item and no own check is open.
-- Hand-off views of release 1.0 are not built. On run 9's build, `make views` wrote the func SDC and the SS Liberty model and then failed its own model check: the model's clock-to-output of `ahb_hreadyout` at 10 fF is 2.2 ps above the routed design's (387.4 against 385.2 ps, rise), against the check's 2 ps; the other 15 figures agree within 1.7 ps. A second `make -k views` on the same folder redid the flow's stages from the floorplan and was stopped; the stage stamps had changed after the sign-off runs, and we have not found what changed them. `make views` passed on run 5's database (all views read back, 16 figures within 2 ps).
-- Three mutants survive in the sign-off count. The carry of OVERFLOW_BEATS into bit 24 needs 2^24 drops, 16.8 million cycles, beyond the bench's time budget; `make bench-carries` reaches it outside sign-off and fails on a copy of the RTL with that mutation. The table-busy term of te_bin_ready is redundant, because a table command starts only with the core disabled and the delay FIFO empty, and the FIFO stays empty until the command ends. The core's IDLE command copy is equivalent, because the command registers are loaded before the core sees the request and hold until the next one.
+- Four mutants survive in run 10's sign-off count. The carry of OVERFLOW_BEATS into bit 24 needs 2^24 drops, 16.8 million cycles, beyond the bench's time budget; `make bench-carries` reaches it outside sign-off and fails on a copy of the RTL with that mutation. The table-busy term of te_bin_ready is redundant, because a table command starts only with the core disabled and the delay FIFO empty, and the FIFO stays empty until the command ends. The core's IDLE command copy is equivalent, because the command registers are loaded before the core sees the request and hold until the next one. The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both; run 9's sign-off counted it equivalent, and run 10's proof stopped at its frame limit. No test can tell these three apart from the design, and the bench already has the twelve runs that sign-off allows.
 - The command lane register is caught only by the slow_core run, with the core clock at 4.3 ns, slower than the fabric clock. The specification states no clock ratio; at the stated periods AHB-Lite's wait states and the two-edge copy hide the mutant.
-- LANES = 2 is simulated outside sign-off (`make bench-lanes2`): workload, two stall runs and the model's LANES = 2 vectors pass at 128 cycles a block. The reset, table-load, overflow, AHB and stall-drop runs are not run at two lanes.
+- LANES = 2 is simulated outside sign-off (`make bench-lanes2`): workload, two stall runs and the model's LANES = 2 vectors pass at 128 cycles a block. The reset, table-load, overflow, AHB and stall-drop runs are not run at two lanes, and the block is not implemented at two lanes.
 - The ring model returns the old word on a same-word read and write; the start condition of 264 samples keeps the two apart, and no run checks ring addresses directly.
 - Sustained input must stay at or below 3 x (1 - stall fraction) x (192 - insertions per block) / 192 samples a cycle (interface notes, section Throughput and the ring bound); above it the ring drops beats and counts them.
-- The SRAMs have no layout in the platform, so the GDS holds them as empty cells and DRC reads them as black boxes.
+- The SRAMs have no layout in the platform, so the GDS and its hand-off copy hold them as empty cells and DRC reads them as black boxes.
+- The timing models' tables start at 1.44 fF. Below that a reader extrapolates, and at 0 fF the model gives `ahb_hreadyout` 2.1 ps early (run 10's model check).
 - The post-route ECO routes with the clock nets' double-spacing rule taken off and put back afterwards; sign-off holds those nets to the LEF's spacing.
-- Stamps hold the paths of their inputs, so a second build folder redoes every stage.
-- Synthesis is not repeatable between clean clones: a few feedthrough nets take other names, placement then varies, and setup on the multiplier paths moved by about 25 ps between builds (runs 7 and 8). The ECO stage mends a small setup miss after routing.
+- Synthesis is not repeatable between clean clones: a few net names differ (10 lines between runs 9 and 10), placement then varies, and setup on the multiplier paths moved by up to 25 ps between builds (runs 7 to 10). From one netlist the flow repeats exactly. The ECO stage mends a small setup miss after routing.
+- Run 9's stray rebuild: its build folder was remade from the floorplan by a make that reached it by another path, since the stamps then hashed paths. They hash content alone since b3fc0db (runs/run10.rst).
 
 ## Size
 
-The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that the specification allows, the frozen RTL synthesizes to 33,145 cells, and 38,897 are placed with scan, the clock tree and the hold buffers (run 9). No logic was added to reach a size.
+The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that the specification allows, the frozen RTL synthesizes to 33,145 cells, and 38,884 are placed with scan, the clock tree and the hold buffers (run 10). No logic was added to reach a size.
 
 ## Tools
 
@@ -81,15 +83,16 @@ make test          # the test command (CI): lint, model tests, sign-off lock, de
                    # check and its failing cases, early sign-off
 make signoff       # the flow to GDS, the whole sign-off (--record), and the own checks
 make views         # hand-off views from the routed database, each read back once
+make integration-figures  # clock, scan_en, grid, pin and chain figures of the integration notes
 make dplace        # the flow through detailed placement, in build/mukdahan_fdr
-make eco           # the post-route hold ECO on the routed database
+make eco           # the post-route hold and setup ECO on the routed database
 make picture       # a layout picture of a database (PICTURE_STAGE, PICTURE_LAYERS)
 make bench-lanes2  # the testbench at LANES = 2 against the model
 make bench-carries # the OVERFLOW_BEATS carry run, about 21 million cycles
 tb/run_bench.sh    # the top-level testbench alone, with Verilator
 ```
 
-`build/` holds every result and is rebuilt from committed files; a stage is redone when the content of its inputs changes.
+`build/` holds every result and is rebuilt from committed files; a stage is redone when the content of its inputs or its settings changes, wherever the build folder is.
 
 ## Layout of the repository
 
