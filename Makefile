@@ -22,6 +22,7 @@ help:
 	@echo "make bench       the testbench through signoff (lock, design, bench)"
 	@echo "make bench-lanes2  the testbench at LANES = 2 against the model's LANES = 2 vectors"
 	@echo "make bench-carries OVERFLOW_BEATS past 2^24, a run of about 21 million cycles"
+	@echo "make check-synth-repeat  two syntheses with new home folders must write the same netlist"
 	@echo "make flow-ci     synthesis, floorplan, scan swap and global placement"
 	@echo "make dplace      the flow through detailed placement"
 	@echo "make gds         the flow through routing to final.odb and final.gds"
@@ -53,6 +54,7 @@ ci:
 	$(MAKE) lint
 	$(MAKE) model-test
 	$(MAKE) signoff-function
+	$(MAKE) check-synth-repeat
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails

@@ -265,3 +265,28 @@ check-floorplan-fails: $(RESULT)/2_floorplan.odb $(RESULT)/4_place.odb
 	    grep FAIL $(LOGS)/$$(basename $$case .tcl).log; echo "$$case: rejected as it should be"; \
 	  fi; \
 	done
+
+# SYNTHESIS REPEATS
+# Placement follows the netlist's cell names and order, so two syntheses of
+# the same sources must write the same netlist text. They run here with two
+# new home folders, since the text once changed with the home folder
+# (runs/run11.rst).
+SYNTH_REPEAT := $(BUILD)/synth_repeat
+.PHONY: check-synth-repeat
+check-synth-repeat: $(RTL_FILES) $(FLOW_DIR)/synth.tcl
+	@rm -rf $(SYNTH_REPEAT)
+	@for run in first second; do \
+	  mkdir -p $(SYNTH_REPEAT)/$$run; home=$$(mktemp -d) || exit 1; \
+	  ( HOME=$$home $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk synth BUILD=$(SYNTH_REPEAT)/$$run \
+	    > $(SYNTH_REPEAT)/$$run/synth.log 2>&1 || echo failed > $(SYNTH_REPEAT)/$$run/status; rm -rf $$home ) & \
+	done; wait
+	@for run in first second; do \
+	  if [ -e $(SYNTH_REPEAT)/$$run/status ] || [ ! -s $(SYNTH_REPEAT)/$$run/$(DESIGN)/1_synth.v ]; then \
+	    tail -20 $(SYNTH_REPEAT)/$$run/synth.log; echo "check-synth-repeat: FAIL, synthesis $$run did not finish"; exit 1; fi; \
+	done
+	@if cmp -s $(SYNTH_REPEAT)/first/$(DESIGN)/1_synth.v $(SYNTH_REPEAT)/second/$(DESIGN)/1_synth.v; then \
+	  echo "check-synth-repeat: PASS, two syntheses wrote the same netlist ($$(sha256sum < $(SYNTH_REPEAT)/first/$(DESIGN)/1_synth.v | cut -c1-16))"; \
+	else \
+	  diff $(SYNTH_REPEAT)/first/$(DESIGN)/1_synth.v $(SYNTH_REPEAT)/second/$(DESIGN)/1_synth.v | head -20; \
+	  echo "check-synth-repeat: FAIL, two syntheses of the same sources differ"; exit 1; \
+	fi

@@ -50,6 +50,10 @@ opt_clean -purge
 # TIES AND FEEDTHROUGHS
 hilomap -singleton -hicell {*}$::env(TIEHI) -locell {*}$::env(TIELO)
 insbuf -buf {*}$::env(FEED_BUFFER)
+# The order in which insbuf walks the feedthroughs differs between runs, so
+# the buffers are named after the nets they drive, which gives the same
+# netlist text on every run.
+yosys rename -wire -suffix _feed c:\$auto\$insbuf*
 check -assert -mapped
 
 # REPORTS AND NETLIST
