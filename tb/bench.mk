@@ -11,7 +11,10 @@ BENCH_FLAGS = --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) \
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module mukdahan_fdr_tb -Itb -o bench
 
-LANES2_RUNS = "+test=workload +seed=1" "+test=stalls +seed=2" "+test=stalls +seed=3" "+test=vectors +seed=10"
+LANES2_RUNS = "+test=workload +seed=1" "+test=stalls +seed=2" "+test=stalls +seed=3" "+test=core_reset +seed=4" \
+  "+test=fabric_reset +seed=5" "+test=table_load +seed=6" "+test=overflow +seed=7" "+test=stall_drops +seed=8" \
+  "+test=ahb +seed=9" "+test=vectors +seed=10" "+test=slow_core +seed=11 +clk_ns=4.3" \
+  "+test=counter_carries +seed=12 +clk_ns=0.3"
 CARRIES_RUNS = "+test=counter_carries +seed=12 +clk_ns=0.3 +drops"
 
 .PHONY: bench-lanes2 bench-carries

@@ -33,6 +33,7 @@ package fdr_tb_pkg;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
   localparam int BLOCK_BEATS  = 256 / LANES;
+  localparam int BLOCK_SCALE  = BLOCK_BEATS / 64;    // block time over that at LANES = 4
   localparam int RING_SAMPLES = 1024;
   localparam int START_SAMPLES = 264;    // a block and one spare ring word
 

@@ -387,7 +387,7 @@
     okays = 0;
     errors = 0;
     for (int step = 0; step < 24; step++) begin
-      lane = step % 4;
+      lane = step % LANES;
       index = random_below(256);
       reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
       hstep();
@@ -415,7 +415,7 @@
     cut_writes = 0;
     for (int offset = 0; offset <= 22; offset++) begin
       for (int phase = 0; phase < 4; phase++) begin
-        lane = (offset + phase) % 4;
+        lane = (offset + phase) % LANES;
         index = random_below(256);
         old_word = table_m[lane][index];
         new_word = random32();
@@ -629,7 +629,7 @@
     wait_status(3'b111, 3'b010, "core idle");
     for (int length = 1; length <= 2; length++) begin
       for (int offset = 0; offset < 8; offset++) begin
-        lane = (offset + length) % 4;
+        lane = (offset + length) % LANES;
         index = random_below(256);
         reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
         hstep();
@@ -716,7 +716,7 @@
     wait_blocks(8, 10000);
     fe_mode = 1;
     eng_smp_mode = 3;
-    cstep(300);
+    cstep(300 * BLOCK_SCALE);
     eng_smp_mode = 1;
     fe_mode = 2;
     wait_blocks(4, 8000);
@@ -764,7 +764,7 @@
     int index;
     longint aligned;
     string what;
-    lane = 1 + random_below(3);
+    lane = 1 + random_below(LANES - 1);
     index = 2 + random_below(254);
     cut_expected = (kind == 0) ? table_m[lane][index] : framing_m;
     post_expected = '{table_m[0][0], framing_m, table_m[0][1], overflow_m, inserted_m};
@@ -830,7 +830,7 @@
     longint streamed_from;
     longint occupancy_before;
     bit done;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 80000.0 * BLOCK_SCALE;
     power_up();
     load_standard_table();
     traffic_defaults();
@@ -838,7 +838,7 @@
     core_enable(32'h1234_5600);
     first_block = blocks_started;
     first_rx = eng_rx_blocks;
-    fe_beats_left = 128;
+    fe_beats_left = 2 * BLOCK_BEATS;
     fe_mode = 1;
     guard = 0;
     while (!(blocks_started == first_block + 2 && !busy_m && eng_rx_blocks == first_rx + 2 && fe_beats_left == 0)) begin
@@ -891,7 +891,7 @@
     if (!done)
       fail("table write never accepted after the blocks drained");
     note($sformatf("%0d table accesses refused while blocks were outstanding", refused));
-    if (eq_taken < 128)
+    if (eq_taken < 2 * BLOCK_BEATS)
       fail("scenario: outstanding blocks not delivered");
     wait_status(3'b111, 3'b010, "core idle after the drain");
 
@@ -933,9 +933,9 @@
     first_block = blocks_started;
     core_enable_streaming();
     wait_blocks(6, 3000);
-    wait_eq_drop(20, 3000);
+    wait_eq_drop(20 * BLOCK_SCALE, 3000);
     wait_blocks(4, 2000);
-    wait_eq_drop(150, 3000);
+    wait_eq_drop(150 * BLOCK_SCALE, 3000);
     wait_blocks(6, 2000);
     drain();
     seq_active = 1'b0;
@@ -943,7 +943,7 @@
                    stall_edges - stalled, max_occupancy));
     if (occupancy_before > max_occupancy)
       max_occupancy = occupancy_before;
-    if (stall_edges - stalled < 165)
+    if (stall_edges - stalled < 165 * BLOCK_SCALE)
       fail($sformatf("scenario: only %0d stalled edges after the enable", stall_edges - stalled));
     if (overflow_m != 0)
       fail($sformatf("bench model drops %0d beats in the stalls after the enable", overflow_m));
@@ -956,7 +956,7 @@
     longint base_block;
     int guard;
     int earlier;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 80000.0 * BLOCK_SCALE;
     $readmemh("tests/cases/fullrate_info.hex", fr_info);
     $readmemh("tests/cases/fullrate_blocks.hex", fr_blocks);
     if (fr_info[2] !== 32'h4000_0000)
@@ -982,7 +982,7 @@
     while (fr_checked < fr_check_blocks) begin
       cstep();
       guard++;
-      if (guard > 6000) begin
+      if (guard > 6000 * BLOCK_SCALE) begin
         fail("full-rate blocks not delivered");
         finish_run();
       end
@@ -992,18 +992,19 @@
     for (int block = 0; block < fr_check_blocks; block++) begin
       if (blk_p[base_block + block] - fr_w_base != longint'(fr_blocks[4 * block]))
         fail($sformatf("full-rate block %0d starts at sample %0d, file has %0d", block, blk_p[base_block + block] - fr_w_base, fr_blocks[4 * block]));
-      if (blk_cyc[base_block + block] - fr_edge0 != longint'(fr_blocks[4 * block + 1]))
+      // The file's start edges are those of the LANES = 4 model, while its sample numbers hold at any lane count
+      if (LANES == 4 && blk_cyc[base_block + block] - fr_edge0 != longint'(fr_blocks[4 * block + 1]))
         fail($sformatf("bench model starts full-rate block %0d at edge %0d, file has %0d", block, blk_cyc[base_block + block] - fr_edge0, fr_blocks[4 * block + 1]));
     end
 
     // stall te_smp until the ring overflows, then keep the full rate with insertions
     earlier = overflow_m;
     eng_smp_mode = 3;
-    cstep(300);
+    cstep(300 * BLOCK_SCALE);
     eng_smp_mode = 0;
     if (overflow_m == earlier)
       fail("scenario: the ring did not reach its limit");
-    cstep(7000);
+    cstep(7000 * BLOCK_SCALE);
     drain();
     check_counters("after full-rate insertions");
     note($sformatf("%0d input beats dropped, %0d insertions", overflow_m, inserted_m));
@@ -1026,7 +1027,7 @@
       while (overflow_m < lows[n]) begin
         cstep();
         guard++;
-        if (guard > 4000) begin
+        if (guard > 4000 * BLOCK_SCALE) begin
           fail($sformatf("only %0d input beats dropped in the stall towards %0d", overflow_m, lows[n]));
           finish_run();
         end
@@ -1049,7 +1050,7 @@
     int residues [8] = '{4, 5, 6, 7, 0, 1, 2, 3};
     int guard;
     int earlier;
-    watchdog_ns = 90000.0;
+    watchdog_ns = 90000.0 * BLOCK_SCALE;
 
     // both sinks raise ready only after valid, from reset
     eng_smp_mode = 2;
@@ -1093,8 +1094,8 @@
     // te_smp_ready drops at every beat position
     eng_gap_pct = 0;
     for (int length = 1; length <= 3; length += 2) begin
-      for (int n = 0; n < 64; n++) begin
-        smp_drop_pos = (n % 2 == 0) ? n / 2 : 32 + n / 2;
+      for (int n = 0; n < BLOCK_BEATS; n++) begin
+        smp_drop_pos = (n % 2 == 0) ? n / 2 : BLOCK_BEATS / 2 + n / 2;
         smp_drop_len = length;
         smp_drop_residue = -1;
         smp_drop_armed = 1'b1;
@@ -1112,10 +1113,10 @@
     for (int residue = 0; residue < 8; residue++) begin
       earlier = overflow_m;
       smp_drop_pos = 0;
-      smp_drop_len = 280;
+      smp_drop_len = 280 * BLOCK_SCALE;
       smp_drop_residue = residues[residue];
       smp_drop_armed = 1'b1;
-      wait_cycles_for_smp_drop(6000);
+      wait_cycles_for_smp_drop(6000 * BLOCK_SCALE);
       if (overflow_m == earlier)
         fail($sformatf("scenario: ring not filled to its limit with p mod 8 = %0d", residues[residue]));
       fe_mode = 2;
@@ -1583,7 +1584,7 @@
     load_standard_table();
     stored = 0;
     for (int trial = 0; trial < 60; trial++) begin
-      lane = 1 + trial % 3;
+      lane = 1 + trial % (LANES - 1);
       index = random_below(256);
       value = random32();
       reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
@@ -1597,7 +1598,7 @@
       if (rsp_state[id_write % AHB_SLOTS] == RSP_DONE)
         fail("bench: table write not cut by the fabric reset");
       wait_status(3'b111, 3'b010, "core idle after the fabric reset");
-      for (int target = 0; target < 4; target++) begin
+      for (int target = 0; target < LANES; target++) begin
         read_table_word(target, index, word, okay);
         if (!okay) begin
           fail($sformatf("table read of lane %0d index %0d after a cut write did not end OKAY", target, index));

@@ -1775,12 +1775,32 @@ module mukdahan_fdr_tb;
     reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane), 8'(index)});
     ahb_push(1'b1, HTRANS_NONSEQ, 1'b1, REG_TABLE_DATA, 3'b010, value, 0, id);
     ahb_wait(id);
-    if (!rsp_ok(id)) begin
+    if (lane >= LANES) begin
+      table_missing_lane_write(lane, index, id);
+    end else if (!rsp_ok(id)) begin
       fail($sformatf("TABLE_DATA write to lane %0d index %0d did not end OKAY", lane, index));
     end else begin
       table_m[lane][index] = value;
       table_addr_m[7:0] = table_addr_m[7:0] + 8'd1;
     end
+  endtask
+
+  // A lane beyond LANES refuses the write and keeps INDEX, and the lane that shares its low bit keeps its word
+  task automatic table_missing_lane_write(input int lane, input int index, input int id);
+    logic [31:0] word;
+    bit okay;
+    if (rsp_state[id % AHB_SLOTS] != RSP_DONE || !rsp_error[id % AHB_SLOTS])
+      fail($sformatf("TABLE_DATA write to lane %0d, absent at LANES = %0d, did not end in ERROR", lane, LANES));
+    reg_expect(REG_TABLE_ADDR, table_addr_m, "TABLE_ADDR after a write to an absent lane");
+    reg_write(REG_TABLE_ADDR, {22'h0, 2'(lane % LANES), 8'(index)});
+    reg_read(REG_TABLE_DATA, word, okay);
+    if (!okay)
+      fail($sformatf("TABLE_DATA read of lane %0d index %0d did not end OKAY", lane % LANES, index));
+    else if (word !== table_m[lane % LANES][index])
+      fail($sformatf("write to absent lane %0d changed lane %0d index %0d to %h, expected %h", lane, lane % LANES, index, word,
+                     table_m[lane % LANES][index]));
+    if (okay)
+      table_addr_m[7:0] = table_addr_m[7:0] + 8'd1;
   endtask
 
   task automatic table_readback(input int lane, input int first, input int count);
@@ -1795,7 +1815,10 @@ module mukdahan_fdr_tb;
     for (int n = 0; n < count; n++) begin
       ahb_wait(ids[n]);
       index = (first + n) % 256;
-      if (!rsp_ok(ids[n]))
+      if (lane >= LANES) begin
+        if (rsp_state[ids[n] % AHB_SLOTS] != RSP_DONE || !rsp_error[ids[n] % AHB_SLOTS])
+          fail($sformatf("TABLE_DATA read of lane %0d, absent at LANES = %0d, did not end in ERROR", lane, LANES));
+      end else if (!rsp_ok(ids[n]))
         fail($sformatf("TABLE_DATA read of lane %0d index %0d did not end OKAY", lane, index));
       else if (rsp_value(ids[n]) !== table_m[lane][index])
         fail($sformatf("table lane %0d index %0d reads %h, expected %h", lane, index, rsp_value(ids[n]), table_m[lane][index]));
