@@ -142,18 +142,24 @@ $(VIEWS)/model_check.rpt: $(LOGS)/views_check_design.tcl $(VIEWS)/$(DESIGN)_SS.l
 	$(call run_stage,$(VIEW_CHECK_ENV) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) VIEW_LIB=$(VIEWS)/$(DESIGN)_SS.lib \
 	  sta -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/views_check_model.tcl,views_check_model)
 
-# The check must fail on the model as write_timing_model gives it, whose
-# output pins carry the port's own capacitance a second time.
-VIEW_FAIL_DIR := $(LOGS)/views_check_fails
-$(REPORTS)/views_check_fails_summary.rpt: $(VIEWS)/model_check.rpt
+# The check must fail on a model whose output pins carry 5 fF of their own,
+# the fault that write_timing_model's models had (runs/run10.rst). That adds
+# about 10 ps to each clock-to-output figure. The models as the command writes
+# them are no test, since their own pin capacitance was too small in run 11
+# to move a figure by 2 ps.
+VIEW_FAIL_DIR         := $(LOGS)/views_check_fails
+VIEW_FAIL_CAPACITANCE := 5
+$(REPORTS)/views_check_fails_summary.rpt: $(VIEWS)/model_check.rpt tests/cases/views_output_capacitance.py
 	@rm -rf $(VIEW_FAIL_DIR); mkdir -p $(VIEW_FAIL_DIR)
+	@python3 tests/cases/views_output_capacitance.py $(VIEWS)/$(DESIGN)_SS.lib $(VIEW_FAIL_DIR)/$(DESIGN)_SS.lib \
+	  $(VIEW_FAIL_CAPACITANCE)
 	@if $(FLOW_ENV) $(VIEW_CHECK_ENV) VIEWS=$(VIEW_FAIL_DIR) REPORTS=$(VIEW_FAIL_DIR) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
-	  VIEW_LIB=$(LOGS)/views_liberty_SS_raw.lib sta -no_init -no_splash -threads $(THREADS) -exit \
+	  VIEW_LIB=$(VIEW_FAIL_DIR)/$(DESIGN)_SS.lib sta -no_init -no_splash -threads $(THREADS) -exit \
 	  $(FLOW_DIR)/views_check_model.tcl > $(VIEW_FAIL_DIR)/check.log 2>&1; then \
-	  echo "views_check_fails: FAIL, the model check passed the uncorrected model, log in $(VIEW_FAIL_DIR)/check.log"; exit 1; fi
+	  echo "views_check_fails: FAIL, the model check passed a model with $(VIEW_FAIL_CAPACITANCE) fF output pins, log in $(VIEW_FAIL_DIR)/check.log"; exit 1; fi
 	@if ! grep -q "model figures differ from the design" $(VIEW_FAIL_DIR)/check.log; then \
 	  tail -5 $(VIEW_FAIL_DIR)/check.log; echo "views_check_fails: FAIL, the check ended without its verdict"; exit 1; fi
-	@echo "views_check_fails: the model check rejected the uncorrected model: $$(grep -c ' MISS$$' $(VIEW_FAIL_DIR)/check.log) misses" \
+	@echo "views_check_fails: the model check rejected a model with $(VIEW_FAIL_CAPACITANCE) fF output pins: $$(grep -c ' MISS$$' $(VIEW_FAIL_DIR)/check.log) misses" \
 	  | tee $@
 
 # Stamps and views that only pattern rules name are kept, or make would
