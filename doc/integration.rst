@@ -12,13 +12,13 @@ Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
 straps. The behaviour at the ports is specified in the interface notes, and we
 repeat here only what bears on integration.
 
-Every measured figure below comes from run 10 and its sign-off output,
-unless the text says otherwise. Run 10 is release 1.0, commit b3fc0db, built
-by one ``make signoff`` from a clean clone with an empty build folder, and it
-gave SIGNOFF PASS (section Sign-off). The port-register figures are sign-off's
-own. The insertion delay, scan enable, pin, grid and chain figures are written
-by ``make integration-figures`` into ``build/mukdahan_fdr/integration/``,
-which was added after the release commit and run on run 10's build folder.
+Every measured figure below comes from run 11 and its sign-off output,
+unless the text says otherwise. Run 11 is release 1.1, built from commit
+fb94e19 by one ``make signoff`` from a clean clone with an empty build folder,
+and it gave SIGNOFF PASS (section Sign-off). The port-register figures are
+sign-off's own. The insertion delay, scan enable, pin, grid and chain figures
+were written by ``make integration-figures`` into
+``build/mukdahan_fdr/integration/`` in run 11's build folder.
 
 Clocks
 ======
@@ -27,7 +27,7 @@ The block has two clocks, both entering on the south edge. They are
 asynchronous to each other. Every crossing inside the block passes a
 synchronizer or the four-phase handshake, so the chip need not relate them.
 
-.. list-table:: Clocks, insertion delay of run 10
+.. list-table:: Clocks, insertion delay of run 11
    :header-rows: 1
    :widths: 10 22 12 10 22 24
 
@@ -41,18 +41,18 @@ synchronizer or the four-phase handshake, so the chip need not relate them.
      - south, M5, x = 42.2 um
      - 888 ps (1.125 GHz)
      - 10 ns
-     - 312.3 / 226.5 / 178.8 ps
-     - 293.2 to 329.6 ps, 4,723 registers
+     - 323.6 / 234.5 / 185.0 ps
+     - 301.9 to 349.0 ps, 4,723 registers
    * - ``hclk``
      - south, M5, x = 72.9 um
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 76.7 / 56.1 / 44.6 ps
-     - 75.7 to 78.0 ps, 157 registers
+     - 78.6 / 57.4 / 45.5 ps
+     - 77.1 to 80.1 ps, 157 registers
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
 modes. The SRAM clock pins sit earlier on the ``clk`` tree than the registers,
-at 229.9 to 271.1 ps at SS and 121.2 to 152.4 ps at FF.
+at 253.9 to 285.2 ps at SS and 135.6 to 165.7 ps at FF.
 
 Port budgets and the mean arrival
 ---------------------------------
@@ -67,7 +67,7 @@ clock pin nearest that mean, so the budget moves with the tree at each corner.
 For the chip this means that a budget starts when the edge reaches the
 block's registers, which is the edge at the ``clk`` pin plus the mean
 insertion delay above. An input with a budget of 320 ps may therefore arrive
-up to 320 ps after that point, which at SS is about 312 + 320 = 632 ps after
+up to 320 ps after that point, which at SS is about 324 + 320 = 644 ps after
 the edge at the ``clk`` pin. A chip clock tree that balances the block
 should give its ``clk`` and ``hclk`` pins the mean insertion delay as their
 sink latency.
@@ -82,7 +82,7 @@ that sign-off reported at each corner in the functional mode. In that mode the
 last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
 827 port registers there and 834 in shift.
 
-.. list-table:: Port registers, run 10 (negative is earlier than the mean)
+.. list-table:: Port registers, run 11 (negative is earlier than the mean)
    :header-rows: 1
    :widths: 10 14 40 36
 
@@ -92,13 +92,13 @@ last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
      - Bound at sign-off
    * - ``clk``
      - 827
-     - +17.3 / +15.0 / +14.0 ps, the register of ``te_smp_data[25]``
-       at SS and of ``te_smp_data[15]`` at TT and FF
+     - -18.3 / -15.2 / -13.6 ps, the register of ``te_bin_data[2]``
+       (``g_lane[0].u_lane.r1_data[2]``) at every corner
      - 44.4 ps (5% of 888 ps)
    * - ``hclk``
      - 153
-     - +1.4 / +1.4 / +1.4 ps, ``u_ahb_regs.counter_select[0]`` at every
-       corner
+     - -1.5 / -1.5 / -1.5 ps, ``command_index[7]`` at SS and TT and
+       ``command_lane[0]`` at FF
      - 125 ps (5% of 2.5 ns)
 
 Resets
@@ -172,7 +172,7 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, clocks included, and
 every output as loading 10 fF, in both modes. These are the specification's
 targets. A weaker driver or a larger load must be timed at chip level with the
 block's views. Every port that switches meets a buffer before any logic
-(sign-off, run 10).
+(sign-off, run 11).
 
 The functional budgets below are the specification's targets, except where
 the last column names one that the project added. In scan shift every port
@@ -304,9 +304,9 @@ pins on the two top strap layers, as 13 vertical M9 straps of each net over
 the full core height and as horizontal M8 straps over the full core width
 (9 of ``VDD`` and 10 of ``VSS``). The IR analysis below feeds the block at
 the M9 straps, so the chip grid should connect there. The grid below them is
-as follows, read from the run 10 database.
+as follows, read from the run 11 database.
 
-.. list-table:: Power grid of run 10
+.. list-table:: Power grid of run 11
    :header-rows: 1
    :widths: 12 14 14 18 42
 
@@ -353,7 +353,7 @@ The static IR drop limit is 3% per rail, and it covers the whole path from
 the chip's supply to every cell. A drop in the chip grid up to the block's
 pins adds to the block's own drop, so the block takes only part of the 3%.
 
-.. list-table:: Static IR drop of run 10, fed at the M9 pins, 0.7 V
+.. list-table:: Static IR drop of run 11, fed at the M9 pins, 0.7 V
    :header-rows: 1
    :widths: 12 18 16 28 26
 
@@ -363,17 +363,17 @@ pins adds to the block's own drop, so the block takes only part of the 3%.
      - Worst point
      - Left for the chip grid
    * - ``VDD``
-     - 1.32%
-     - 9.25 mV
-     - ring SRAM of lane 0 at (20.26, 83.76) um
-     - 1.68% (11.7 mV)
+     - 1.34%
+     - 9.36 mV
+     - clock buffer of the reader's rotate clock at (36.77, 93.69) um
+     - 1.66% (11.6 mV)
    * - ``VSS``
-     - 1.17%
-     - 8.21 mV
-     - clock gate of the reader's ring address 3 at (36.75, 64.80) um
-     - 1.83% (12.8 mV)
+     - 1.09%
+     - 7.66 mV
+     - the buffer of ring 0's word mask at (36.94, 56.70) um
+     - 1.91% (13.3 mV)
 
-The drop was found with the 78.4 mW of the testbench's sustained workload run
+The drop was found with the 78.3 mW of the testbench's sustained workload run
 at TT, with ideal supplies at the M9 straps. Of that power, 52.4 mW is in the
 eight SRAMs, which is what their typical-only Liberty gives for the workload
 plus the specification's estimates of 3 mW for each ring SRAM and 1.5 mW for
@@ -388,7 +388,7 @@ to 6 shift on ``clk`` and chain 7 on ``hclk``, both at 100 MHz, so both clocks
 must run in shift. No chain crosses a clock domain, so none has a lockup
 latch, and no chain ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains of run 10 (4,880 flops)
+.. list-table:: Scan chains of run 11 (4,880 flops)
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -452,7 +452,7 @@ count from the input delay's edge at the pin, so they include the driving
 cell, and the latest pin is the one with the longest delay, whatever its
 slack.
 
-.. list-table:: scan_en in shift at 100 MHz, run 10
+.. list-table:: scan_en in shift at 100 MHz, run 11
    :header-rows: 1
    :widths: 40 30 30
 
@@ -460,29 +460,29 @@ slack.
      - SS
      - FF
    * - delay from the pin to the latest SE pin
-     - 388 ps (``u_eq_link.spare_data[110]``)
-     - 236 ps (first stage of the core reset synchronizer)
+     - 395 ps (``u_eq_link.spare_data[38]``)
+     - 235 ps (``u_eq_link.spare_data[38]``)
    * - delay from the pin to the latest ``scan_out``
-     - 255 ps
-     - 138 ps
+     - 256 ps
+     - 140 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``clk``
-     - 6,380 ps
-     - 6,652 ps
+     - 6,379 ps
+     - 6,658 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``hclk``
-     - 6,556 ps
-     - 6,746 ps
+     - 6,558 ps
+     - 6,747 ps
    * - hold slack at SE pins with a minimum of 0, ``clk``
-     - 98.6 ps
-     - 44.8 ps
+     - 105.1 ps
+     - 49.5 ps
    * - hold slack at SE pins with a minimum of 0, ``hclk``
-     - 220.6 ps
-     - 119.6 ps
+     - 216.7 ps
+     - 116.4 ps
    * - setup slack at ``scan_out``, both clocks
-     - 3,709 ps
-     - 3,833 ps
+     - 3,707 ps
+     - 3,829 ps
    * - hold slack at ``scan_out``, both clocks
-     - 201.3 ps
-     - 105.7 ps
+     - 202.1 ps
+     - 107.4 ps
 
 In that session every path from ``scan_en`` met setup and hold at both
 corners, so it can
@@ -502,7 +502,7 @@ SRAM macros
      - Count
      - Size
      - Clock pins
-     - Power of each, run 10 workload at TT
+     - Power of each, run 11 workload at TT
    * - ring
      - ``fakeregfile_128x64``
      - 4
@@ -533,8 +533,9 @@ specification. The RTL accepts 2 and 4, since 3 divides neither 256 nor
 for that build. LANES sets the width of the sample and bin buses
 (32 x LANES bits) and the throughput (one block every 256 / LANES cycles), and
 the ID register reports it in bits [7:0]. At LANES = 2 the RTL is linted and
-the testbench runs outside sign-off (``make bench-lanes2``), but the block has
-not been implemented, so it would need a run of its own.
+all twelve runs of the testbench pass outside sign-off
+(``make bench-lanes2``), but the block has not been implemented, so it would
+need a run of its own.
 
 Throughput and the sustained input bound
 ========================================
@@ -580,9 +581,9 @@ Views
 
 ``make views`` builds the hand-off views from the routed database into
 ``build/mukdahan_fdr/views/`` and reads each one back with the tool that
-consumes it. The views of release 1.0 are built from run 10's routed
-database at commit b3fc0db, and in that build every view was read back
-without error.
+consumes it. The views of release 1.1 are built from run 11's routed
+database by ``make views`` at commit c3d9a50, whose flow is that of fb94e19,
+and in that build every view was read back without error.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -633,16 +634,16 @@ because the port's own wire and pin are already in the extracted block, and
 a pin capacitance would add them to that load a second time. The first index
 of the tables is 1.44 fF, so a load below it is extrapolated by the reader.
 
-The model check of run 10 times the SS model and the routed block alike,
+The model check of run 11 times the SS model and the routed block alike,
 without port delays, loads, driving cells, derates or uncertainty. It judged
 20 of its 24 figures, and every one is within 0.1 ps of the block, against the
 check's tolerance of 2 ps. The other four are the outputs at 0 fF, below the
-tables, where the model reads ``ahb_hreadyout`` 2.1 ps early (rise) and
+tables, where the model reads ``ahb_hreadyout`` 1.5 ps early (rise) and
 ``xbo_valid`` 0.5 ps early. Setup and hold are the checks that the model puts
 on an input against the clock at the block's pin, and the clock-to-output
 delays count from the clock pin.
 
-.. list-table:: Model check of run 10 at SS, block against model
+.. list-table:: Model check of run 11 at SS, block against model
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -652,46 +653,46 @@ delays count from the clock pin.
      - Fall
    * - ``ahb_hreadyout``
      - clock to output at 1.44 fF
-     - 360.9 / 361.0 ps
-     - 355.9 / 356.0 ps
+     - 347.4 / 347.5 ps
+     - 344.9 / 344.9 ps
    * - ``ahb_hreadyout``
      - clock to output at 10 fF
-     - 383.8 / 383.9 ps
-     - 374.5 / 374.6 ps
+     - 370.3 / 370.3 ps
+     - 363.4 / 363.5 ps
    * - ``ahb_hreadyout``
      - clock to output at 20 fF
-     - 409.3 / 409.4 ps
-     - 394.1 / 394.2 ps
+     - 395.8 / 395.8 ps
+     - 383.0 / 383.0 ps
    * - ``xbo_valid``
      - clock to output at 10 fF
-     - 523.9 / 523.9 ps
-     - 539.0 / 539.1 ps
+     - 498.4 / 498.4 ps
+     - 498.7 / 498.7 ps
    * - ``fe_valid``
      - setup
-     - -32.2 / -32.2 ps
-     - -46.2 / -46.2 ps
+     - -29.8 / -29.8 ps
+     - -38.3 / -38.3 ps
    * - ``fe_valid``
      - hold
-     - 145.2 / 145.2 ps
-     - 161.5 / 161.5 ps
+     - 112.4 / 112.4 ps
+     - 122.0 / 122.0 ps
    * - ``ahb_hsel``
      - setup
-     - 172.6 / 172.6 ps
-     - 134.4 / 134.4 ps
+     - 168.9 / 168.9 ps
+     - 130.7 / 130.7 ps
    * - ``ahb_hsel``
      - hold
-     - -46.2 / -46.2 ps
-     - -21.7 / -21.7 ps
+     - -42.6 / -42.6 ps
+     - -17.7 / -17.7 ps
 
 Sign-off
 --------
 
-Run 10 gave SIGNOFF PASS, with 27 checks passed and lock, frozen, antenna,
+Run 11 gave SIGNOFF PASS, with 27 checks passed and lock, frozen, antenna,
 rebuilt, levels, faults and record not applicable. Antennas were not checked,
 because the kit has no antenna rules. Every own check of the project passed
 in the same run. The worst slacks of both modes are below.
 
-.. list-table:: Worst slack of run 10 at sign-off
+.. list-table:: Worst slack of run 11 at sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -700,24 +701,23 @@ in the same run. The worst slacks of both modes are below.
      - TT
      - FF
    * - setup, functional
-     - 22.0 ps
-     - 167.1 ps
-     - 220.5 ps
+     - 20.0 ps
+     - 156.2 ps
+     - 211.6 ps
    * - hold, functional
-     - 32.1 ps
-     - 19.7 ps
-     - 11.0 ps
+     - 15.7 ps
+     - 12.7 ps
+     - 5.6 ps
    * - setup, shift
-     - 503.1 ps
-     - 609.3 ps
-     - 669.9 ps
+     - 493.4 ps
+     - 602.3 ps
+     - 664.0 ps
    * - hold, shift
-     - 32.1 ps
-     - 19.7 ps
-     - 11.0 ps
+     - 15.7 ps
+     - 12.7 ps
+     - 5.6 ps
 
 Every input meets hold with the minimum delay of 0 given in section Ports
-and budgets. The worst hold path at TT is a port path, from ``scan_in[6]``
-into the first flop of chain 6, while at SS and FF the worst hold paths lie
-inside the block. The worst slew is 268 ps at SS, against the limit of
-320 ps.
+and budgets. The worst hold path at SS and TT is a port path, from
+``scan_in[6]`` into the first flop of chain 6, while at FF it lies inside the
+block. The worst slew is 276 ps at SS, against the limit of 320 ps.

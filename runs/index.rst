@@ -130,3 +130,14 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 42,281
      - 5,676
      - run10
+   * - run 11 (release 1.1)
+     - ef4fe11 RTL, flow fb94e19, clean clone
+     - sign-off PASS, own checks pass, views built
+     - 20.0
+     - 0
+     - +15.7 (SS), +5.6 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 42,685
+     - 5,700
+     - run11
