@@ -454,41 +454,52 @@ slack.
 
 .. list-table:: scan_en in shift at 100 MHz, run 11
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Figure
      - SS
+     - TT
      - FF
-   * - delay from the pin to the latest SE pin
-     - 395 ps (``u_eq_link.spare_data[38]``)
-     - 235 ps (``u_eq_link.spare_data[38]``)
+   * - delay from the pin to the latest SE pin (``u_eq_link.spare_data[38]``)
+     - 395 ps
+     - 293 ps
+     - 235 ps
    * - delay from the pin to the latest ``scan_out``
      - 256 ps
+     - 180 ps
      - 140 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``clk``
      - 6,379 ps
+     - 6,559 ps
      - 6,658 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``hclk``
      - 6,558 ps
+     - 6,681 ps
      - 6,747 ps
    * - hold slack at SE pins with a minimum of 0, ``clk``
      - 105.1 ps
+     - 70.4 ps
      - 49.5 ps
    * - hold slack at SE pins with a minimum of 0, ``hclk``
      - 216.7 ps
+     - 151.7 ps
      - 116.4 ps
    * - setup slack at ``scan_out``, both clocks
      - 3,707 ps
+     - 3,787 ps
      - 3,829 ps
    * - hold slack at ``scan_out``, both clocks
      - 202.1 ps
+     - 142.4 ps
      - 107.4 ps
 
-In that session every path from ``scan_en`` met setup and hold at both
-corners, so it can
-switch between shift and capture with the clocks running at 100 MHz,
-provided it changes no sooner than the mean clock arrival and no later than
-3 ns after it. Capture at the functional period has not been timed.
+In that session every path from ``scan_en`` met setup and hold at all three
+corners, so it can switch between shift and capture with the clocks running
+at 100 MHz, provided it changes no sooner than the mean clock arrival and no
+later than 3 ns after it. Capture at the functional period has not been
+timed. The TT column, and the own check's shift timing at TT (hold +11.0 ps
+at the SI pins), were added after the release commit and run on run 11's
+build.
 
 SRAM macros
 ===========

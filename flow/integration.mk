@@ -29,7 +29,7 @@ INTEGRATION_SCAN_EN_LINES := $(foreach target,se scan_out,$(foreach clock,clk hc
   $(target)+$(clock)+$(check)+slack)) $(target)+latest+delay)
 INTEGRATION_LINES := \
   $(foreach corner,SS TT FF,$(INTEGRATION_CLOCK_LINES:%=clock_$(corner):$(corner)+%)) \
-  $(foreach corner,SS FF,$(INTEGRATION_SCAN_EN_LINES:%=scan_en_$(corner):$(corner)+%)) \
+  $(foreach corner,SS TT FF,$(INTEGRATION_SCAN_EN_LINES:%=scan_en_$(corner):$(corner)+%)) \
   $(foreach line,die core VDD+pins VSS+pins VDD+straps+M8 VDD+straps+M9 VSS+straps+M8 VSS+straps+M9 \
     pins+east pins+west pins+north pins+south port+clk port+hclk,layout:$(line)) \
   $(foreach chain,0 1 2 3 4 5 6 7,chains:chain+$(chain):)
@@ -43,6 +43,7 @@ integration-figures:
 	$(call integration_session,clock,TT,func)
 	$(call integration_session,clock,FF,func)
 	$(call integration_session,scan_en,SS,shift)
+	$(call integration_session,scan_en,TT,shift)
 	$(call integration_session,scan_en,FF,shift)
 	$(call run_stage,env INTEGRATION=$(INTEGRATION) $(OPENROAD) -threads $(THREADS) $(FLOW_DIR)/integration_layout.tcl,layout)
 	$(call run_stage,python3 signoff/own/scan_chains.py $(RESULT)/final.v $(PLATFORM)/verilog/stdcell \
@@ -54,6 +55,6 @@ integration-figures:
 	  grep -q "^$${start//+/ }" $$report 2> /dev/null || missing="$$missing $${line%%:*}:'$${start//+/ }'"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "integration-figures: FAIL, figures missing:$$missing"; exit 1; fi
-	@cat $(foreach report,clock_SS clock_TT clock_FF scan_en_SS scan_en_FF layout chains,$(INTEGRATION)/$(report)_summary.rpt) \
+	@cat $(foreach report,clock_SS clock_TT clock_FF scan_en_SS scan_en_TT scan_en_FF layout chains,$(INTEGRATION)/$(report)_summary.rpt) \
 	  > $(INTEGRATION)/figures.rpt
 	@echo "integration-figures: done, $(words $(INTEGRATION_LINES)) figures found, all in $(INTEGRATION)/figures.rpt"

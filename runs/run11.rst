@@ -133,3 +133,8 @@ Notes
   release commit (f6e2799). At LANES = 4 its logs were compared with those of
   the earlier testbench for all twelve runs, and only the line number in
   Verilator's ``$finish`` message differed.
+- Shift timing with ``scan_en`` free was added at TT after the release
+  commit, both in the own check (``own-scan-timing-tt``) and in
+  ``make integration-figures``, and run on run 11's build: hold +11.0 ps at
+  the SI pins, +70.4 ps at the SE pins. The own check failed as it should when
+  given the SS libraries for TT.

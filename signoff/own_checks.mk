@@ -11,14 +11,16 @@ OWN_SPEF_DIR     ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 OWN_THREADS      ?= 3
 OWN_CELL_MODELS  := $(PLATFORM)/verilog/stdcell
 OWN_FAST_LIBS    := $(or $(FAST_CELL_LIBS),$(subst _SS_,_FF_,$(CELL_LIBS)))
+OWN_TYPICAL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
 
 OWN_ENV := $(FLOW_ENV) OPENROAD='$(OPENROAD)' OWN='$(OWN)' OWN_ODB='$(OWN_ODB)' OWN_NETLIST='$(OWN_NETLIST)' \
   OWN_FLOORPLAN_DB='$(OWN_FLOORPLAN_DB)' OWN_RTL='$(OWN_RTL)' OWN_SPEF_DIR='$(OWN_SPEF_DIR)' \
-  OWN_THREADS='$(OWN_THREADS)' OWN_CELL_MODELS='$(OWN_CELL_MODELS)' OWN_FAST_LIBS='$(strip $(OWN_FAST_LIBS))'
+  OWN_THREADS='$(OWN_THREADS)' OWN_CELL_MODELS='$(OWN_CELL_MODELS)' OWN_FAST_LIBS='$(strip $(OWN_FAST_LIBS))' \
+  OWN_TYPICAL_LIBS='$(strip $(OWN_TYPICAL_LIBS))'
 
 OWN_TARGETS := own-fourstate own-slvt own-outline own-pins own-stall own-scan-timing own-scan-shift
 
-.PHONY: own-checks own-checks-fail $(OWN_TARGETS) own-scan-timing-ss own-scan-timing-ff
+.PHONY: own-checks own-checks-fail $(OWN_TARGETS) own-scan-timing-ss own-scan-timing-tt own-scan-timing-ff
 
 own-checks: $(OWN_TARGETS)
 
@@ -43,10 +45,13 @@ own-stall:
 	@$(OWN_ENV) OWN_SDC='$(OWN_SDC)' OWN_OTHER_SDCS='$(OWN_OTHER_SDCS)' bash $(OWN_DIR)/stall.sh
 
 # SCAN SHIFT TIMING, ONE CORNER A SESSION
-own-scan-timing: own-scan-timing-ss own-scan-timing-ff
+own-scan-timing: own-scan-timing-ss own-scan-timing-tt own-scan-timing-ff
 
 own-scan-timing-ss:
 	@$(OWN_ENV) OWN_SDC='$(OWN_SHIFT_SDC)' OWN_CORNER=SS bash $(OWN_DIR)/run.sh $@ $(OPENROAD) $(OWN_DIR)/scan_timing.tcl
+
+own-scan-timing-tt:
+	@$(OWN_ENV) OWN_SDC='$(OWN_SHIFT_SDC)' OWN_CORNER=TT bash $(OWN_DIR)/run.sh $@ $(OPENROAD) $(OWN_DIR)/scan_timing.tcl
 
 own-scan-timing-ff:
 	@$(OWN_ENV) OWN_SDC='$(OWN_SHIFT_SDC)' OWN_CORNER=FF bash $(OWN_DIR)/run.sh $@ $(OPENROAD) $(OWN_DIR)/scan_timing.tcl

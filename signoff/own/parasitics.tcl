@@ -5,7 +5,7 @@
 proc choose_parasitics {corner} {
   global parasitics
   set database $::env(OWN_ODB)
-  set pattern [dict get {SS {(?i)(SS|slow|WC)[^/]*\.spef$} FF {(?i)(FF|fast|BC)[^/]*\.spef$}} $corner]
+  set pattern [dict get {SS {(?i)(SS|slow|WC)[^/]*\.spef$} TT {(?i)(TT|typ|nom)[^/]*\.spef$} FF {(?i)(FF|fast|BC)[^/]*\.spef$}} $corner]
   set signoff [lsearch -all -inline -regexp [glob -nocomplain -directory $::env(OWN_SPEF_DIR) *.spef] $pattern]
   set flow [file rootname $database].spef
   source $::env(PLATFORM)/setRC.tcl

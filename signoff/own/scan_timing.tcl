@@ -25,7 +25,7 @@ foreach path [list $::env(OWN_ODB) $::env(OWN_SDC)] {
 # LIBRARIES AT ONE CORNER
 # The SRAM macros have a typical view only, which the SDC derates by 10%.
 suppress_message STA 1212
-set cell_libs $::env([dict get {SS CELL_LIBS FF OWN_FAST_LIBS} $corner])
+set cell_libs $::env([dict get {SS CELL_LIBS TT OWN_TYPICAL_LIBS FF OWN_FAST_LIBS} $corner])
 foreach lib $cell_libs {
   if {![file exists $lib] || ![string match *_${corner}_* [file tail $lib]]} {
     lappend failures "$lib is missing or not a library of the $corner corner"

@@ -36,7 +36,7 @@ Release 1.0 (commit b3fc0db, run 10) has the same RTL, constraints and flow sett
 | stall setup at SS without exceptions | met | te_smp_ready +263.6 ps, eq_ready +225.8 ps, the stall register to 186 endpoints +119.6 ps | run 11, own-stall |
 | random stalls and drift, bit-exact | no lost or repeated bin | the stalls runs pass on the RTL and on the synthesized and final netlists | run 11, bench and gatesim |
 | scan | every chain shifts | 8 chains (675, 674, 675, 675, 675, 674, 675 flops on clk, 157 on hclk) | run 11, own-scan-shift |
-| scan shift timing with scan_en free | met | hold +11.5 ps at SS, +8.3 ps at FF | run 11, own-scan-timing |
+| scan shift timing with scan_en free | met | hold +11.5 ps at SS, +11.0 ps at TT, +8.3 ps at FF | run 11, own-scan-timing (TT added after the release and run on its build) |
 | control outputs after reset | none unknown | none, RTL and final netlist | run 11, own-fourstate |
 | coverage and mutants | | lines 99.3%, branches 99.5%; mutants 30 of 30 (one more proved equivalent), control 17 of 20 | run 11 |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC | all built and read back; SS model within 0.1 ps of the block on 20 judged figures | run 11, make views |
@@ -70,7 +70,7 @@ The design is **signed off**: run 11 gave SIGNOFF PASS with every own check pass
 - The timing models' tables start at 1.44 fF. Below that a reader extrapolates, and at 0 fF the model gives `ahb_hreadyout` 1.5 ps early (run 11's model check).
 - The post-route ECO routes with the clock nets' double-spacing rule taken off and put back afterwards; sign-off holds those nets to the LEF's spacing.
 - Synthesis depended on the home folder that Yosys ran with, through the order in which it names feedthrough buffers. The names no longer depend on that order, but where the home folder comes in was not found, so another step could still depend on it; `make check-synth-repeat` would show it.
-- scan_en is timed in shift at SS and FF only, not at TT, and capture at the functional period is not timed.
+- scan_en is timed in shift at SS, TT and FF; a change of scan_en for capture at the functional period is not timed.
 
 ## Size
 
