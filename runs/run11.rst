@@ -19,11 +19,13 @@ synthesis log was identical. The buffers' connections were the same in every
 netlist, only their names changed places.
 
 The order depended on the home folder that the synthesis ran with. With the
-user's own home folder it came out the same every time, which is why
-synthesis in the working checkout looked repeatable; with a new or another
-folder, as in the release runs and CI, it changed from run to run. Six
-syntheses of commit d3ed5ad with other home folders gave five different
-netlists. Where in Yosys the home folder comes in was not found.
+user's own home folder it came out the same in every one of more than ten
+syntheses, which is why synthesis in the working checkout looked repeatable.
+With a home folder under /tmp or /var/cache, as in the release runs and CI,
+it changed from run to run: 13 syntheses of commit d3ed5ad gave eight
+different netlists, one of them the usual one. Home folders inside the build
+folder gave the usual netlist each time. Where the home folder comes in was
+not found.
 
 Fix
 ---
@@ -35,7 +37,7 @@ of them at once, then wrote the same netlist.
 
 ``make check-synth-repeat``, now in ``make test``, runs two syntheses side by
 side, each with a new home folder, and fails unless the two netlists are the
-same text. Without the renaming it failed in four of five tries (a diff of
+same text. Without the renaming it failed in five of seven tries (a diff of
 the buffers' names); with it, it passed in five of five.
 
 Release run
