@@ -103,8 +103,10 @@ With --lanes 2 the model runs with two lanes, a block is 128 beats of two
 samples, and the files are lanes2_regs_reset.hex and the rot and drift cases
 as lanes2_rot_* and lanes2_drift_*, in the formats above. A tables file
 still holds four lane tables, of which lanes 0 and 1 are loaded. Where the
-text above says 64 beats a block, read 128. There is no full-rate case at
-LANES = 2.
+text above says 64 beats a block, read 128. The full-rate case below is
+written as lanes2_fullrate_*, with two words a beat, so the n-th beat sent
+carries word 2n + j on lane j, and the last word of a block is beat 127,
+lane 1.
 
 Full-rate insertion case: fullrate_*
 ------------------------------------
@@ -553,8 +555,8 @@ def fullrate_files():
     return {
         "fullrate_info.hex": hex_file("cycles, beats sent, drift, blocks, inserted, deleted, overflow",
                                       word_lines(info)),
-        "fullrate_blocks.hex": hex_file("per block: p, start edge, beat 0 lane 0 word, beat 63 lane 3 word",
-                                        word_lines(block_words)),
+        "fullrate_blocks.hex": hex_file("per block: p, start edge, beat 0 lane 0 word, beat %d lane %d word"
+                                        % (fm.BLOCK_BEATS - 1, fm.LANES - 1), word_lines(block_words)),
         "fullrate_drops.hex": hex_file("ordinals of dropped input beats", word_lines(core.drops)),
     }
 
@@ -579,6 +581,7 @@ def all_files(lanes=4):
         files = {"regs_reset.hex": common_files()["regs_reset.hex"]}
         files.update(block_case_files(rot_case()))
         files.update(block_case_files(drift_case()))
+        files.update(fullrate_files())
         return {"lanes%d_%s" % (lanes, name): text for name, text in files.items()}
     files = common_files()
     files.update(block_case_files(rot_case()))

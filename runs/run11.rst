@@ -135,6 +135,10 @@ Notes
   release commit (f6e2799). At LANES = 4 its logs were compared with those of
   the earlier testbench for all twelve runs, and only the line number in
   Verilator's ``$finish`` message differed.
+- The model now writes its full-rate case at LANES = 2 too
+  (``lanes2_fullrate_*``), and the overflow run compares the block start
+  edges against it at both lane counts. It passes at both, and fails at
+  LANES = 2 when one start edge in a copy of the file is moved by one.
 - Shift timing with ``scan_en`` free was added at TT after the release
   commit, both in the own check (``own-scan-timing-tt``) and in
   ``make integration-figures``, and run on run 11's build: hold +11.0 ps at

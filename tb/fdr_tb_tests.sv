@@ -957,8 +957,8 @@
     int guard;
     int earlier;
     watchdog_ns = 80000.0 * BLOCK_SCALE;
-    $readmemh("tests/cases/fullrate_info.hex", fr_info);
-    $readmemh("tests/cases/fullrate_blocks.hex", fr_blocks);
+    $readmemh((LANES == 4) ? "tests/cases/fullrate_info.hex" : "tests/cases/lanes2_fullrate_info.hex", fr_info);
+    $readmemh((LANES == 4) ? "tests/cases/fullrate_blocks.hex" : "tests/cases/lanes2_fullrate_blocks.hex", fr_blocks);
     if (fr_info[2] !== 32'h4000_0000)
       fail("full-rate vectors have an unexpected drift");
     power_up();
@@ -992,8 +992,7 @@
     for (int block = 0; block < fr_check_blocks; block++) begin
       if (blk_p[base_block + block] - fr_w_base != longint'(fr_blocks[4 * block]))
         fail($sformatf("full-rate block %0d starts at sample %0d, file has %0d", block, blk_p[base_block + block] - fr_w_base, fr_blocks[4 * block]));
-      // The file's start edges are those of the LANES = 4 model, while its sample numbers hold at any lane count
-      if (LANES == 4 && blk_cyc[base_block + block] - fr_edge0 != longint'(fr_blocks[4 * block + 1]))
+      if (blk_cyc[base_block + block] - fr_edge0 != longint'(fr_blocks[4 * block + 1]))
         fail($sformatf("bench model starts full-rate block %0d at edge %0d, file has %0d", block, blk_cyc[base_block + block] - fr_edge0, fr_blocks[4 * block + 1]));
     end
 

@@ -51,7 +51,7 @@ The design is **signed off**: run 11 gave SIGNOFF PASS with every own check pass
 - Specification, interface notes, integration notes and the review table (doc/).
 - Reference model, its unit tests and generated vectors at LANES = 4 and 2.
 - RTL of every unit, frozen at ef4fe11; lint clean at LANES = 4 and 2.
-- Top-level testbench, twelve runs; coverage and mutants in CI. All twelve runs also pass at LANES = 2 (`make bench-lanes2`, commit f6e2799).
+- Top-level testbench, twelve runs; coverage and mutants in CI. All twelve runs also pass at LANES = 2 (`make bench-lanes2`, commits f6e2799 and later).
 - Constraints by mode; the flow from synthesis to GDS with its own clock-branch balancing and a post-route ECO stage; `make signoff` with the own checks.
 - Timing closure (runs/run6.rst to runs/run10.rst): hold, slew and the four-state outputs, which missed in run 5, are fixed at their causes; the clock tree is balanced by the flow with 120 ps less insertion; the outline is fixed in the flow.
 - Repeatable synthesis (runs/run11.rst): the feedthrough buffers are named after their nets, and `make check-synth-repeat`, in `make test`, compares two syntheses with new home folders.
@@ -62,7 +62,7 @@ The design is **signed off**: run 11 gave SIGNOFF PASS with every own check pass
 - Three control mutants survive in run 11's sign-off count. The carry of OVERFLOW_BEATS into bit 24 needs 2^24 drops, 16.8 million cycles, beyond the bench's time budget; `make bench-carries` reaches it outside sign-off and fails on a copy of the RTL with that mutation. The table-busy term of te_bin_ready is redundant, because a table command starts only with the core disabled and the delay FIFO empty, and the FIFO stays empty until the command ends. The core's IDLE command copy is equivalent, because the command registers are loaded before the core sees the request and hold until the next one. No test can tell these two apart from the design, and the bench already has the twelve runs that sign-off allows.
 - The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both. Sign-off proved it equivalent in runs 9 and 11, while in run 10 its proof stopped at its frame limit and it counted as a survivor.
 - The command lane register is caught only by the slow_core run, with the core clock at 4.3 ns, slower than the fabric clock. The specification states no clock ratio; at the stated periods AHB-Lite's wait states and the two-edge copy hide the mutant.
-- LANES = 2 is simulated outside sign-off, and the block is not implemented at two lanes. One check of the overflow run is left out there: its full-rate vectors hold the start edges of the LANES = 4 model, so at two lanes only their sample numbers are compared.
+- LANES = 2 is simulated outside sign-off, against the model's LANES = 2 vectors, and the block is not implemented at two lanes.
 - The smallest margins of release 1.1 are hold at FF (+5.6 ps, a lane's r4 to r5 registers, just above the ECO's 5 ps margin) and the clock-pin slew at TT (57.8 ps against 60 ps, lane 3's r2 registers). Run 10 had 11.0 ps and 48.3 ps from the same RTL and settings.
 - The ring model returns the old word on a same-word read and write; the start condition of 264 samples keeps the two apart, and no run checks ring addresses directly.
 - Sustained input must stay at or below 3 x (1 - stall fraction) x (192 - insertions per block) / 192 samples a cycle (interface notes, section Throughput and the ring bound); above it the ring drops beats and counts them.
