@@ -3,8 +3,8 @@ Mukdahan-FDR design review
 ==========================
 
 Before design work, the plan was reviewed against the requirements alone. The
-reviewers worked concrete cases through it step by step, recomputed its
-budgets, and reported only faults that they could show with a failing case.
+review worked concrete cases through it step by step, recomputed its
+budgets, and reported only faults that it could show with a failing case.
 The plan was then fixed for each of them. The specification and the interface
 notes give the plan as fixed.
 
@@ -14,11 +14,12 @@ budgets. It did not check the IR drop numerically, the SLVT share, the skew at
 port registers with gated clock branches, or a LANES = 2 build.
 
 The testbench runs are given by their plusargs. The top-level testbench has
-ten runs: ``+test=workload``, ``+test=stalls`` (two seeds),
+twelve runs: ``+test=workload``, ``+test=stalls`` (two seeds),
 ``+test=core_reset``, ``+test=fabric_reset``, ``+test=table_load``,
-``+test=overflow``, ``+test=stall_drops``, ``+test=ahb`` and
-``+test=vectors``. Every one of them passes on the RTL of commit ef4fe11.
-None has been run on a netlist yet.
+``+test=overflow``, ``+test=stall_drops``, ``+test=ahb``, ``+test=vectors``,
+``+test=slow_core`` and ``+test=counter_carries``. Every one of them passes on
+the RTL of commit ef4fe11, and in run 11 sign-off's gate-level simulation
+passed all twelve on the synthesized and the final netlists.
 
 First review
 ============
