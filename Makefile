@@ -13,6 +13,7 @@ include flow/flow.mk
 include signoff/own_checks.mk
 include flow/views.mk
 include flow/integration.mk
+include flow/power.mk
 include tb/bench.mk
 
 .PHONY: help test ci lint bench signoff-bench signoff-early signoff check-floorplan picture
@@ -29,6 +30,7 @@ help:
 	@echo "make signoff     the flow to GDS, every sign-off check, and OWN_CHECKS"
 	@echo "make views       hand-off views from the routed database, each read back once"
 	@echo "make integration-figures  clock, scan_en, grid, pin and chain figures of the integration notes"
+	@echo "make power-breakdown  sign-off's TT logic power by cell class and by unit"
 
 # LINT AT BOTH LANE COUNTS
 RTL_LIST = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")

@@ -50,6 +50,9 @@ proc read_constraints {} {
     error "constraints did not apply cleanly:\n[join $problems \n]"
   }
   set_dont_use [get_lib_cells $::env(DONT_USE)]
+  if {[info exists ::env(HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  }
 }
 
 # CHECKS
@@ -127,6 +130,22 @@ proc check_macros {} {
   }
   if {[llength $problems]} {
     error "illegal macro placement:\n[join $problems \n]"
+  }
+}
+
+# REPAIR
+# Hold is repaired at the fast corner's margin at both corners. The slow
+# corner needs a wider one, which its own slack usually gives already, and
+# repair runs again at that margin only where it does not.
+proc repair_setup_hold {} {
+  repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN_FAST) \
+    -repair_tns 100 -max_buffer_percent 40
+  set paths [find_timing_paths -path_delay min -scenes slow -sort_by_slack -group_path_count 1]
+  set slack [get_property [lindex $paths 0] slack]
+  puts [format "Slow corner hold after repair: %.1f ps, margin %s ps" $slack $::env(HOLD_MARGIN_SLOW)]
+  if {$slack < $::env(HOLD_MARGIN_SLOW)} {
+    repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN_SLOW) \
+      -max_buffer_percent 40
   }
 }
 

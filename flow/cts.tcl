@@ -6,22 +6,111 @@ source $platform/setRC.tcl
 # routed on M5 and above, so it is estimated with M5's resistance.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# CLOCK GATE CLONES
+# Each clock gate is cloned until every copy drives one cluster of registers
+# directly. Its registers are halved along the longer side of their box until
+# each part is small enough in count and span. The gates then sit at the
+# leaves of one tree with the ungated registers. A gated subtree below them
+# delayed every gated register by two buffer levels in release 1.1, and its
+# enables had that much less time.
+proc split_loads {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $::cluster && max($width, $height) <= $::diameter} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set cut [expr {[llength $loads] / 2}]
+  concat [split_loads [lrange $sorted 0 $cut-1]] [split_loads [lrange $sorted $cut end]]
+}
+
+proc gate_master {loads} {
+  foreach {limit size} $::env(CLOCK_GATE_SIZES) {
+    if {$loads <= $limit} break
+  }
+  return [[ord::get_db] findMaster "ICGx${size}_ASAP7_75t_$::env(CLOCK_GATE_THRESHOLD)"]
+}
+
+set cluster $::env(CLOCK_GATE_CLUSTER)
+set diameter [expr {$::env(CLOCK_GATE_DIAMETER) * [$block getDbUnitsPerMicron]}]
+set clones 0
+set gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set loads {}
+  set registers 1
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+      set registers 0
+    }
+    lassign [$load getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {!$registers} continue
+  incr gates
+  set groups [split_loads $loads]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set gate $inst
+      set net $gclk
+      $gate swapMaster [gate_master [llength $group]]
+    } else {
+      set gate [odb::dbInst_create $block [gate_master [llength $group]] "[$inst getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_$index"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      incr clones
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lassign $load iterm load_x load_y
+      if {$index > 0} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    $gate setLocation [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "Clock gate clones: $clones added to $gates gates, at most $cluster registers within $::env(CLOCK_GATE_DIAMETER) um each"
+global_connect
+detailed_placement
 
 # CLOCK TREES
+# Only the two clock ports get a tree, so the gates' own nets stay unbuffered.
 # Each SRAM clock pin hangs alone behind its own clock gate, so the SRAMs sit
 # on the register tree and no separate macro tree is built. The builder's own
 # latency balancer is left out: it padded every branch with delay buffers
 # until the flops sat at 450 ps at the slow corner, 100 ps past the latest
 # branch, which then needed no padding at all.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -no_insertion_delay
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -no_insertion_delay \
+  -clk_nets {clk hclk}
 
 # SRAM CLOCK GATES
 # Each SRAM clock pin is alone behind its gate, which the tree builder leaves
 # unbuffered, and the RTL's ICGx1 drove it with a 0.38 to 0.49 ns edge against
-# the 0.32 ns limit. Those gates take the x4 size of the same cell.
-set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+# the 0.32 ns limit. Those gates take a larger size.
+set sram_gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+set sram_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -29,14 +118,38 @@ foreach inst [[ord::get_db_block] getInsts] {
   }]
   if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] isBlock]} {
     $inst swapMaster $sram_gate_master
+    lappend sram_gates $inst
   }
+}
+
+# The SRAMs take their clock some levels up the register tree. Their inputs
+# need 50 ps of hold, and their outputs, 218 ps after the clock, have time to
+# spare into the registers that they feed.
+foreach gate $sram_gates {
+  set clock [$gate findITerm CLK]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver ""
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    $clock disconnect
+    $clock connect $upper
+    lassign [$driver getLocation] x y
+    $gate setLocation $x $y
+  }
+  puts "[$gate getName] moved up $level clock tree levels"
 }
 
 # BRANCH BALANCING
 # Each branch root, a clock gate's output or a net that feeds only ungated
 # registers, gets a chain of delay buffers that brings the mean arrival of its
-# registers to that of the latest branch. Ungated registers that share a leaf
-# net with a clock gate are moved behind a chain of their own.
+# registers as near as whole buffers allow to the mean of all registers. Later
+# branches stay as they are. Ungated registers that share a leaf net with a
+# clock gate are moved behind a chain of their own.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -124,13 +237,16 @@ dict for {pin entry} $branch_of {
   dict lappend roots $root_name $time
 }
 
-set target 0.0
+set total 0.0
+set count 0
 dict for {name times} $roots {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   dict set root_mean $name $mean
-  set target [expr {max($target, $mean)}]
+  set total [expr {$total + [tcl::mathop::+ {*}$times]}]
+  incr count [llength $times]
 }
-puts [format "%d branch roots, latest mean arrival %.1f ps at the slow corner" [dict size $roots] [expr {$target * 1e12}]]
+set target [expr {$total / $count}]
+puts [format "%d branch roots, mean register arrival %.1f ps at the slow corner" [dict size $roots] [expr {$target * 1e12}]]
 
 # Chains of the delay buffer, whose delay at the slow corner is the step
 set buffer_cell $::env(CLOCK_DELAY_BUFFER)
@@ -173,6 +289,10 @@ dict for {name mean} $root_mean {
 puts "Branch balancing inserted $inserted delay buffers"
 detailed_placement
 
+# SCAN ORDER ON THE BUILT TREE
+source [file join [file dirname [info script]] restitch.tcl]
+restitch_by_leaf
+
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC measures port delays from the registers' mean clock arrival, which
 # exists only now.
@@ -183,8 +303,7 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
 # SETUP AND HOLD AT BOTH CORNERS
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -repair_tns 100 -max_buffer_percent 40
+repair_setup_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

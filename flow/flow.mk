@@ -74,18 +74,37 @@ REPAIR_SETTINGS    := SETUP_MARGIN
 # CLOCK TREE
 # Clock buffers take the flops' threshold. The last one listed drives the root.
 CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-CTS_CLUSTER_SIZE     := 20
-CTS_CLUSTER_DIAMETER := 30
+# Leaf clusters of 14 clock gates or registers on a BUFx12 keep the clock
+# gates' clock pins under 45 ps at TT on placement estimates; 20 on a BUFx8
+# gave 80 ps.
+CTS_CLUSTER_SIZE     := 14
+CTS_CLUSTER_DIAMETER := 25
+CTS_SINK_BUFFER      := BUFx12_ASAP7_75t_L
+# Clock gates are cloned down to one cluster of registers each, of at most 16
+# registers within 20 um, and sized by their count of registers (up to 6 on
+# x2, 12 on x3, the rest on x5).
+CLOCK_GATE_CLUSTER   := 16
+CLOCK_GATE_DIAMETER  := 20
+CLOCK_GATE_SIZES     := 6 2 12 3 1000000 5
+CLOCK_GATE_THRESHOLD := L
+# The SRAM gates hang one level above their leaf, which clocks the SRAMs
+# about 15 ps ahead of the registers.
+SRAM_CLOCK_LEVELS    := 1
+SRAM_CLOCK_GATE      := ICGx5_ASAP7_75t_L
 # In run 5, hold at global route read 11.8 ps better than extracted on 95% of
-# the slow corner's endpoints under 30 ps, and 3.2 ps at the fast corner, so
-# repair keeps 15 ps. The one port path that moved by 40 ps is left to the
-# post-route ECO, which times extracted parasitics.
-HOLD_MARGIN          := 15
+# the slow corner's endpoints under 30 ps, and 3.2 ps at the fast corner.
+# Repair keeps about 2 ps beyond each. The post-route ECO, which times
+# extracted parasitics, takes what is left.
+HOLD_MARGIN_FAST     := 5
+HOLD_MARGIN_SLOW     := 14
+# Hold repair may use the delay cells, which the weak-cell rule above bars
+# elsewhere. One HB4 gives 34 ps at the fast corner, where a BUFx2 gives 13.
+HOLD_CELLS           := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Branch balancing uses chains of this buffer, about 24 ps each at the slow corner.
 CLOCK_DELAY_BUFFER   := BUFx12_ASAP7_75t_L
 CLOCK_DELAY_STEP     := 24
-CTS_SETTINGS         := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP \
-  SETUP_MARGIN HOLD_MARGIN
+CTS_SETTINGS         := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SINK_BUFFER CLOCK_GATE_CLUSTER CLOCK_GATE_DIAMETER CLOCK_GATE_SIZES CLOCK_GATE_THRESHOLD SRAM_CLOCK_LEVELS SRAM_CLOCK_GATE CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP \
+  SETUP_MARGIN HOLD_MARGIN_FAST HOLD_MARGIN_SLOW HOLD_CELLS
 
 # ROUTING AND FILL
 # The filler placer matches each gap's threshold implant to its neighbours
@@ -94,7 +113,7 @@ ROUTING_ADJUSTMENT := 0.25
 SLEW_MARGIN        := 15
 FILL_CELLS         := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
-ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS SETUP_MARGIN HOLD_MARGIN_FAST HOLD_MARGIN_SLOW HOLD_CELLS
 
 # HOLD ECO
 # Hold is repaired once more on the routed block's extracted parasitics, where
@@ -102,12 +121,18 @@ ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELL
 # flow read such a path 0.5 ps better than sign-off did.
 HOLD_ECO_MARGIN  := 5
 SETUP_ECO_MARGIN := 10
-ECO_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS HOLD_ECO_MARGIN SETUP_ECO_MARGIN
+# Leakage and area recovery keeps 2 ps of setup at the slow corner above the
+# ECO's margin for the extraction after the route, and down-sizes a cell only
+# with this much more slack, since its nets are routed again.
+RECOVERY_SETUP_MARGIN := 12
+RECOVERY_SIZE_GUARD   := 50
+ECO_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS DONT_USE HOLD_ECO_MARGIN SETUP_ECO_MARGIN \
+  RECOVERY_SETUP_MARGIN RECOVERY_SIZE_GUARD
 
 # LIBRARIES AT THE FAST CORNER
 # Only the stages from the clock tree on time both corners.
 FAST_CELL_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS))
-TWO_CORNERS    := env FAST_CELL_LIBS='$(strip $(FAST_CELL_LIBS))'
+TWO_CORNERS    := env FAST_CELL_LIBS='$(strip $(FAST_CELL_LIBS))' HOLD_CELLS='$(strip $(HOLD_CELLS))'
 
 # GDS
 # Cells stream from the platform's layouts of all three thresholds. The SRAMs
@@ -120,7 +145,8 @@ GDS_SETTINGS    := CELL_GDS GDS_ALLOW_EMPTY
 FLOW_VARIABLES := DESIGN THREADS RESULT REPORTS PLATFORM RTL_FILES FLOW_SDC CELL_LIBS MACRO_LIBS \
   TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) \
   $(PLACE_SETTINGS) $(REPAIR_SETTINGS) MAX_ROUTING_LAYER \
-  CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP HOLD_MARGIN ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS HOLD_ECO_MARGIN SETUP_ECO_MARGIN
+  CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SINK_BUFFER CLOCK_GATE_CLUSTER CLOCK_GATE_DIAMETER CLOCK_GATE_SIZES CLOCK_GATE_THRESHOLD SRAM_CLOCK_LEVELS SRAM_CLOCK_GATE CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP HOLD_MARGIN_FAST HOLD_MARGIN_SLOW ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS HOLD_ECO_MARGIN SETUP_ECO_MARGIN \
+  RECOVERY_SETUP_MARGIN RECOVERY_SIZE_GUARD
 FLOW_ENV := $(foreach variable,$(FLOW_VARIABLES),$(variable)='$(strip $($(variable)))')
 FLOW_DIR := flow
 OPENROAD := openroad -no_init -no_splash -exit
@@ -202,7 +228,7 @@ $(STAMPS)/stitch: $(RESULT)/6_dplace.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,c
 $(RESULT)/7_stitch.odb: $(STAMPS)/stitch
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/stitch.tcl,stitch)
 
-$(STAMPS)/cts: $(RESULT)/7_stitch.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl cts.tcl) FORCE
+$(STAMPS)/cts: $(RESULT)/7_stitch.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl cts.tcl restitch.tcl) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 $(RESULT)/8_cts.odb: $(STAMPS)/cts
 	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/cts.tcl,cts)

@@ -18,8 +18,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/groute_c
 # that repair_design had met on these estimates, so it keeps a margin.
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -repair_tns 100 -max_buffer_percent 40
+repair_setup_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_incremental_congestion.rpt
