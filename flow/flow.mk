@@ -118,8 +118,9 @@ ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELL
 # HOLD ECO
 # Hold is repaired once more on the routed block's extracted parasitics, where
 # the port budgets come from the extracted tree as in sign-off. In run 5 the
-# flow read such a path 0.5 ps better than sign-off did.
-HOLD_ECO_MARGIN  := 5
+# flow read such a path 0.5 ps better than sign-off did. Repair does not
+# always reach its margin: at 5 ps, run 12 ended at 4.6 ps at FF.
+HOLD_ECO_MARGIN  := 8
 SETUP_ECO_MARGIN := 10
 # Leakage and area recovery keeps 2 ps of setup at the slow corner above the
 # ECO's margin for the extraction after the route, and down-sizes a cell only
