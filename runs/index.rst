@@ -141,3 +141,25 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 42,685
      - 5,700
      - run11
+   * - tree trials x12 to x12e
+     - run 11's netlist, flow of 2d8faea and its trials
+     - global route
+     - 23.1 (x12e)
+     - 0
+     - +23.6 (SS), +3.9 (FF) before the ECO (x12e)
+     - 0
+     - not routed
+     - 38,500 (x12e)
+     - 5,402 (x12e)
+     - run12
+   * - run 12
+     - ef4fe11 RTL, flow 2d8faea, clean clone
+     - sign-off PASS with the lock compared, own checks pass; views not built
+     - 33.4
+     - 0
+     - +20.7 (SS), +4.6 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,513
+     - 5,404
+     - run12
