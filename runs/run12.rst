@@ -225,3 +225,9 @@ Commit b460959 raises the ECO margin to 8 ps.
 
 Not done in this run: the ECO still takes the clock nets' rule off for its
 routing, and no threshold swap or down-sizing runs after routing.
+
+The ECO stage alone was then run again at a margin of 8 ps on a copy of run
+12's build folder (flow of b460959), and sign-off's slack, clocks and
+electrical checks were run on the result: 90 more hold buffers (594 in all),
+FF hold +8.0 ps, TT +12.6 ps, SS +20.6 ps, setup at SS +33.4 ps, clock-pin
+slew 39.0 ps, all three checks passed. The other checks were not run on it.
