@@ -163,3 +163,14 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 38,513
      - 5,404
      - run12
+   * - run 13 (release 1.2)
+     - ef4fe11 RTL, flow b460959, clean clone
+     - sign-off PASS with the lock compared, own checks pass, views built
+     - 33.4
+     - 0
+     - +20.6 (SS), +8.0 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,590
+     - 5,412
+     - run12

@@ -231,3 +231,26 @@ The ECO stage alone was then run again at a margin of 8 ps on a copy of run
 electrical checks were run on the result: 90 more hold buffers (594 in all),
 FF hold +8.0 ps, TT +12.6 ps, SS +20.6 ps, setup at SS +33.4 ps, clock-pin
 slew 39.0 ps, all three checks passed. The other checks were not run on it.
+
+Run 13 (release 1.2)
+--------------------
+
+Run 13 is ``make signoff`` from a clean clone of b460959 with an empty build
+folder and an empty home folder, 8 threads, in a checkout where the lock is
+compared. It repeated run 12 to detailed route, and its ECO matched the copy
+above:
+
+.. code-block:: text
+
+   90 hold buffers added at a margin of 8 ps, 0 route violations
+   final: WNS 33.4 ps, TNS 0.0 ps, worst hold 8.0 ps, 38590 cells, 5411.6 um2 of cells
+   SIGNOFF PASS mukdahan_fdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own-checks-fail: PASS, every own check rejected its damaged input
+
+Sign-off read logic power 21.36 mW (73.76 mW with the SRAMs), 35,193 placed
+cells of 5,312.5 um2, 594 hold buffers, setup +33.4 ps at SS, hold +20.6,
++12.6 and +8.0 ps at SS, TT and FF, clock-pin slew 39.0 ps at TT and
+port-register skew 20.5 ps. Every own check passed. ``make views`` on the same
+build built and read back every view, with the SS model within 2 ps of the
+block on 20 of 24 judged figures. ``make power-breakdown`` and
+``make integration-figures`` were not run on run 13.

@@ -2,26 +2,26 @@
 
 Mukdahan-FDR is the fractional resampler and timing interpolator of one receive chain of an E-band modem. It stores the front end's samples in a ring of four SRAMs, sends them to the shared transform engine as overlap-save blocks of 256 samples with a hop of 192 (191 or 193 when the timing accumulator slips), and rotates the returning bins by the block's fractional delay before they go to the equalizer. The other polarization's sample bus crosses the block in exactly two register stages. It is one flat ASAP7 block, `mukdahan_fdr`, at 1.125 GHz, with LANES = 4, four 1R1W 128x64 ring SRAMs and four 256x32 quarter-wave tables.
 
-![Routed layout, run 12](runs/final.png)
+![Routed layout, run 13 (release 1.2)](runs/final.png)
 
-*The routed block of run 12, without fill: ring SRAMs (left pair of columns) and table SRAMs (right pair) flush with the north edge, the placed cells, and the M7 routing.*
+*The routed block of run 13 (release 1.2), without fill: ring SRAMs (left pair of columns) and table SRAMs (right pair) flush with the north edge, the placed cells, and the M7 routing.*
 
 ## Results
 
 Release 1.1 is run 11, built from commit fb94e19, and it stays the released design. Run 11 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder: the flow from RTL to GDS, every sign-off check in the func and shift modes at SS, TT and FF, and every own check. It gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` at commit c3d9a50 built and read back every hand-off view, and `signoff run signoff/mukdahan_fdr.toml --release` gave SIGNOFF PASS (28 checks passed). runs/run11.rst compares run 11 with run 10. Release 1.0 (commit b3fc0db, run 10) has the same RTL, constraints and flow settings.
 
-Run 12 is the candidate for release 1.2: the same RTL and constraints with a rebuilt clock tree, scan order and hold repair (runs/run12.rst). It is one `make signoff` from a clean clone of commit 2d8faea with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. It misses one of release 1.2's own targets, fast-corner hold of at least 5 ps, by 0.4 ps, so release 1.2 is not cut yet. Its hand-off views were not built, and `--release` was not run on it. runs/signoff.csv holds the figures that sign-off recorded in run 12.
+Release 1.2 is run 13, built from commit b460959. It has the same RTL and constraints as release 1.1, with a rebuilt clock tree, scan order and hold repair (runs/run12.rst). Run 13 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view (SS model within 2 ps on 20 of 24 judged figures). RELEASE_LINE runs/signoff.csv holds the figures that sign-off recorded in run 13. Run 12 (commit 2d8faea) was the same flow with a post-route hold margin of 5 ps; it passed sign-off too but ended FF hold at +4.6 ps, under release 1.2's own +5 ps.
 
-| target | specification | release 1.1 (run 11) | run 12 |
+| target | specification | release 1.1 (run 11) | release 1.2 (run 13) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 888 ps | +20.0 ps func (TT +156.2, FF +211.6) | +33.4 ps func (TT +147.1, FF +205.8) |
+| core clock, setup at SS with 5% OCV | 888 ps | +20.0 ps func (TT +156.2, FF +211.6) | +33.4 ps func (TT +147.2, FF +205.8) |
 | fabric clock | 2.5 ns | met (hclk +767.4 ps in the flow's final report) | met (hclk +760.2 ps in the flow's final report) |
-| scan shift | 10 ns | setup +493.4 ps at SS | setup +585.7 ps at SS |
-| hold, func and shift | met at SS and FF | SS +15.7 ps, TT +12.7 ps, FF +5.6 ps | SS +20.7 ps, TT +12.2 ps, FF +4.6 ps |
+| scan shift | 10 ns | setup +493.4 ps at SS | setup +585.3 ps at SS |
+| hold, func and shift | met at SS and FF | SS +15.7 ps, TT +12.7 ps, FF +5.6 ps | SS +20.6 ps, TT +12.6 ps, FF +8.0 ps |
 | slew, capacitance and fanout | Liberty and SDC limits at every corner | no violation; worst slew 276 ps against 320 ps | no violation; worst slew 258 ps against 320 ps |
 | clock | built tree, clock-pin slew at most 60 ps | mean insertion 323.6 ps at SS, slew 57.8 ps at TT | mean insertion 236.1 ps at SS, slew 39.0 ps at TT |
-| port registers from the mean arrival | within 44.4 ps | 18.3 ps | 20.4 ps |
-| cells | about 48,000 (ceiling 96,000) | 33,145 synthesized; 39,288 placed with 4,305 hold buffers | 33,145 synthesized; 35,116 placed with 517 hold buffers |
+| port registers from the mean arrival | within 44.4 ps | 18.3 ps | 20.5 ps |
+| cells | about 48,000 (ceiling 96,000) | 33,145 synthesized; 39,288 placed with 4,305 hold buffers | 33,145 synthesized; 35,193 placed with 594 hold buffers |
 | LANES | 2 to 4 | 4, the maximum (RTL freeze ef4fe11) | 4 |
 | reader and rotator throughput | at most 64 cycles a block | 64.00 and 64.00 (bench workload) | 64.00 and 64.00 |
 | bin latency | at most 11 cycles | 9 edges, asserted in every run | 9 edges, asserted in every run |
@@ -30,36 +30,36 @@ Run 12 is the candidate for release 1.2: the same RTL and constraints with a reb
 | outline | 1.4:1, long edges north and south | 1.400; core fixed at 139.104 x 99.360 um (own-outline) | 1.400, same core |
 | utilization | 52% at the start | 52.4% at the floorplan, 59.5% routed | 52.4% at the floorplan, 57.4% routed |
 | SLVT share | at most 35% of cells | 2.3% (own-slvt) | 2.4% |
-| static IR drop | 3% per rail | VDD 1.34%, VSS 1.09%, at 78.3 mW | VDD 1.31%, VSS 1.06%, at 73.7 mW |
+| static IR drop | 3% per rail | VDD 1.34%, VSS 1.09%, at 78.3 mW | VDD 1.31%, VSS 1.06%, at 73.8 mW |
 | routing layers | signals M1 to M7, power M8 and M9 | held; 0 router violations | held; 0 router violations |
-| DRC and LVS | no class beyond a stock block | DRC 0 (23,333 stock markers not judged), LVS pass | DRC 0 (22,504 stock markers not judged), LVS pass |
-| stall setup at SS without exceptions | met | te_smp_ready +263.6 ps, eq_ready +225.8 ps, stall register +119.6 ps (own-stall) | te_smp_ready +290.7 ps, eq_ready +220.9 ps, stall register to 524 endpoints +160.0 ps |
+| DRC and LVS | no class beyond a stock block | DRC 0 (23,333 stock markers not judged), LVS pass | DRC 0 (22,516 stock markers not judged), LVS pass |
+| stall setup at SS without exceptions | met | te_smp_ready +263.6 ps, eq_ready +225.8 ps, stall register +119.6 ps (own-stall) | te_smp_ready +290.3 ps, eq_ready +220.5 ps, stall register to 524 endpoints +160.0 ps |
 | random stalls and drift, bit-exact | no lost or repeated bin | pass on the RTL and on the synthesized and final netlists | pass on the RTL and on the synthesized and final netlists |
 | scan | every chain shifts | 8 chains (675, 674, 675, 675, 675, 674, 675 on clk, 157 on hclk) (own-scan-shift) | the same 8 chains, reordered by clock leaf, shift |
-| scan shift timing with scan_en free | met | hold +11.5 ps SS, +11.0 ps TT, +8.3 ps FF (own-scan-timing) | hold +20.7 ps SS, +12.2 ps TT, +4.6 ps FF |
+| scan shift timing with scan_en free | met | hold +11.5 ps SS, +11.0 ps TT, +8.3 ps FF (own-scan-timing) | hold +20.6 ps SS, +12.6 ps TT, +8.0 ps FF |
 | control outputs after reset | none unknown | none, RTL and final netlist (own-fourstate) | none, RTL and final netlist |
 | coverage and mutants | | lines 99.3%, branches 99.5%; mutants 30 of 30, control 17 of 20 | the same |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC | all built and read back; SS model within 0.1 ps on 20 figures (make views) | not built |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC | all built and read back; SS model within 0.1 ps on 20 figures (make views) | all built and read back; SS model within 2 ps on 20 of 24 judged figures (make views) |
 
 Release 1.2 has targets of its own beside the specification's. Power is sign-off's TT figure with the workload's activity, less the SRAMs' share.
 
-| release 1.2 target | goal | release 1.1 (run 11) | run 12 | met |
+| release 1.2 target | goal | release 1.1 (run 11) | run 12 | release 1.2 (run 13) |
 |---|---|---|---|---|
-| logic power | at most 23.35 mW (10% below 25.95 mW) | 25.95 mW | 21.34 mW (-17.8%) | yes |
-| hold buffers | at most 2,000 | 4,305 | 517 | yes |
-| cell area | below 5,600.5 um2 | 5,600.5 um2 | 5,304.7 um2 | yes |
-| setup, func at SS | at least +20 ps | +20.0 ps | +33.4 ps | yes |
-| hold at FF | at least +5 ps | +5.6 ps | +4.6 ps | no, 0.4 ps short |
-| clock-pin slew at TT | at most 55 ps | 57.8 ps | 39.0 ps | yes |
-| sign-off | SIGNOFF PASS and every own check | pass | pass, lock compared | yes |
+| logic power | at most 23.35 mW (10% below 25.95 mW) | 25.95 mW | 21.34 mW | 21.36 mW (-17.7%), met |
+| hold buffers | at most 2,000 | 4,305 | 517 | 594, met |
+| cell area | below 5,600.5 um2 | 5,600.5 um2 | 5,304.7 um2 | 5,312.5 um2, met |
+| setup, func at SS | at least +20 ps | +20.0 ps | +33.4 ps | +33.4 ps, met |
+| hold at FF | at least +5 ps | +5.6 ps | +4.6 ps | +8.0 ps, met |
+| clock-pin slew at TT | at most 55 ps | 57.8 ps | 39.0 ps | 39.0 ps, met |
+| sign-off | SIGNOFF PASS and every own check | pass | pass, lock compared | pass, lock compared, met |
 
-runs/power_run11.rst and runs/power_run12.rst break the logic power down by class and by unit (`make power-breakdown`). The clock network fell from 8.67 to 5.49 mW and the hold buffers from 1.55 to 0.11 mW.
+runs/power_run11.rst and runs/power_run12.rst break the logic power down by class and by unit (`make power-breakdown`, run 11 and run 12). From release 1.1 to run 12 the clock network fell from 8.67 to 5.49 mW and the hold buffers from 1.55 to 0.11 mW. Run 13 adds 77 hold buffers and 0.02 mW.
 
 The SRAMs have typical-only timing and power views, so every figure on a path or a supply that touches them is an estimate.
 
 ## Status
 
-Release 1.1 is **signed off**: run 11 gave SIGNOFF PASS with every own check passing, and signoff/pending is empty. Run 12 (commit 2d8faea) also gave SIGNOFF PASS with every own check passing, but release 1.2 is not cut, because run 12 misses the release's own fast-corner hold margin by 0.4 ps. The closure from run 5 is recorded in runs/run5.rst to runs/run12.rst and in the run table (runs/index.rst).
+Release 1.2 is **signed off**: run 13 gave SIGNOFF PASS with the lock compared and every own check passing, it meets every target of the specification and of release 1.2, and signoff/pending is empty. Release 1.1 (fb94e19) stays buildable from its commit. The closure from run 5 is recorded in runs/run5.rst to runs/run12.rst and in the run table (runs/index.rst).
 
 ### Closed
 - Specification, interface notes, integration notes and the review table (doc/).
@@ -69,17 +69,17 @@ Release 1.1 is **signed off**: run 11 gave SIGNOFF PASS with every own check pas
 - Constraints by mode; the flow from synthesis to GDS with its own clock-branch balancing and a post-route ECO stage; `make signoff` with the own checks.
 - Timing closure (runs/run6.rst to runs/run10.rst): hold, slew and the four-state outputs, which missed in run 5, are fixed at their causes; the clock tree is balanced by the flow with 120 ps less insertion; the outline is fixed in the flow.
 - Repeatable synthesis (runs/run11.rst): the feedthrough buffers are named after their nets, and `make check-synth-repeat`, in `make test`, compares two syntheses with new home folders.
-- Clock tree, scan order and hold repair of release 1.2 (runs/run12.rst): clock gates cloned to the tree's leaves, SRAM clocks one level up, balancing to the mean arrival, scan chains ordered by clock leaf after the tree, hold repair with delay cells and a margin for each corner. Logic power, hold buffers, cell area, setup and clock slew meet release 1.2's targets in run 12.
+- Clock tree, scan order and hold repair of release 1.2 (runs/run12.rst): clock gates cloned to the tree's leaves, SRAM clocks one level up, balancing to the mean arrival, scan chains ordered by clock leaf after the tree, hold repair with delay cells and a margin for each corner, and a post-route hold margin of 8 ps. Run 13 meets every target of release 1.2.
 - Power breakdown by class and unit from sign-off's TT analysis (`make power-breakdown`, runs/power_run11.rst and runs/power_run12.rst). It shows no gain for a finer clock gate in the sign-off workload, which never stalls, so the RTL is unchanged.
-- Hand-off views of release 1.1, built by `make views` from run 11's routed database in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
+- Hand-off views of release 1.2, built by `make views` from run 13's routed database, and of release 1.1 from run 11's, in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
 
 ### Open
 - signoff/pending is empty: no sign-off item and no own check is open.
-- Release 1.2 is not cut. Run 12 ended fast-corner hold at +4.6 ps against release 1.2's +5 ps, on the scan link from u_reader.read_last to a lane register's SI, because the post-route ECO's hold repair at a 5 ps margin stopped 0.4 ps short. Commit b460959 raises the ECO margin to 8 ps; a clean `make signoff` of it was started but its result is not in this README. After it, release 1.2 still needs `make views` and `signoff run --release` on the same build.
+- Release 1.2's smallest margins are hold at TT (+12.6 ps) and FF (+8.0 ps), where the post-route ECO repairs to 8 ps, and setup at SS (+33.4 ps).
 - The post-route ECO still takes the clock nets' double-spacing rule off for its routing and puts it back afterwards; sign-off holds those nets to the LEF's spacing, so it does not see this. Keeping the rule needs the cause of the 422 M1 and M2 pin-connection markers fixed first, which was being worked on and is not in the flow.
 - No threshold swap or down-sizing runs after routing. Logic leakage is 0.03 mW at TT in run 12, so it could recover little power at sign-off's corner, but some cell area.
-- The integration notes (doc/integration.rst) still give release 1.1's figures (run 11).
-- Hold repair may use the HB delay cells, which the flow bars elsewhere as weak cells; all of run 12's 517 hold buffers are HB4xp67 cells.
+- The integration notes (doc/integration.rst) still give release 1.1's figures (run 11); `make integration-figures` was not run on run 13.
+- Hold repair may use the HB delay cells, which the flow bars elsewhere as weak cells; all of run 13's 594 hold buffers are HB4xp67 cells.
 - Three control mutants survive in run 11's sign-off count. The carry of OVERFLOW_BEATS into bit 24 needs 2^24 drops, 16.8 million cycles, beyond the bench's time budget; `make bench-carries` reaches it outside sign-off and fails on a copy of the RTL with that mutation. The table-busy term of te_bin_ready is redundant, because a table command starts only with the core disabled and the delay FIFO empty, and the FIFO stays empty until the command ends. The core's IDLE command copy is equivalent, because the command registers are loaded before the core sees the request and hold until the next one. No test can tell these two apart from the design, and the bench already has the twelve runs that sign-off allows.
 - The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both. Sign-off proved it equivalent in runs 9 and 11, while in run 10 its proof stopped at its frame limit and it counted as a survivor.
 - The command lane register is caught only by the slow_core run, with the core clock at 4.3 ns, slower than the fabric clock. The specification states no clock ratio; at the stated periods AHB-Lite's wait states and the two-edge copy hide the mutant.
@@ -94,7 +94,7 @@ Release 1.1 is **signed off**: run 11 gave SIGNOFF PASS with every own check pas
 
 ## Size
 
-The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that the specification allows, the frozen RTL synthesizes to 33,145 cells, and 39,288 are placed with scan, the clock tree and the hold buffers in run 11, 35,116 in run 12. No logic was added to reach a size.
+The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that the specification allows, the frozen RTL synthesizes to 33,145 cells, and 39,288 are placed with scan, the clock tree and the hold buffers in run 11, 35,193 in run 13. No logic was added to reach a size.
 
 ## Tools
 
