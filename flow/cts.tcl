@@ -318,4 +318,13 @@ tee -quiet -append -file $reports/cts_skew.rpt {report_clock_latency -clock clk 
 check_supplies
 check_constraints cts
 report_stage cts
+
+# CLOCK ROUTING RULES
+# The tree's nets get double spacing on every layer. Where they meet a cell
+# pin, the router tapers them, but it ignores that when it reads the routing
+# back, so the post-route ECO saw hundreds of spacing markers at the pins.
+# The rules keep the LEF width and spacing on the pin layers and the one above.
+source [file join [file dirname [info script]] clock_rules.tcl]
+clock_rules_fix
+
 save_stage 8_cts.odb

@@ -64,26 +64,66 @@ proc misses {delay limit} {
     -endpoint_path_count 1 -slack_max $limit]
 }
 
+# Leakage is read at the slow corner (SS, 0.63 V, 100 C), while sign-off
+# reports power at TT.
+proc threshold {master} {
+  if {[$master isBlock] || [$master getType] ne "CORE" || ![regexp {_(L|R|SL)$} [$master getName] -> vt]} {
+    return ""
+  }
+  return $vt
+}
+
+proc leakage_by_threshold {} {
+  set scene [sta::find_scene slow]
+  set leakage {L 0.0 R 0.0 SL 0.0}
+  foreach inst [get_cells *] {
+    set vt [threshold [[sta::sta_to_db_inst $inst] getMaster]]
+    if {$vt ne ""} {
+      dict set leakage $vt [expr {[dict get $leakage $vt] + [lindex [sta::instance_power $inst $scene] 2]}]
+    }
+  }
+  return $leakage
+}
+
+proc cell_area {} {
+  set square [expr {double([$::block getDbUnitsPerMicron]) ** 2}]
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / $square}]
+    }
+  }
+  return $area
+}
+
+# Pins over a slew, capacitance or fanout limit
+proc electrical_violations {} {
+  tee -quiet -variable log {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set pins {}
+  foreach line [split $log \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin]} {
+      dict set pins $pin 1
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unparsed line in the slew, capacitance and fanout report: $line"
+    }
+  }
+  return $pins
+}
+
 set before [corner_slacks]
 set buffers_before [hold_buffers]
+set leakage_before [leakage_by_threshold]
+set area_before [cell_area]
 set misses [misses min $margin]
 set setup_misses [misses max $setup_margin]
+set electrical_before [electrical_violations]
 tee -quiet -file $reports/eco_hold_before.rpt {report_checks -path_delay min -group_path_count 10 \
   -format full_clock_expanded -digits 1}
 puts [format "Before: hold %.1f ps (slow), %.1f ps (fast), %d endpoints under the %s ps margin, %d hold buffers" \
   [dict get $before slow hold] [dict get $before fast hold] $misses $margin $buffers_before]
 puts [format "Before: setup %.1f ps (slow), %d endpoints under the %s ps margin" \
   [dict get $before slow setup] $setup_misses $setup_margin]
-
-if {$misses == 0 && $setup_misses == 0} {
-  set line "No hold miss within $margin ps and no setup miss within $setup_margin ps: 11_eco.odb is 10_droute.odb unchanged"
-  puts $line
-  set channel [open $reports/eco_summary.rpt w]
-  puts $channel $line
-  close $channel
-  save_stage 11_eco.odb
-  exit
-}
 
 # SETUP AND HOLD REPAIR
 # Placement varies from one build to the next by about 25 ps of setup on the
@@ -115,14 +155,275 @@ if {[misses min $margin]} {
   repair_timing -hold -setup_margin 0 -hold_margin $margin
 }
 
+# LEAKAGE AND AREA RECOVERY
+# Cells move to RVT, and then one size down, wherever setup at the slow corner
+# keeps RECOVERY_SETUP_MARGIN, which lies above the ECO's own margin by what
+# the extraction after the route can move a path. A threshold swap keeps the
+# footprint and the wires. Down-sizing is held to more slack, because those
+# cells' nets are routed again. Clock tree cells and the SRAMs keep their masters.
+set recovery_margin $::env(RECOVERY_SETUP_MARGIN)
+proc tree_cell {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|clkload|clock_delay)} [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next smaller cell of the same function, threshold and height
+set smaller {}
+set families {}
+foreach cell [get_lib_cells */*] {
+  set name [get_name $cell]
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL" && ![dont_use $name] &&
+      [regexp {^(.*?)x(p?[0-9]+(?:p[0-9]+)?f?)_ASAP7_75t_(L|R|SL)$} $name -> family - vt]} {
+    dict set families "$family $vt" $name [list $cell [$master getWidth] [$master getHeight]]
+  }
+}
+dict for {family cells} $families {
+  dict for {name entry} $cells {
+    lassign $entry cell width height
+    set best_width 0
+    dict for {other other_entry} $cells {
+      lassign $other_entry other_cell other_width other_height
+      if {$other_width < $width && $other_width > $best_width && $other_height == $height &&
+          [sta::equiv_cells $cell $other_cell]} {
+        dict set smaller $name $other
+        set best_width $other_width
+      }
+    }
+  }
+}
+
+proc setup_slack {pins} {
+  set slack 1e30
+  foreach pin $pins {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value]} {
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  return $slack
+}
+
+proc cell_slack {inst} {
+  setup_slack [get_pins -of_objects $inst]
+}
+
+# A resized cell's nets are routed again. On release 1.1's routed block that
+# moved a path through them by 3.5 ps when only the cell itself had the
+# slack, so every pin on those nets must have it.
+proc net_slack {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects $inst] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      lappend pins {*}[get_pins -of_objects $net]
+    }
+  }
+  setup_slack $pins
+}
+
+# Endpoints under a margin with their slack: setup at the slow corner, hold at both
+proc low_endpoints {delay margin} {
+  set low {}
+  foreach path [find_timing_paths -path_delay $delay -scenes [expr {$delay eq "max" ? "slow" : "slow fast"}] \
+      -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $low $name] || $slack < [dict get $low $name]} {
+      dict set low $name $slack
+    }
+  }
+  return $low
+}
+
+# Cells on each path to an endpoint that fell under its margin, or further
+# under it than before, with the loads of the path's nets and the clock
+# nets' loads at both ends of it. The next path search frees the paths, so
+# they are read at once.
+proc missed_cells {delay margin before} {
+  set names {}
+  foreach path [find_timing_paths -path_delay $delay -scenes [expr {$delay eq "max" ? "slow" : "slow fast"}] \
+      -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $before $endpoint] && [get_property $path slack] >= [dict get $before $endpoint] - 0.01} continue
+    dict set names "" 1
+    set points [lmap point [get_property $path points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      expr {$pin eq "NULL" ? [continue] : $pin}
+    }]
+    foreach pin [list [lindex $points 0] [lindex $points end]] {
+      foreach iterm [[$pin getInst] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          foreach load [[$iterm getNet] getITerms] {
+            dict set names [[$load getInst] getName] 1
+          }
+        }
+      }
+    }
+    foreach pin $points {
+      dict set names [[$pin getInst] getName] 1
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        foreach load [[$pin getNet] getITerms] {
+          dict set names [[$load getInst] getName] 1
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc electrical_cells {before} {
+  set names {}
+  foreach pin [dict keys [electrical_violations]] {
+    if {[dict exists $before $pin]} continue
+    dict set names "" 1
+    set pins [get_pins -quiet $pin]
+    if {![llength $pins]} continue
+    foreach load [[[sta::sta_to_db_pin $pins] getNet] getITerms] {
+      dict set names [[$load getInst] getName] 1
+    }
+  }
+  return $names
+}
+
+proc undo {name} {
+  [$::block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $::pass_moves $name]]
+  dict unset ::pass_moves $name
+  dict set ::frozen $name 1
+}
+
+# Each pass moves every cell whose setup slack, or its nets' for a resized
+# cell, is at least the margin plus the pass's guard, and then undoes the
+# moves near each new miss until none is left. A move once undone is not
+# tried again.
+proc recover {candidates guards slack} {
+  foreach guard $guards {
+    set selected {}
+    foreach {inst target} $candidates {
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {![dict exists $::frozen [$db_inst getName]] && [[$db_inst getMaster] getName] ne $target &&
+          [$slack $inst] >= $::recovery_margin + $guard} {
+        lappend selected $db_inst $target
+      }
+    }
+    set ::pass_moves {}
+    foreach {inst target} $selected {
+      dict set ::pass_moves [$inst getName] [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster $target]
+    }
+    set moved [dict size $::pass_moves]
+    for {set round 0} {[dict size $::pass_moves]} {incr round} {
+      set misses [dict merge [missed_cells max $::recovery_margin $::setup_low] \
+        [missed_cells min $::margin $::hold_low] [electrical_cells $::electrical_before]]
+      if {![dict size $misses]} break
+      set undone 0
+      foreach name [dict keys $misses] {
+        if {[dict exists $::pass_moves $name]} {
+          undo $name
+          incr undone
+        }
+      }
+      # A miss with no move near it undoes the whole pass.
+      if {!$undone || $round == 20} {
+        foreach name [dict keys $::pass_moves] {
+          undo $name
+        }
+      }
+    }
+    dict for {name master} $::pass_moves {
+      if {![dict exists $::recovered $name]} {
+        dict set ::recovered $name $master
+      }
+    }
+    puts [format "Recovery at %d ps over the margin: %d cells moved, %d kept" $guard $moved [dict size $::pass_moves]]
+  }
+}
+
+set setup_low [low_endpoints max $recovery_margin]
+set hold_low [low_endpoints min $margin]
+set frozen {}
+set recovered {}
+set swaps {}
+foreach inst [get_cells *] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [$db_inst getMaster]
+  if {[threshold $master] ni {L SL} || [tree_cell $db_inst]} continue
+  set target [regsub {_(L|SL)$} [$master getName] _R]
+  if {![dont_use $target] && [[ord::get_db] findMaster $target] ne "NULL" && [get_lib_cells -quiet */$target] ne ""} {
+    lappend swaps $inst $target
+  }
+}
+recover $swaps {200 100 50 30 20 12 6 3} cell_slack
+
+set sizes {}
+foreach inst [get_cells *] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set name [[$db_inst getMaster] getName]
+  if {[threshold [$db_inst getMaster]] ne "" && ![tree_cell $db_inst] && [dict exists $smaller $name]} {
+    lappend sizes $inst [dict get $smaller $name]
+  }
+}
+set guard $::env(RECOVERY_SIZE_GUARD)
+recover $sizes [list [expr {4 * $guard}] [expr {2 * $guard}] $guard] net_slack
+set resized 0
+dict for {name master} $recovered {
+  if {[regsub {_(L|R|SL)$} $master ""] ne [regsub {_(L|R|SL)$} [[[$block findInst $name] getMaster] getName] ""]} {
+    incr resized
+  }
+}
+puts "Recovery: [expr {[dict size $recovered] - $resized}] cells moved to RVT, $resized down-sized"
+
+# UNCHANGED DATABASE
+set new_cells 0
+set changed_masters 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr new_cells
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed_masters
+  }
+}
+if {$new_cells == 0 && $changed_masters == 0} {
+  set line "No hold miss within $margin ps, no setup miss within $setup_margin ps and nothing to recover: 11_eco.odb is 10_droute.odb unchanged"
+  puts $line
+  set channel [open $reports/eco_summary.rpt w]
+  puts $channel $line
+  close $channel
+  file copy -force $result/10_droute.odb $result/11_eco.odb.tmp
+  file rename -force $result/11_eco.odb.tmp $result/11_eco.odb
+  exit
+}
+
 # LEGAL PLACES FOR NEW CELLS
-# Every cell that was already placed is locked, so that only new and resized
-# cells move, and is free again afterwards.
+# Every cell that was already placed and kept its footprint is locked, so
+# that only new and resized cells move, and is free again afterwards. A
+# threshold swap keeps the cell's pins and wires.
+proc footprint {master} {
+  regsub {_(L|R|SL)$} $master ""
+}
+
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -193,18 +494,6 @@ proc route {} {
   return $nets
 }
 
-# Read back from the database, the clock trees' double-spacing rules give 422
-# spacing markers at their M1 and M2 pin connections in run 5's untouched
-# routing, which the router's first repair pass did not clear. The rules come
-# off for the route and go back after it.
-set clock_rules {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend clock_rules $net [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
-  }
-}
-
 set stuck [route]
 if {[llength $stuck]} {
   puts "DRT-1231 on [llength $stuck] nets, routed again without their wires: [lmap net $stuck {$net getName}]"
@@ -217,10 +506,6 @@ if {[llength $stuck]} {
 }
 if {[llength $stuck]} {
   puts "DRT-1231 again, every signal net is routed anew from its guides"
-  foreach {net rule} $clock_rules {
-    $net setNonDefaultRule $rule
-  }
-  set clock_rules {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -229,9 +514,6 @@ if {[llength $stuck]} {
   if {[llength [route]]} {
     error "detailed route still finds pins without access"
   }
-}
-foreach {net rule} $clock_rules {
-  $net setNonDefaultRule $rule
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 
@@ -261,29 +543,58 @@ tee -quiet -file $reports/eco_hold_after.rpt {report_checks -path_delay min -gro
 check_constraints eco
 report_stage eco
 
-set table [list [format "%-22s %10s %10s" "" before after]]
+set leakage_after [leakage_by_threshold]
+set area_after [cell_area]
+set electrical_after [electrical_violations]
+
+set table [list [format "%-34s %10s %10s" "" before after]]
 foreach corner {slow fast} {
   foreach check {hold setup} {
-    lappend table [format "%-22s %10.1f %10.1f" "$corner $check (ps)" \
+    lappend table [format "%-34s %10.1f %10.1f" "$corner $check (ps)" \
       [dict get $before $corner $check] [dict get $after $corner $check]]
   }
 }
-lappend table [format "%-22s %10d %10d" "hold buffers" $buffers_before $buffers_after]
+lappend table [format "%-34s %10d %10d" "hold buffers" $buffers_before $buffers_after]
+foreach {vt label} {L LVT R RVT SL SLVT} {
+  lappend table [format "%-34s %10.2f %10.2f" "$label leakage at SS (uW)" \
+    [expr {[dict get $leakage_before $vt] * 1e6}] [expr {[dict get $leakage_after $vt] * 1e6}]]
+}
+lappend table [format "%-34s %10.2f %10.2f" "cell leakage at SS (uW)" \
+  [expr {[tcl::mathop::+ {*}[dict values $leakage_before]] * 1e6}] [expr {[tcl::mathop::+ {*}[dict values $leakage_after]] * 1e6}]]
+lappend table [format "%-34s %10.1f %10.1f" "cell area (um2)" $area_before $area_after]
+lappend table [format "%-34s %10d %10d" "slew, capacitance, fanout misses" [dict size $electrical_before] [dict size $electrical_after]]
 lappend table "[expr {$buffers_after - $buffers_before}] hold buffers added at a margin of $margin ps, $markers route violations"
+lappend table "[expr {[dict size $recovered] - $resized}] cells moved to RVT and $resized down-sized at a setup margin of $recovery_margin ps"
+lappend table "Leakage is read at the slow corner (SS, 0.63 V, 100 C), SRAMs not included."
 puts [join $table \n]
-set channel [open $reports/eco_summary.rpt a]
+set channel [open $reports/eco_summary.rpt w]
 puts $channel [join $table \n]
 close $channel
 
-# A setup slack that was met stays met, and one that was missed gets no worse.
+# Setup at the slow corner keeps SETUP_ECO_MARGIN, hold at both corners keeps
+# HOLD_ECO_MARGIN, and a slack already under its margin gets no worse. No
+# slew, capacitance or fanout miss appears. The fast corner's setup, timed
+# with every cell at its fastest, only has to stay met.
+set problems {}
+set setup_floor [expr {min($setup_margin, [dict get $before slow setup])}]
+if {[dict get $after slow setup] < $setup_floor} {
+  lappend problems "setup at the slow corner is [dict get $after slow setup] ps, under $setup_floor ps"
+}
+if {[dict get $after fast setup] < min([dict get $before fast setup], 0)} {
+  lappend problems "setup at the fast corner fell from [dict get $before fast setup] to [dict get $after fast setup] ps"
+}
 foreach corner {slow fast} {
-  set setup_before [dict get $before $corner setup]
-  set setup_after [dict get $after $corner setup]
-  if {$setup_after < min($setup_before, 0)} {
-    error "setup at the $corner corner fell from $setup_before to $setup_after ps"
+  set hold_floor [expr {min($margin, [dict get $before $corner hold])}]
+  if {[dict get $after $corner hold] < $hold_floor} {
+    lappend problems "hold at the $corner corner is [dict get $after $corner hold] ps, under $hold_floor ps"
   }
-  if {[dict get $after $corner hold] < 0} {
-    error "hold at the $corner corner is still missed after the ECO ([dict get $after $corner hold] ps)"
+}
+foreach pin [dict keys $electrical_after] {
+  if {![dict exists $electrical_before $pin]} {
+    lappend problems "$pin is over its slew, capacitance or fanout limit"
   }
+}
+if {[llength $problems]} {
+  error "the ECO broke a margin:\n[join $problems \n]"
 }
 save_stage 11_eco.odb

@@ -122,10 +122,11 @@ ROUTE_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELL
 # always reach its margin: at 5 ps, run 12 ended at 4.6 ps at FF.
 HOLD_ECO_MARGIN  := 8
 SETUP_ECO_MARGIN := 10
-# Leakage and area recovery keeps 2 ps of setup at the slow corner above the
-# ECO's margin for the extraction after the route, and down-sizes a cell only
-# with this much more slack, since its nets are routed again.
-RECOVERY_SETUP_MARGIN := 12
+# Leakage and area recovery swaps a cell to RVT only where setup at the slow
+# corner keeps this margin, which stays above release 1.2's own +20 ps with
+# room for the extraction after the route, and down-sizes a cell only with
+# RECOVERY_SIZE_GUARD more slack, since its nets are routed again.
+RECOVERY_SETUP_MARGIN := 30
 RECOVERY_SIZE_GUARD   := 50
 ECO_SETTINGS     := MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS DONT_USE HOLD_ECO_MARGIN SETUP_ECO_MARGIN \
   RECOVERY_SETUP_MARGIN RECOVERY_SIZE_GUARD
@@ -229,7 +230,7 @@ $(STAMPS)/stitch: $(RESULT)/6_dplace.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,c
 $(RESULT)/7_stitch.odb: $(STAMPS)/stitch
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/stitch.tcl,stitch)
 
-$(STAMPS)/cts: $(RESULT)/7_stitch.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl cts.tcl restitch.tcl) FORCE
+$(STAMPS)/cts: $(RESULT)/7_stitch.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl cts.tcl clock_rules.tcl restitch.tcl) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 $(RESULT)/8_cts.odb: $(STAMPS)/cts
 	$(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/cts.tcl,cts)
