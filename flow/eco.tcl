@@ -330,7 +330,7 @@ proc recover {candidates guards slack} {
     set moved [dict size $::pass_moves]
     for {set round 0} {[dict size $::pass_moves]} {incr round} {
       set misses [dict merge [missed_cells max $::recovery_margin $::setup_low] \
-        [missed_cells min $::margin $::hold_low] [electrical_cells $::electrical_before]]
+        [missed_cells min $::margin $::hold_low] [electrical_cells $::recovery_electrical]]
       if {![dict size $misses]} break
       set undone 0
       foreach name [dict keys $misses] {
@@ -355,6 +355,12 @@ proc recover {candidates guards slack} {
   }
 }
 
+# Moves keep the slew margin of the flow's repair. Without it, run 14's
+# recovery left 123 pins between 85% and 96% of the 320 ps limit. The
+# design's slew limit is lowered while cells move and restored afterwards.
+set slew_limit [sta::max_slew_check_limit]
+set_max_transition [expr {$slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
+set recovery_electrical [electrical_violations]
 set setup_low [low_endpoints max $recovery_margin]
 set hold_low [low_endpoints min $margin]
 set frozen {}
@@ -388,6 +394,9 @@ dict for {name master} $recovered {
   }
 }
 puts "Recovery: [expr {[dict size $recovered] - $resized}] cells moved to RVT, $resized down-sized"
+puts [format "Recovery: %d pins over the lowered slew limit of %.0f ps or another electrical limit before it, %d after" \
+  [dict size $recovery_electrical] [expr {$slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0)}] [dict size [electrical_violations]]]
+set_max_transition $slew_limit [current_design]
 
 # UNCHANGED DATABASE
 set new_cells 0
