@@ -163,9 +163,9 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 38,513
      - 5,404
      - run12
-   * - run 13 (release 1.2)
+   * - run 13
      - ef4fe11 RTL, flow b460959, clean clone
-     - sign-off PASS with the lock compared, own checks pass, views built
+     - sign-off PASS with the lock compared, own checks pass, views built, --release PASS
      - 33.4
      - 0
      - +20.6 (SS), +8.0 (FF)
@@ -174,3 +174,25 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 38,590
      - 5,412
      - run12
+   * - run 14
+     - ef4fe11 RTL, flow 81f52c9, clean clone
+     - sign-off PASS with the lock compared, own checks pass, views built, --release PASS; worst data slew 308 ps
+     - 29.2
+     - 0
+     - +32.6 (SS), +9.1 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,590
+     - 5,401
+     - run14
+   * - run 15 (release 1.2)
+     - ef4fe11 RTL, flow a40aacc, clean clone
+     - sign-off PASS with the lock compared, own checks pass, views built
+     - 29.1
+     - 0
+     - +32.6 (SS), +9.1 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,590
+     - 5,401
+     - run14

@@ -2,25 +2,27 @@
 
 Mukdahan-FDR is the fractional resampler and timing interpolator of one receive chain of an E-band modem. It stores the front end's samples in a ring of four SRAMs, sends them to the shared transform engine as overlap-save blocks of 256 samples with a hop of 192 (191 or 193 when the timing accumulator slips), and rotates the returning bins by the block's fractional delay before they go to the equalizer. The other polarization's sample bus crosses the block in exactly two register stages. It is one flat ASAP7 block, `mukdahan_fdr`, at 1.125 GHz, with LANES = 4, four 1R1W 128x64 ring SRAMs and four 256x32 quarter-wave tables.
 
-![Routed layout, run 13 (release 1.2)](runs/final.png)
+![Routed layout, run 15 (release 1.2)](runs/final.png)
 
-*The routed block of run 13 (release 1.2), without fill: ring SRAMs (left pair of columns) and table SRAMs (right pair) flush with the north edge, the placed cells, and the M7 routing.*
+*The routed block of run 15 (release 1.2), without fill: ring SRAMs (left pair of columns) and table SRAMs (right pair) flush with the north edge, the placed cells, and the M7 routing.*
 
 ## Results
 
 Release 1.1 is run 11, built from commit fb94e19, and it stays the released design. Run 11 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder: the flow from RTL to GDS, every sign-off check in the func and shift modes at SS, TT and FF, and every own check. It gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` at commit c3d9a50 built and read back every hand-off view, and `signoff run signoff/mukdahan_fdr.toml --release` gave SIGNOFF PASS (28 checks passed). runs/run11.rst compares run 11 with run 10. Release 1.0 (commit b3fc0db, run 10) has the same RTL, constraints and flow settings.
 
-Release 1.2 is run 13, built from commit b460959. It has the same RTL and constraints as release 1.1, with a rebuilt clock tree, scan order and hold repair (runs/run12.rst). Run 13 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view (SS model within 2 ps on 20 of 24 judged figures). `signoff run signoff/mukdahan_fdr.toml --release` was started on the same build, and its verdict is not in this README. runs/signoff.csv holds the figures that sign-off recorded in run 13. Run 12 (commit 2d8faea) was the same flow with a post-route hold margin of 5 ps; it passed sign-off too but ended FF hold at +4.6 ps, under release 1.2's own +5 ps.
+Release 1.2 is run 15, built from commit a40aacc. It has the same RTL and constraints as release 1.1, with a rebuilt clock tree, scan order and hold repair (runs/run12.rst), clock routing rules that the post-route ECO now keeps, and leakage and area recovery in that ECO (runs/run14.rst). Run 15 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view, and `make integration-figures` and `make power-breakdown` ran. `signoff run signoff/mukdahan_fdr.toml --release` was started on the same build, and its verdict is not in this README. runs/signoff.csv holds the figures that sign-off recorded in run 15.
 
-| target | specification | release 1.1 (run 11) | release 1.2 (run 13) |
+Run 13 (commit b460959) was cut as release 1.2 first. It passed sign-off with the lock compared, and `signoff run --release` on its build gave SIGNOFF PASS (29 checks passed), but its ECO still took the clock routing rules off and recovered no leakage. Run 14 (commit 81f52c9) added both and passed sign-off and `--release` (29 checks passed) too, but its recovery had used the data slew margin down to 308 ps against 320 ps at SS, so run 15 repeats it with the flow's slew margin kept. Run 12 (commit 2d8faea) ended FF hold at +4.6 ps, under release 1.2's own +5 ps.
+
+| target | specification | release 1.1 (run 11) | release 1.2 (run 15) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 888 ps | +20.0 ps func (TT +156.2, FF +211.6) | +33.4 ps func (TT +147.2, FF +205.8) |
-| fabric clock | 2.5 ns | met (hclk +767.4 ps in the flow's final report) | met (hclk +760.2 ps in the flow's final report) |
-| scan shift | 10 ns | setup +493.4 ps at SS | setup +585.3 ps at SS |
-| hold, func and shift | met at SS and FF | SS +15.7 ps, TT +12.7 ps, FF +5.6 ps | SS +20.6 ps, TT +12.6 ps, FF +8.0 ps |
-| slew, capacitance and fanout | Liberty and SDC limits at every corner | no violation; worst slew 276 ps against 320 ps | no violation; worst slew 258 ps against 320 ps |
-| clock | built tree, clock-pin slew at most 60 ps | mean insertion 323.6 ps at SS, slew 57.8 ps at TT | mean insertion 236.1 ps at SS, slew 39.0 ps at TT |
-| port registers from the mean arrival | within 44.4 ps | 18.3 ps | 20.5 ps |
+| core clock, setup at SS with 5% OCV | 888 ps | +20.0 ps func (TT +156.2, FF +211.6) | +29.1 ps func (TT +148.2, FF +206.5) |
+| fabric clock | 2.5 ns | met (hclk +767.4 ps in the flow's final report) | met (hclk +635.8 ps in the flow's final report) |
+| scan shift | 10 ns | setup +493.4 ps at SS | setup +569.5 ps at SS |
+| hold, func and shift | met at SS and FF | SS +15.7 ps, TT +12.7 ps, FF +5.6 ps | SS +32.6 ps, TT +19.8 ps, FF +9.1 ps |
+| slew, capacitance and fanout | Liberty and SDC limits at every corner | no violation; worst slew 276 ps against 320 ps | no violation; worst slew 277 ps against 320 ps |
+| clock | built tree, clock-pin slew at most 60 ps | mean insertion 323.6 ps at SS, slew 57.8 ps at TT | mean insertion 235.7 ps at SS, slew 37.4 ps at TT |
+| port registers from the mean arrival | within 44.4 ps | 18.3 ps | 20.3 ps |
 | cells | about 48,000 (ceiling 96,000) | 33,145 synthesized; 39,288 placed with 4,305 hold buffers | 33,145 synthesized; 35,193 placed with 594 hold buffers |
 | LANES | 2 to 4 | 4, the maximum (RTL freeze ef4fe11) | 4 |
 | reader and rotator throughput | at most 64 cycles a block | 64.00 and 64.00 (bench workload) | 64.00 and 64.00 |
@@ -29,37 +31,37 @@ Release 1.2 is run 13, built from commit b460959. It has the same RTL and constr
 | die area | at most 14,342 um2 | 14,341 um2 (141.264 x 101.520 um) | 14,341 um2, same outline |
 | outline | 1.4:1, long edges north and south | 1.400; core fixed at 139.104 x 99.360 um (own-outline) | 1.400, same core |
 | utilization | 52% at the start | 52.4% at the floorplan, 59.5% routed | 52.4% at the floorplan, 57.4% routed |
-| SLVT share | at most 35% of cells | 2.3% (own-slvt) | 2.4% |
-| static IR drop | 3% per rail | VDD 1.34%, VSS 1.09%, at 78.3 mW | VDD 1.31%, VSS 1.06%, at 73.8 mW |
+| SLVT share | at most 35% of cells | 2.3% (own-slvt) | 0.3% |
+| static IR drop | 3% per rail | VDD 1.34%, VSS 1.09%, at 78.3 mW | VDD 1.31%, VSS 1.06%, at 73.3 mW |
 | routing layers | signals M1 to M7, power M8 and M9 | held; 0 router violations | held; 0 router violations |
-| DRC and LVS | no class beyond a stock block | DRC 0 (23,333 stock markers not judged), LVS pass | DRC 0 (22,516 stock markers not judged), LVS pass |
-| stall setup at SS without exceptions | met | te_smp_ready +263.6 ps, eq_ready +225.8 ps, stall register +119.6 ps (own-stall) | te_smp_ready +290.3 ps, eq_ready +220.5 ps, stall register to 524 endpoints +160.0 ps |
+| DRC and LVS | no class beyond a stock block | DRC 0 (23,333 stock markers not judged), LVS pass | DRC 0 (22,517 stock markers not judged), LVS pass |
+| stall setup at SS without exceptions | met | te_smp_ready +263.6 ps, eq_ready +225.8 ps, stall register +119.6 ps (own-stall) | te_smp_ready +269.0 ps, eq_ready +206.5 ps, stall register to 524 endpoints +38.6 ps |
 | random stalls and drift, bit-exact | no lost or repeated bin | pass on the RTL and on the synthesized and final netlists | pass on the RTL and on the synthesized and final netlists |
 | scan | every chain shifts | 8 chains (675, 674, 675, 675, 675, 674, 675 on clk, 157 on hclk) (own-scan-shift) | the same 8 chains, reordered by clock leaf, shift |
-| scan shift timing with scan_en free | met | hold +11.5 ps SS, +11.0 ps TT, +8.3 ps FF (own-scan-timing) | hold +20.6 ps SS, +12.6 ps TT, +8.0 ps FF |
+| scan shift timing with scan_en free | met | hold +11.5 ps SS, +11.0 ps TT, +8.3 ps FF (own-scan-timing) | hold +32.6 ps SS, +20.0 ps TT, +10.3 ps FF |
 | control outputs after reset | none unknown | none, RTL and final netlist (own-fourstate) | none, RTL and final netlist |
 | coverage and mutants | | lines 99.3%, branches 99.5%; mutants 30 of 30, control 17 of 20 | the same |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC | all built and read back; SS model within 0.1 ps on 20 figures (make views) | all built and read back; SS model within 2 ps on 20 of 24 judged figures (make views) |
 
 Release 1.2 has targets of its own beside the specification's. Power is sign-off's TT figure with the workload's activity, less the SRAMs' share.
 
-| release 1.2 target | goal | release 1.1 (run 11) | run 12 | release 1.2 (run 13) |
-|---|---|---|---|---|
-| logic power | at most 23.35 mW (10% below 25.95 mW) | 25.95 mW | 21.34 mW | 21.36 mW (-17.7%), met |
-| hold buffers | at most 2,000 | 4,305 | 517 | 594, met |
-| cell area | below 5,600.5 um2 | 5,600.5 um2 | 5,304.7 um2 | 5,312.5 um2, met |
-| setup, func at SS | at least +20 ps | +20.0 ps | +33.4 ps | +33.4 ps, met |
-| hold at FF | at least +5 ps | +5.6 ps | +4.6 ps | +8.0 ps, met |
-| clock-pin slew at TT | at most 55 ps | 57.8 ps | 39.0 ps | 39.0 ps, met |
-| sign-off | SIGNOFF PASS and every own check | pass | pass, lock compared | pass, lock compared, met |
+| release 1.2 target | goal | release 1.1 (run 11) | run 12 | run 13 | run 14 | release 1.2 (run 15) |
+|---|---|---|---|---|---|---|
+| logic power | at most 23.35 mW (10% below 25.95 mW) | 25.95 mW | 21.34 mW | 21.36 mW | 20.91 mW | 20.91 mW (-19.4%), met |
+| hold buffers | at most 2,000 | 4,305 | 517 | 594 | 594 | 594, met |
+| cell area | below 5,600.5 um2 | 5,600.5 um2 | 5,304.7 um2 | 5,312.5 um2 | 5,301.9 um2 | 5,302.0 um2, met |
+| setup, func at SS | at least +20 ps | +20.0 ps | +33.4 ps | +33.4 ps | +29.2 ps | +29.1 ps, met |
+| hold at FF | at least +5 ps | +5.6 ps | +4.6 ps | +8.0 ps | +9.1 ps | +9.1 ps, met |
+| clock-pin slew at TT | at most 55 ps | 57.8 ps | 39.0 ps | 39.0 ps | 37.4 ps | 37.4 ps, met |
+| sign-off | SIGNOFF PASS and every own check | pass | pass, lock compared | pass, lock compared | pass, lock compared | pass, lock compared, met |
 
-runs/power_run11.rst and runs/power_run12.rst break the logic power down by class and by unit (`make power-breakdown`, run 11 and run 12). From release 1.1 to run 12 the clock network fell from 8.67 to 5.49 mW and the hold buffers from 1.55 to 0.11 mW. Run 13 adds 77 hold buffers and 0.02 mW.
+runs/power_run11.rst, runs/power_run12.rst and runs/power_run15.rst break the logic power down by class, by unit and by threshold (`make power-breakdown`, runs 11, 12 and 15). From release 1.1 to run 12 the clock network fell from 8.67 to 5.49 mW and the hold buffers from 1.55 to 0.11 mW. Run 13 added 77 hold buffers and 0.02 mW. In runs 14 and 15 the post-route ECO moved about 7,100 cells to RVT and down-sized about 580, which cut cell leakage at SS from 256.6 to 106.5 uW (the ECO's own figure, run 15) and logic power at TT by 0.45 mW, mostly in the flops.
 
 The SRAMs have typical-only timing and power views, so every figure on a path or a supply that touches them is an estimate.
 
 ## Status
 
-Release 1.2 is **signed off**: run 13 gave SIGNOFF PASS with the lock compared and every own check passing, it meets every target of the specification and of release 1.2, and signoff/pending is empty. Release 1.1 (fb94e19) stays buildable from its commit. The closure from run 5 is recorded in runs/run5.rst to runs/run12.rst and in the run table (runs/index.rst).
+Release 1.2 is **signed off**: run 15 (a40aacc) gave SIGNOFF PASS with the lock compared and every own check passing, it meets every target of the specification and of release 1.2, and signoff/pending is empty. Release 1.1 (fb94e19) stays buildable from its commit. The closure from run 5 is recorded in runs/run5.rst to runs/run14.rst and in the run table (runs/index.rst). The figures in this README come from run 15 unless a column or a sentence names another run.
 
 ### Closed
 - Specification, interface notes, integration notes and the review table (doc/).
@@ -69,17 +71,17 @@ Release 1.2 is **signed off**: run 13 gave SIGNOFF PASS with the lock compared a
 - Constraints by mode; the flow from synthesis to GDS with its own clock-branch balancing and a post-route ECO stage; `make signoff` with the own checks.
 - Timing closure (runs/run6.rst to runs/run10.rst): hold, slew and the four-state outputs, which missed in run 5, are fixed at their causes; the clock tree is balanced by the flow with 120 ps less insertion; the outline is fixed in the flow.
 - Repeatable synthesis (runs/run11.rst): the feedthrough buffers are named after their nets, and `make check-synth-repeat`, in `make test`, compares two syntheses with new home folders.
-- Clock tree, scan order and hold repair of release 1.2 (runs/run12.rst): clock gates cloned to the tree's leaves, SRAM clocks one level up, balancing to the mean arrival, scan chains ordered by clock leaf after the tree, hold repair with delay cells and a margin for each corner, and a post-route hold margin of 8 ps. Run 13 meets every target of release 1.2.
-- Power breakdown by class and unit from sign-off's TT analysis (`make power-breakdown`, runs/power_run11.rst and runs/power_run12.rst). It shows no gain for a finer clock gate in the sign-off workload, which never stalls, so the RTL is unchanged.
-- Hand-off views of release 1.2, built by `make views` from run 13's routed database, and of release 1.1 from run 11's, in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
+- Clock tree, scan order and hold repair of release 1.2 (runs/run12.rst): clock gates cloned to the tree's leaves, SRAM clocks one level up, balancing to the mean arrival, scan chains ordered by clock leaf after the tree, hold repair with delay cells and a margin for each corner, and a post-route hold margin of 8 ps. Run 13 met every target of release 1.2.
+- Clock routing rules and leakage recovery (runs/run14.rst): the clock nets' rules keep the LEF width and spacing on M1 to M3, where the router tapers them to the pins, so the post-route ECO now routes with the rules in place (0 markers in runs 14 and 15). The ECO then moves cells to RVT and one size down where setup at SS keeps 30 ps and slews keep the flow's 15% margin, and reports leakage by threshold before and after: cell leakage at SS 256.6 to 106.5 uW, logic power at TT 21.36 to 20.91 mW, cell area 5,312.5 to 5,302.0 um2 (run 13 to run 15).
+- Power breakdown by class and unit from sign-off's TT analysis (`make power-breakdown`, runs/power_run11.rst, runs/power_run12.rst and runs/power_run15.rst). It shows no gain for a finer clock gate in the sign-off workload, which never stalls, so the RTL is unchanged.
+- Hand-off views of release 1.2, built by `make views` from run 15's routed database, and of release 1.1 from run 11's, in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
 
 ### Open
 - signoff/pending is empty: no sign-off item and no own check is open.
-- Release 1.2's smallest margins are hold at TT (+12.6 ps) and FF (+8.0 ps), where the post-route ECO repairs to 8 ps, and setup at SS (+33.4 ps).
-- The post-route ECO still takes the clock nets' double-spacing rule off for its routing and puts it back afterwards; sign-off holds those nets to the LEF's spacing, so it does not see this. Keeping the rule needs the cause of the 422 M1 and M2 pin-connection markers fixed first, which was being worked on and is not in the flow.
-- No threshold swap or down-sizing runs after routing. Logic leakage is 0.03 mW at TT in run 12, so it could recover little power at sign-off's corner, but some cell area.
-- The integration notes (doc/integration.rst) still give release 1.1's figures (run 11); `make integration-figures` was not run on run 13.
-- Hold repair may use the HB delay cells, which the flow bars elsewhere as weak cells; all of run 13's 594 hold buffers are HB4xp67 cells.
+- Release 1.2's smallest margins are hold at FF (+9.1 ps), where the post-route ECO repairs to 8 ps, and setup at SS (+29.1 ps), where its leakage recovery stops at 30 ps. The recovery spends slack that the paths did not need: the stall register's 524 endpoints went from +159.9 ps in run 13 to +38.6 ps at SS, and the fabric clock's worst setup from 760 to 636 ps.
+- The worst data slew at SS is 277 ps against 320 ps, 5 ps above the 272 ps to which the ECO holds slews while it moves cells, because the ECO estimates them on the parasitics of the route before its own (run 13 had 258 ps).
+- The down-sizing reroutes about 1,000 nets, and the ECO takes about 20 minutes against 9 in run 13. It saved about 10 um2 of cell area.
+- Hold repair may use the HB delay cells, which the flow bars elsewhere as weak cells; all of run 15's 594 hold buffers are HB4xp67 cells.
 - Three control mutants survive in run 11's sign-off count. The carry of OVERFLOW_BEATS into bit 24 needs 2^24 drops, 16.8 million cycles, beyond the bench's time budget; `make bench-carries` reaches it outside sign-off and fails on a copy of the RTL with that mutation. The table-busy term of te_bin_ready is redundant, because a table command starts only with the core disabled and the delay FIFO empty, and the FIFO stays empty until the command ends. The core's IDLE command copy is equivalent, because the command registers are loaded before the core sees the request and hold until the next one. No test can tell these two apart from the design, and the bench already has the twelve runs that sign-off allows.
 - The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both. Sign-off proved it equivalent in runs 9 and 11, while in run 10 its proof stopped at its frame limit and it counted as a survivor.
 - The command lane register is caught only by the slow_core run, with the core clock at 4.3 ns, slower than the fabric clock. The specification states no clock ratio; at the stated periods AHB-Lite's wait states and the two-edge copy hide the mutant.
@@ -94,7 +96,7 @@ Release 1.2 is **signed off**: run 13 gave SIGNOFF PASS with the lock compared a
 
 ## Size
 
-The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that the specification allows, the frozen RTL synthesizes to 33,145 cells, and 39,288 are placed with scan, the clock tree and the hold buffers in run 11, 35,193 in run 13. No logic was added to reach a size.
+The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that the specification allows, the frozen RTL synthesizes to 33,145 cells, and 39,288 are placed with scan, the clock tree and the hold buffers in run 11, 35,193 in runs 13 to 15. No logic was added to reach a size.
 
 ## Tools
 
@@ -110,7 +112,7 @@ make signoff       # the flow to GDS, the whole sign-off (--record), and the own
 make views         # hand-off views from the routed database, each read back once
 make integration-figures  # clock, scan_en, grid, pin and chain figures of the integration notes
 make dplace        # the flow through detailed placement, in build/mukdahan_fdr
-make eco           # the post-route hold and setup ECO on the routed database
+make eco           # the post-route ECO: hold and setup repair, leakage and area recovery
 make check-synth-repeat  # two syntheses with new home folders must write the same netlist
 make power-breakdown  # sign-off's TT logic power by cell class and by unit
 make picture       # a layout picture of a database (PICTURE_STAGE, PICTURE_LAYERS)
