@@ -12,13 +12,14 @@ Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
 straps. The behaviour at the ports is specified in the interface notes, and we
 repeat here only what bears on integration.
 
-Every measured figure below comes from run 11 and its sign-off output,
-unless the text says otherwise. Run 11 is release 1.1, built from commit
-fb94e19 by one ``make signoff`` from a clean clone with an empty build folder,
-and it gave SIGNOFF PASS (section Sign-off). The port-register figures are
-sign-off's own. The insertion delay, scan enable, pin, grid and chain figures
-were written by ``make integration-figures`` into
-``build/mukdahan_fdr/integration/`` in run 11's build folder.
+Every measured figure below comes from run 15 and its sign-off output,
+unless the text says otherwise. Run 15 is release 1.2, built from commit
+a40aacc by one ``make signoff`` from a clean clone with empty build and home
+folders and the lock compared, and it gave SIGNOFF PASS (section Sign-off).
+The port-register figures are sign-off's own. The insertion delay, scan
+enable, pin, grid and chain figures were written by
+``make integration-figures`` into ``build/mukdahan_fdr/integration/`` in run
+15's build folder.
 
 Clocks
 ======
@@ -27,7 +28,7 @@ The block has two clocks, both entering on the south edge. They are
 asynchronous to each other. Every crossing inside the block passes a
 synchronizer or the four-phase handshake, so the chip need not relate them.
 
-.. list-table:: Clocks, insertion delay of run 11
+.. list-table:: Clocks, insertion delay of run 15
    :header-rows: 1
    :widths: 10 22 12 10 22 24
 
@@ -41,18 +42,20 @@ synchronizer or the four-phase handshake, so the chip need not relate them.
      - south, M5, x = 42.2 um
      - 888 ps (1.125 GHz)
      - 10 ns
-     - 323.6 / 234.5 / 185.0 ps
-     - 301.9 to 349.0 ps, 4,723 registers
+     - 235.7 / 170.6 / 134.5 ps
+     - 215.1 to 256.0 ps, 4,723 registers
    * - ``hclk``
      - south, M5, x = 72.9 um
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 78.6 / 57.4 / 45.5 ps
-     - 77.1 to 80.1 ps, 157 registers
+     - 77.9 / 56.9 / 45.1 ps
+     - 76.9 to 78.8 ps, 157 registers
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
-modes. The SRAM clock pins sit earlier on the ``clk`` tree than the registers,
-at 253.9 to 285.2 ps at SS and 135.6 to 165.7 ps at FF.
+modes. The clock gates of the ``clk`` tree are cloned down to its leaves, and
+each SRAM's clock gate hangs one level above the register leaves. The SRAM
+clock pins therefore sit ahead of the mean register arrival, at 211.2 to
+225.2 ps at SS and 116.5 to 129.7 ps at FF.
 
 Port budgets and the mean arrival
 ---------------------------------
@@ -67,7 +70,7 @@ clock pin nearest that mean, so the budget moves with the tree at each corner.
 For the chip this means that a budget starts when the edge reaches the
 block's registers, which is the edge at the ``clk`` pin plus the mean
 insertion delay above. An input with a budget of 320 ps may therefore arrive
-up to 320 ps after that point, which at SS is about 324 + 320 = 644 ps after
+up to 320 ps after that point, which at SS is about 236 + 320 = 556 ps after
 the edge at the ``clk`` pin. A chip clock tree that balances the block
 should give its ``clk`` and ``hclk`` pins the mean insertion delay as their
 sink latency.
@@ -82,7 +85,7 @@ that sign-off reported at each corner in the functional mode. In that mode the
 last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
 827 port registers there and 834 in shift.
 
-.. list-table:: Port registers, run 11 (negative is earlier than the mean)
+.. list-table:: Port registers, run 15 (negative is earlier than the mean)
    :header-rows: 1
    :widths: 10 14 40 36
 
@@ -92,13 +95,13 @@ last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
      - Bound at sign-off
    * - ``clk``
      - 827
-     - -18.3 / -15.2 / -13.6 ps, the register of ``te_bin_data[2]``
-       (``g_lane[0].u_lane.r1_data[2]``) at every corner
+     - +20.3 / +16.5 / +14.3 ps, the register of ``fe_data[68]``
+       (``g_ring[2].u_ring.word_data[4]``) at every corner
      - 44.4 ps (5% of 888 ps)
    * - ``hclk``
      - 153
-     - -1.5 / -1.5 / -1.5 ps, ``command_index[7]`` at SS and TT and
-       ``command_lane[0]`` at FF
+     - -1.0 / -1.0 / -1.2 ps, ``command_index[6]`` at SS and TT and
+       ``command_data[16]`` at FF
      - 125 ps (5% of 2.5 ns)
 
 Resets
@@ -172,7 +175,7 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, clocks included, and
 every output as loading 10 fF, in both modes. These are the specification's
 targets. A weaker driver or a larger load must be timed at chip level with the
 block's views. Every port that switches meets a buffer before any logic
-(sign-off, run 11).
+(sign-off, run 15).
 
 The functional budgets below are the specification's targets, except where
 the last column names one that the project added. In scan shift every port
@@ -304,9 +307,9 @@ pins on the two top strap layers, as 13 vertical M9 straps of each net over
 the full core height and as horizontal M8 straps over the full core width
 (9 of ``VDD`` and 10 of ``VSS``). The IR analysis below feeds the block at
 the M9 straps, so the chip grid should connect there. The grid below them is
-as follows, read from the run 11 database.
+as follows, read from the run 15 database.
 
-.. list-table:: Power grid of run 11
+.. list-table:: Power grid of run 15
    :header-rows: 1
    :widths: 12 14 14 18 42
 
@@ -353,7 +356,7 @@ The static IR drop limit is 3% per rail, and it covers the whole path from
 the chip's supply to every cell. A drop in the chip grid up to the block's
 pins adds to the block's own drop, so the block takes only part of the 3%.
 
-.. list-table:: Static IR drop of run 11, fed at the M9 pins, 0.7 V
+.. list-table:: Static IR drop of run 15, fed at the M9 pins, 0.7 V
    :header-rows: 1
    :widths: 12 18 16 28 26
 
@@ -363,17 +366,18 @@ pins adds to the block's own drop, so the block takes only part of the 3%.
      - Worst point
      - Left for the chip grid
    * - ``VDD``
-     - 1.34%
-     - 9.36 mV
-     - clock buffer of the reader's rotate clock at (36.77, 93.69) um
-     - 1.66% (11.6 mV)
+     - 1.31%
+     - 9.19 mV
+     - ring 0's SRAM (``g_ring[0].u_ring.g_one_macro.u_ram``) at
+       (20.26, 83.76) um
+     - 1.69% (11.8 mV)
    * - ``VSS``
-     - 1.09%
-     - 7.66 mV
-     - the buffer of ring 0's word mask at (36.94, 56.70) um
-     - 1.91% (13.3 mV)
+     - 1.06%
+     - 7.43 mV
+     - ring 0's SRAM at (20.26, 83.38) um
+     - 1.94% (13.6 mV)
 
-The drop was found with the 78.3 mW of the testbench's sustained workload run
+The drop was found with the 73.3 mW of the testbench's sustained workload run
 at TT, with ideal supplies at the M9 straps. Of that power, 52.4 mW is in the
 eight SRAMs, which is what their typical-only Liberty gives for the workload
 plus the specification's estimates of 3 mW for each ring SRAM and 1.5 mW for
@@ -388,7 +392,7 @@ to 6 shift on ``clk`` and chain 7 on ``hclk``, both at 100 MHz, so both clocks
 must run in shift. No chain crosses a clock domain, so none has a lockup
 latch, and no chain ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains of run 11 (4,880 flops)
+.. list-table:: Scan chains of run 15 (4,880 flops)
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -431,7 +435,12 @@ latch, and no chain ends on a synchronizer's first stage.
 
 The SDFH flop has only a QN output, so every link of a chain inverts, and a
 chain with an odd number of flops shifts its pattern out inverted. Scan
-patterns must allow for this. A full load takes 675 shift cycles, 6.75 us at
+patterns must allow for this. After the clock tree is built, the flops of each
+chain are reordered so that those on one clock leaf follow each other. Every
+chain keeps the members and the first and last flops that it had in release
+1.1, but the order between them differs, and patterns must be made again.
+``make integration-figures`` lists each chain in order in
+``chain_members.txt``. A full load takes 675 shift cycles, 6.75 us at
 100 MHz.
 
 Each ``scan_out`` passes an AND with ``scan_en`` before its output buffer, so
@@ -452,7 +461,7 @@ count from the input delay's edge at the pin, so they include the driving
 cell, and the latest pin is the one with the longest delay, whatever its
 slack.
 
-.. list-table:: scan_en in shift at 100 MHz, run 11
+.. list-table:: scan_en in shift at 100 MHz, run 15
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -460,46 +469,47 @@ slack.
      - SS
      - TT
      - FF
-   * - delay from the pin to the latest SE pin (``u_eq_link.spare_data[38]``)
-     - 395 ps
-     - 293 ps
-     - 235 ps
+   * - delay from the pin to the latest SE pin, a clock gate clone
+       (``g_lane[1].u_lane.g_stage_gate[7].u_gate.u_icg_clone1``)
+     - 577 ps
+     - 401 ps
+     - 310 ps
    * - delay from the pin to the latest ``scan_out``
-     - 256 ps
-     - 180 ps
-     - 140 ps
+     - 271 ps
+     - 189 ps
+     - 145 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``clk``
-     - 6,379 ps
-     - 6,559 ps
-     - 6,658 ps
+     - 6,262 ps
+     - 6,477 ps
+     - 6,593 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``hclk``
-     - 6,558 ps
-     - 6,681 ps
-     - 6,747 ps
+     - 6,502 ps
+     - 6,654 ps
+     - 6,732 ps
    * - hold slack at SE pins with a minimum of 0, ``clk``
-     - 105.1 ps
-     - 70.4 ps
-     - 49.5 ps
+     - 93.5 ps
+     - 63.0 ps
+     - 43.9 ps
    * - hold slack at SE pins with a minimum of 0, ``hclk``
-     - 216.7 ps
-     - 151.7 ps
-     - 116.4 ps
+     - 218.7 ps
+     - 153.8 ps
+     - 115.3 ps
    * - setup slack at ``scan_out``, both clocks
-     - 3,707 ps
-     - 3,787 ps
-     - 3,829 ps
+     - 3,700 ps
+     - 3,785 ps
+     - 3,828 ps
    * - hold slack at ``scan_out``, both clocks
-     - 202.1 ps
-     - 142.4 ps
-     - 107.4 ps
+     - 215.4 ps
+     - 150.7 ps
+     - 112.6 ps
 
 In that session every path from ``scan_en`` met setup and hold at all three
 corners, so it can switch between shift and capture with the clocks running
 at 100 MHz, provided it changes no sooner than the mean clock arrival and no
 later than 3 ns after it. Capture at the functional period has not been
-timed. The TT column, and the own check's shift timing at TT (hold +11.0 ps
-at the SI pins), were added after the release commit and run on run 11's
-build.
+timed. The project's own check of shift timing, also with ``scan_en`` free,
+gave hold slacks of +32.6, +20.0 and +10.3 ps at the SI pins at SS, TT and FF
+in run 15.
 
 SRAM macros
 ===========
@@ -592,9 +602,9 @@ Views
 
 ``make views`` builds the hand-off views from the routed database into
 ``build/mukdahan_fdr/views/`` and reads each one back with the tool that
-consumes it. The views of release 1.1 are built from run 11's routed
-database by ``make views`` at commit c3d9a50, whose flow is that of fb94e19,
-and in that build every view was read back without error.
+consumes it. The views of release 1.2 are built from run 15's routed
+database by ``make views`` on the same build, and every view was read back
+without error.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -645,16 +655,16 @@ because the port's own wire and pin are already in the extracted block, and
 a pin capacitance would add them to that load a second time. The first index
 of the tables is 1.44 fF, so a load below it is extrapolated by the reader.
 
-The model check of run 11 times the SS model and the routed block alike,
+The model check of run 15 times the SS model and the routed block alike,
 without port delays, loads, driving cells, derates or uncertainty. It judged
 20 of its 24 figures, and every one is within 0.1 ps of the block, against the
 check's tolerance of 2 ps. The other four are the outputs at 0 fF, below the
-tables, where the model reads ``ahb_hreadyout`` 1.5 ps early (rise) and
-``xbo_valid`` 0.5 ps early. Setup and hold are the checks that the model puts
-on an input against the clock at the block's pin, and the clock-to-output
-delays count from the clock pin.
+tables, where the model reads ``ahb_hreadyout`` 1.3 ps early (rise) and
+``xbo_valid`` 0.7 ps early (rise). Setup and hold are the checks that the
+model puts on an input against the clock at the block's pin, and the
+clock-to-output delays count from the clock pin.
 
-.. list-table:: Model check of run 11 at SS, block against model
+.. list-table:: Model check of run 15 at SS, block against model
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -664,46 +674,48 @@ delays count from the clock pin.
      - Fall
    * - ``ahb_hreadyout``
      - clock to output at 1.44 fF
-     - 347.4 / 347.5 ps
-     - 344.9 / 344.9 ps
+     - 405.1 / 405.2 ps
+     - 401.8 / 401.9 ps
    * - ``ahb_hreadyout``
      - clock to output at 10 fF
-     - 370.3 / 370.3 ps
-     - 363.4 / 363.5 ps
+     - 433.8 / 433.8 ps
+     - 425.0 / 425.0 ps
    * - ``ahb_hreadyout``
      - clock to output at 20 fF
-     - 395.8 / 395.8 ps
-     - 383.0 / 383.0 ps
+     - 466.0 / 466.0 ps
+     - 449.4 / 449.5 ps
    * - ``xbo_valid``
      - clock to output at 10 fF
-     - 498.4 / 498.4 ps
-     - 498.7 / 498.7 ps
+     - 491.3 / 491.3 ps
+     - 491.2 / 491.2 ps
    * - ``fe_valid``
      - setup
-     - -29.8 / -29.8 ps
-     - -38.3 / -38.3 ps
+     - -15.5 / -15.5 ps
+     - -34.5 / -34.5 ps
    * - ``fe_valid``
      - hold
-     - 112.4 / 112.4 ps
-     - 122.0 / 122.0 ps
+     - 83.8 / 83.8 ps
+     - 89.6 / 89.6 ps
    * - ``ahb_hsel``
      - setup
-     - 168.9 / 168.9 ps
-     - 130.7 / 130.7 ps
+     - 182.6 / 182.6 ps
+     - 153.1 / 153.1 ps
    * - ``ahb_hsel``
      - hold
-     - -42.6 / -42.6 ps
-     - -17.7 / -17.7 ps
+     - -61.1 / -61.1 ps
+     - -20.9 / -20.9 ps
 
 Sign-off
 --------
 
-Run 11 gave SIGNOFF PASS, with 27 checks passed and lock, frozen, antenna,
-rebuilt, levels, faults and record not applicable. Antennas were not checked,
-because the kit has no antenna rules. Every own check of the project passed
-in the same run. The worst slacks of both modes are below.
+Run 15 gave SIGNOFF PASS, with 28 checks passed, the lock among them, and
+frozen, antenna, rebuilt, levels, faults and record not applicable. Antennas
+were not checked, because the kit has no antenna rules. Every own check of the
+project passed in the same run. ``signoff run --release`` on the same build
+also gave SIGNOFF PASS, with 29 checks passed, the record among them. The
+worst slacks of both modes are below.
 
-.. list-table:: Worst slack of run 11 at sign-off
+.. list-table:: Worst slack of run 15 at sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -712,23 +724,28 @@ in the same run. The worst slacks of both modes are below.
      - TT
      - FF
    * - setup, functional
-     - 20.0 ps
-     - 156.2 ps
-     - 211.6 ps
+     - 29.1 ps
+     - 148.2 ps
+     - 206.5 ps
    * - hold, functional
-     - 15.7 ps
-     - 12.7 ps
-     - 5.6 ps
+     - 32.6 ps
+     - 19.8 ps
+     - 9.1 ps
    * - setup, shift
-     - 493.4 ps
-     - 602.3 ps
-     - 664.0 ps
+     - 569.5 ps
+     - 660.3 ps
+     - 711.4 ps
    * - hold, shift
-     - 15.7 ps
-     - 12.7 ps
-     - 5.6 ps
+     - 32.6 ps
+     - 19.8 ps
+     - 9.1 ps
 
 Every input meets hold with the minimum delay of 0 given in section Ports
-and budgets. The worst hold path at SS and TT is a port path, from
-``scan_in[6]`` into the first flop of chain 6, while at FF it lies inside the
-block. The worst slew is 276 ps at SS, against the limit of 320 ps.
+and budgets. The worst hold path at TT is a port path, from
+``ahb_hwdata[9]`` to ``command_data[9]``, while at SS (a scan link) and at FF
+it lies inside the block. The worst slew is 277 ps at SS, against the limit of
+320 ps.
+
+After routing, the ECO repairs hold to a margin of 8 ps and then moves cells
+to RVT, and one size down, wherever setup at SS keeps 30 ps. The functional
+setup at SS and the hold at FF therefore lie close to those two margins.

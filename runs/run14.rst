@@ -99,7 +99,10 @@ driver of a 31-pin net into a BUFx2 RVT, which gave 308 ps at its loads):
    SIGNOFF PASS mukdahan_fdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    own-checks-fail: PASS, every own check rejected its damaged input
 
-Every own check passed. The ECO's slews are estimated on the parasitics of
+Every own check passed. Sign-off's mutant check counted mutant 10, the
+stall register without its reset, as a survivor (29 of 30), as in run 10;
+the ``--release`` run on the same build did not, and gave SIGNOFF PASS with
+29 checks passed. The ECO's slews are estimated on the parasitics of
 the route before it, and sign-off's worst slew at SS after the new route is
 277 ps, 5 ps over the lowered limit and 43 ps under the Liberty limit.
 ``make views``, ``make integration-figures`` and ``make power-breakdown``

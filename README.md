@@ -10,7 +10,7 @@ Mukdahan-FDR is the fractional resampler and timing interpolator of one receive 
 
 Release 1.1 is run 11, built from commit fb94e19, and it stays the released design. Run 11 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder: the flow from RTL to GDS, every sign-off check in the func and shift modes at SS, TT and FF, and every own check. It gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` at commit c3d9a50 built and read back every hand-off view, and `signoff run signoff/mukdahan_fdr.toml --release` gave SIGNOFF PASS (28 checks passed). runs/run11.rst compares run 11 with run 10. Release 1.0 (commit b3fc0db, run 10) has the same RTL, constraints and flow settings.
 
-Release 1.2 is run 15, built from commit a40aacc. It has the same RTL and constraints as release 1.1, with a rebuilt clock tree, scan order and hold repair (runs/run12.rst), clock routing rules that the post-route ECO now keeps, and leakage and area recovery in that ECO (runs/run14.rst). Run 15 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view, and `make integration-figures` and `make power-breakdown` ran. `signoff run signoff/mukdahan_fdr.toml --release` was started on the same build, and its verdict is not in this README. runs/signoff.csv holds the figures that sign-off recorded in run 15.
+Release 1.2 is run 15, built from commit a40aacc. It has the same RTL and constraints as release 1.1, with a rebuilt clock tree, scan order and hold repair (runs/run12.rst), clock routing rules that the post-route ECO now keeps, and leakage and area recovery in that ECO (runs/run14.rst). Run 15 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view, and `make integration-figures` and `make power-breakdown` ran. `signoff run signoff/mukdahan_fdr.toml --release` on the same build gave SIGNOFF PASS (29 checks passed). runs/signoff.csv holds the figures that sign-off recorded in run 15.
 
 Run 13 (commit b460959) was cut as release 1.2 first. It passed sign-off with the lock compared, and `signoff run --release` on its build gave SIGNOFF PASS (29 checks passed), but its ECO still took the clock routing rules off and recovered no leakage. Run 14 (commit 81f52c9) added both and passed sign-off and `--release` (29 checks passed) too, but its recovery had used the data slew margin down to 308 ps against 320 ps at SS, so run 15 repeats it with the flow's slew margin kept. Run 12 (commit 2d8faea) ended FF hold at +4.6 ps, under release 1.2's own +5 ps.
 
@@ -40,8 +40,8 @@ Run 13 (commit b460959) was cut as release 1.2 first. It passed sign-off with th
 | scan | every chain shifts | 8 chains (675, 674, 675, 675, 675, 674, 675 on clk, 157 on hclk) (own-scan-shift) | the same 8 chains, reordered by clock leaf, shift |
 | scan shift timing with scan_en free | met | hold +11.5 ps SS, +11.0 ps TT, +8.3 ps FF (own-scan-timing) | hold +32.6 ps SS, +20.0 ps TT, +10.3 ps FF |
 | control outputs after reset | none unknown | none, RTL and final netlist (own-fourstate) | none, RTL and final netlist |
-| coverage and mutants | | lines 99.3%, branches 99.5%; mutants 30 of 30, control 17 of 20 | the same |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC | all built and read back; SS model within 0.1 ps on 20 figures (make views) | all built and read back; SS model within 2 ps on 20 of 24 judged figures (make views) |
+| coverage and mutants | | lines 99.3%, branches 99.5%; mutants 30 of 30, control 17 of 20 | lines 99.3%, branches 99.5%; mutants 29 of 30 (mutant 10 survived, see Open), control 17 of 20; 30 of 30 in the --release run |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC | all built and read back; SS model within 0.1 ps on 20 figures (make views) | all built and read back; 20 of 24 SS model figures judged, all within 2 ps (make views) |
 
 Release 1.2 has targets of its own beside the specification's. Power is sign-off's TT figure with the workload's activity, less the SRAMs' share.
 
@@ -83,14 +83,14 @@ Release 1.2 is **signed off**: run 15 (a40aacc) gave SIGNOFF PASS with the lock 
 - The down-sizing reroutes about 1,000 nets, and the ECO takes about 20 minutes against 9 in run 13. It saved about 10 um2 of cell area.
 - Hold repair may use the HB delay cells, which the flow bars elsewhere as weak cells; all of run 15's 594 hold buffers are HB4xp67 cells.
 - Three control mutants survive in run 11's sign-off count. The carry of OVERFLOW_BEATS into bit 24 needs 2^24 drops, 16.8 million cycles, beyond the bench's time budget; `make bench-carries` reaches it outside sign-off and fails on a copy of the RTL with that mutation. The table-busy term of te_bin_ready is redundant, because a table command starts only with the core disabled and the delay FIFO empty, and the FIFO stays empty until the command ends. The core's IDLE command copy is equivalent, because the command registers are loaded before the core sees the request and hold until the next one. No test can tell these two apart from the design, and the bench already has the twelve runs that sign-off allows.
-- The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both. Sign-off proved it equivalent in runs 9 and 11, while in run 10 its proof stopped at its frame limit and it counted as a survivor.
+- The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both. Sign-off proved it equivalent in runs 9 and 11, and it did not survive in runs 13 and 14 or in the --release run on run 15's build, while in run 10 and in run 15's `make signoff` it counted as a survivor (29 of 30), with the same RTL.
 - The command lane register is caught only by the slow_core run, with the core clock at 4.3 ns, slower than the fabric clock. The specification states no clock ratio; at the stated periods AHB-Lite's wait states and the two-edge copy hide the mutant.
 - LANES = 2 is simulated outside sign-off, against the model's LANES = 2 vectors, and the block is not implemented at two lanes.
 - The smallest margins of release 1.1 are hold at FF (+5.6 ps, a lane's r4 to r5 registers, just above the ECO's 5 ps margin) and the clock-pin slew at TT (57.8 ps against 60 ps, lane 3's r2 registers). Run 10 had 11.0 ps and 48.3 ps from the same RTL and settings. Run 12's clock-pin slew at TT is 39.0 ps.
 - The ring model returns the old word on a same-word read and write; the start condition of 264 samples keeps the two apart, and no run checks ring addresses directly.
 - Sustained input must stay at or below 3 x (1 - stall fraction) x (192 - insertions per block) / 192 samples a cycle (interface notes, section Throughput and the ring bound); above it the ring drops beats and counts them.
 - The SRAMs have no layout in the platform, so the GDS and its hand-off copy hold them as empty cells and DRC reads them as black boxes.
-- The timing models' tables start at 1.44 fF. Below that a reader extrapolates, and at 0 fF the model gives `ahb_hreadyout` 1.5 ps early (run 11's model check).
+- The timing models' tables start at 1.44 fF. Below that a reader extrapolates, and at 0 fF the model gives `ahb_hreadyout` 1.3 ps early (run 15's model check).
 - Synthesis depended on the home folder that Yosys ran with, through the order in which it names feedthrough buffers. The names no longer depend on that order, but where the home folder comes in was not found, so another step could still depend on it; `make check-synth-repeat` would show it.
 - scan_en is timed in shift at SS, TT and FF; a change of scan_en for capture at the functional period is not timed.
 
