@@ -8,7 +8,7 @@ Mukdahan-FDR is the fractional resampler and timing interpolator of one receive 
 
 ## Results
 
-Release 1.1 is run 11, built from commit fb94e19, and it stays the released design. Run 11 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder: the flow from RTL to GDS, every sign-off check in the func and shift modes at SS, TT and FF, and every own check. It gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` at commit c3d9a50 built and read back every hand-off view, and `signoff run signoff/mukdahan_fdr.toml --release` gave SIGNOFF PASS (28 checks passed). runs/run11.rst compares run 11 with run 10. Release 1.0 (commit b3fc0db, run 10) has the same RTL, constraints and flow settings.
+Release 1.1 is run 11, built from commit fb94e19, and it stays buildable from that commit. Run 11 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder: the flow from RTL to GDS, every sign-off check in the func and shift modes at SS, TT and FF, and every own check. It gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` at commit c3d9a50 built and read back every hand-off view, and `signoff run signoff/mukdahan_fdr.toml --release` gave SIGNOFF PASS (28 checks passed). runs/run11.rst compares run 11 with run 10. Release 1.0 (commit b3fc0db, run 10) has the same RTL, constraints and flow settings.
 
 Release 1.2 is run 15, built from commit a40aacc. It has the same RTL and constraints as release 1.1, with a rebuilt clock tree, scan order and hold repair (runs/run12.rst), clock routing rules that the post-route ECO now keeps, and leakage and area recovery in that ECO (runs/run14.rst). Run 15 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view, and `make integration-figures` and `make power-breakdown` ran. `signoff run signoff/mukdahan_fdr.toml --release` on the same build gave SIGNOFF PASS (29 checks passed). runs/signoff.csv holds the figures that sign-off recorded in run 15.
 
