@@ -19,12 +19,12 @@ include tb/bench.mk
 .PHONY: help test ci lint bench signoff-bench signoff-early signoff check-floorplan picture
 
 help:
-	@echo "make test        CI's test command: model tests, sign-off function groups, flow to global placement, early sign-off"
+	@echo "make test        CI's test command: model tests, sign-off function groups, flow to spare insertion, early sign-off"
 	@echo "make bench       the testbench through signoff (lock, design, bench)"
 	@echo "make bench-lanes2  the testbench at LANES = 2 against the model's LANES = 2 vectors"
 	@echo "make bench-carries OVERFLOW_BEATS past 2^24, a run of about 21 million cycles"
 	@echo "make check-synth-repeat  two syntheses with new home folders must write the same netlist"
-	@echo "make flow-ci     synthesis, floorplan, scan swap and global placement"
+	@echo "make flow-ci     synthesis, floorplan, scan swap, global placement and spare insertion"
 	@echo "make dplace      the flow through detailed placement"
 	@echo "make gds         the flow through routing to final.odb and final.gds"
 	@echo "make signoff     the flow to GDS, every sign-off check, and OWN_CHECKS"
@@ -48,8 +48,8 @@ bench:
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-signoff-early: $(BUILD)/mukdahan_fdr/4_place.odb
-	$(SIGNOFF) --early $(BUILD)/mukdahan_fdr/4_place.odb
+signoff-early: $(BUILD)/mukdahan_fdr/4_spares.odb
+	$(SIGNOFF) --early $(BUILD)/mukdahan_fdr/4_spares.odb
 
 test: ci
 ci:
@@ -70,7 +70,7 @@ OWN_CHECKS ?= own-fourstate own-slvt own-outline own-pins own-stall own-scan-tim
 SIGNOFF_OUT := $(BUILD)/signoff/mukdahan_fdr
 
 signoff:
-	$(MAKE) gds check-scan
+	$(MAKE) gds check-scan check-spare-access check-spare-access-fails
 	status=0; \
 	$(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=$$?; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \

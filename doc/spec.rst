@@ -464,6 +464,119 @@ Margins
   netlist, stall_q reached every clock gate with 175 ps or more to spare (the
   run records, section Trial netlist through detailed placement).
 
+Spares
+------
+
+A functional fix found after the masks are made should need only new metal
+masks, so the core carries groups of spare cells that such a fix can wire in.
+Every group holds the cells that late fixes usually need, and every register
+lies near a complete group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Cell
+     - Count
+     - Use and size
+   * - ``SDFHx1``
+     - 1
+     - the flow's own scan flop, for a new state bit or a retimed signal
+   * - ``INVx2``
+     - 2
+     - inversion, and a little more drive than x1 for a wire of up to 15 um
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - general logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a 2:1 mux with an inverter, or two product or sum terms
+   * - ``XOR2x2``
+     - 1
+     - compare and parity. It is narrower than ``XOR2x1`` in this library.
+   * - ``AND2x2``
+     - 1
+     - the smallest AND2
+   * - ``BUFx4``
+     - 1
+     - the group's strongest driver, to split a load or drive a longer wire
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - hold the group's inputs, and give a fix its constants
+
+The gates are the smallest sizes that the flow allows, since it bars the xp
+sizes. Small cells keep the tie loads and the leakage low, and a fix rarely
+drives more than a few loads. Every spare is RVT. RVT leaks least of the
+thresholds in use, and about 95% of the routed block's cells are RVT after
+the post-route recovery, so a spare is as fast as the logic around it. A
+metal-only change cannot change a threshold or a size.
+
+A group is two rows, 3.19 x 0.54 um and 1.56 um2. The south row holds the
+flop, the inverters, the NAND2s and the TIEHI, and the north row the TIELO
+and the other gates. Its cells therefore lie within 3 um of each other.
+
+Count and area
+^^^^^^^^^^^^^^
+
+The spares take between 1.5% and 3% of the other cells' area. At 2.5%, about
+130 um2, that is about 85 groups, which is also about what the spread below
+needs. Every size figure counts the spares apart from the logic: the flow's
+stage summaries print them on a line of their own, and the cell counts, cell
+area and utilization in the run records and the README leave them out.
+
+Spread
+^^^^^^
+
+Every register must lie within 15 um (Manhattan, from its centre to the
+centre of the group's farthest cell) of a complete group. The spare stage
+runs right after global placement, which is the same as release 1.2's, and
+places groups by a greedy cover of the registers where they stand:
+
+#. The units where late changes are likeliest get every register within
+   10 um: the AHB registers, the counters and the handshake, core control,
+   the timing accumulator, the reader and the bin control.
+#. Each phase-ramp lane gets three groups where they reach most of its
+   registers.
+#. Every other register is then covered within 13 um.
+
+Groups go only where both rows are free of taps and macro halos, with at
+least 1.08 um between two groups in a row. The 2 um between 13 and 15 um covers the later moves of
+the registers. In release 1.2's placement they moved by a median of 0.11 um
+from global placement to global route, 0.65 um at the 99th percentile and
+6.2 um at most.
+
+Tie-off and use
+^^^^^^^^^^^^^^^
+
+- Every spare input hangs on a tie cell of its own group. The NAND2, AND2
+  and AOI22 inputs go to the TIEHI, all others to the TIELO, so that no tie
+  drives more than 16 pins.
+- Outputs are left open, except the ties'.
+- The spare flop's D, SI and SE are tied low, so it captures a constant and
+  stays off the scan chains. Its clock pin hangs on ``clk`` and the clock
+  tree balances it with the registers around it. A tied clock pin would read
+  as an unclocked register in the timer and in sign-off.
+- The gates, the ties and the tie nets are dont_touch, and every spare is
+  FIRM, so that no repair, legalization, clock tree or ECO step changes them.
+  The flop is left free of dont_touch, since the clock tree builder stops on
+  a dont_touch sink. The post-route ECO skips every spare by name.
+
+A metal-only change uses a spare as follows.
+
+#. Cut the input's wire to its tie cell and connect the input to the new net.
+   An unused input stays on its tie.
+#. Connect the output to its loads, and cut any load's old connection.
+#. For a flop on ``hclk`` or behind a clock gate, move its clock pin from
+   ``clk`` to a nearby leaf net of that clock. Its pin and wire then load
+   that leaf, so the leaf's registers are timed again for setup and hold.
+#. Route the changed nets on M1 to M7 with their vias, and time the result
+   at every corner.
+
+The change may alter M1 to M7 signal wires and the vias V1 to V6. It may
+not move, add or remove a cell, fill or decap cell, and may not touch the
+base layers, the M1 and M2 rails, the grid's straps and vias on M5 to M9, or
+the clock routing other than the wires to the pins that it moves.
+
 Power grid
 ==========
 

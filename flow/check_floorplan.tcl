@@ -245,20 +245,6 @@ foreach net [$block getNets] {
 }
 result [expr {$high_wires == 0}] "no signal wire above M7 ($high_wires found)"
 
-# SCAN
-set plain {}
-set scan_flops {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $master]} {
-    lappend plain [$inst getName]
-  } elseif {[string match SDF* $master]} {
-    lappend scan_flops $inst
-  }
-}
-result [expr {![llength $plain]}] "no flop or latch without scan ([llength $plain] found [lrange $plain 0 2])"
-result [expr {[llength $scan_flops] > 0}] "[llength $scan_flops] scan flops"
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -267,6 +253,20 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# SCAN
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    lappend plain [$inst getName]
+  } elseif {[string match SDF* $master] && ![string match spare_* [$inst getName]]} {
+    lappend scan_flops $inst
+  }
+}
+result [expr {![llength $plain]}] "no flop or latch without scan ([llength $plain] found [lrange $plain 0 2])"
+result [expr {[llength $scan_flops] > 0}] "[llength $scan_flops] scan flops"
 
 # The clock port behind a clock pin, through buffers, inverters and clock gates.
 proc clock_root {iterm} {
@@ -366,6 +366,153 @@ if {!$stitched} {
     result [expr {$length > 0 && !$foreign}] "chain $chain has $length flops, all on $domain ($foreign on another clock)"
   }
   result [expr {$chained == [llength $scan_flops]}] "the eight chains hold $chained of [llength $scan_flops] scan flops"
+}
+
+# SPARES
+# Groups are told apart by the name prefix that the flow gives them.
+set expected {}
+foreach entry $::env(SPARE_GROUP) {
+  if {$entry ne "/"} {
+    lappend expected [lindex [split $entry :] 0]
+  }
+}
+set expected [lsort $expected]
+set groups {}
+set spare_area 0.0
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+  set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+    set spare_area [expr {$spare_area + $size}]
+  } else {
+    set logic_area [expr {$logic_area + $size}]
+  }
+}
+set incomplete {}
+set complete {}
+dict for {group cells} $groups {
+  if {[lsort [lmap inst $cells {[$inst getMaster] getName}]] eq $expected} {
+    lappend complete $group
+  } else {
+    lappend incomplete $group
+  }
+}
+result [expr {[dict size $groups] > 0 && ![llength $incomplete]}] \
+  "[dict size $groups] spare groups, each of the [llength $expected] cells of SPARE_GROUP ([llength $incomplete] not: [lrange $incomplete 0 4])"
+lassign $::env(SPARE_AREA_PERCENT) low_percent high_percent
+set percent [expr {100.0 * $spare_area / max($logic_area, 1)}]
+result [expr {$percent >= $low_percent && $percent <= $high_percent}] \
+  [format "spares take %.1f um2, %.2f%% of the %.1f um2 of other cells, within %s%% to %s%%" \
+    $spare_area $percent $logic_area $low_percent $high_percent]
+
+# Reach is the Manhattan distance from a register's centre to the farthest
+# cell centre of a complete group.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set spans {}
+foreach group $complete {
+  set xs {}
+  set ys {}
+  foreach inst [dict get $groups $group] {
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+set worst 0.0
+set worst_register ""
+set registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] ||
+      [string match spare_* [$inst getName]]} continue
+  incr registers
+  lassign [centre $inst] x y
+  set best 1e9
+  foreach span $spans {
+    lassign $span x0 x1 y0 y1
+    set reach [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+    set best [expr {min($best, $reach)}]
+  }
+  if {$best > $worst} {
+    set worst $best
+    set worst_register [$inst getName]
+  }
+}
+result [expr {$registers > 0 && $worst <= $::env(SPARE_REACH)}] \
+  [format "every one of %d registers lies within %s um of a complete spare group (worst %.2f um, %s)" \
+    $registers $::env(SPARE_REACH) $worst $worst_register]
+
+# Every spare input but the flop's clock hangs on a tie cell of its own
+# group, the flop's clock on clk, every other output is open, and every spare
+# stays FIRM where it was put.
+set loose {}
+set unfixed {}
+dict for {group cells} $groups {
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend unfixed [$inst getName]
+    }
+    set tie [string match TIE* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        if {[clock_root $iterm] ne "clk"} {
+          lappend loose [$iterm getName]
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+        if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]] ||
+            ![string match spare_g${group}_* [[$driver getInst] getName]]} {
+          lappend loose [$iterm getName]
+        }
+      } elseif {$net ne "NULL" && !$tie} {
+        lappend loose [$iterm getName]
+      } elseif {$tie && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && ![string match spare_g${group}_* [[$load getInst] getName]]} {
+            lappend loose [$load getName]
+          }
+        }
+      }
+    }
+  }
+}
+result [expr {![llength $loose]}] "every spare input is tied within its group or clocked from clk, and every spare output is open ([llength $loose] not: [lrange $loose 0 4])"
+result [expr {![llength $unfixed]}] "every spare is FIRM ([llength $unfixed] not: [lrange $unfixed 0 4])"
+
+# The same spares, masters and places as where the flow put them
+if {[info exists ::env(SPARE_START_DB)]} {
+  set start [odb::dbDatabase_create]
+  odb::read_db $start $::env(SPARE_START_DB)
+  set placed {}
+  foreach inst [[[$start getChip] getBlock] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  odb::dbDatabase_destroy $start
+  set changed {}
+  set now {}
+  dict for {group cells} $groups {
+    foreach inst $cells {
+      dict set now [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  foreach name [lsort -unique [concat [dict keys $placed] [dict keys $now]]] {
+    if {![dict exists $placed $name] || ![dict exists $now $name] || [dict get $placed $name] ne [dict get $now $name]} {
+      lappend changed $name
+    }
+  }
+  result [expr {[dict size $placed] > 0 && ![llength $changed]}] \
+    "the [dict size $placed] spares of [file tail $::env(SPARE_START_DB)] keep their masters, places and orientations ([llength $changed] not: [lrange $changed 0 4])"
 }
 
 puts "$failures failed"

@@ -165,12 +165,17 @@ proc report_stage {stage} {
   set super_low 0
   set area 0.0
   set macro_area 0.0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} continue
     set size [expr {[$master getWidth] * [$master getHeight] / $square}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $size}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $size}]
     } else {
       incr cells
       set area [expr {$area + $size}]
@@ -186,6 +191,10 @@ proc report_stage {stage} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] $cells $area \
     [expr {$core_area > 0 ? 100.0 * ($area + $macro_area) / $core_area : 0}]]
   append summary [format ", SLVT %.1f%% of cells" [expr {100.0 * $super_low / max($cells, 1)}]]
+  if {$spares} {
+    append summary [format "\n  spares apart: %d cells, %.1f um2 (%.2f%% of the cell area), %.1f%% of the core" \
+      $spares $spare_area [expr {100.0 * $spare_area / max($area, 1)}] [expr {100.0 * $spare_area / $core_area}]]
+  }
   foreach clock {clk hclk} {
     set path [find_timing_paths -path_group $clock -path_delay max -sort_by_slack -group_path_count 1]
     if {[llength $path]} {

@@ -355,6 +355,104 @@ proc recover {candidates guards slack} {
   }
 }
 
+# PROTECTED CONES
+# The stall register's fan-out to its endpoints and the delay broadcast into
+# every lane's r1_mu registers are the block's named timing risk, and a
+# metal-only change can never size them back up. Their cells keep their
+# masters, as do the spares, which are dont_touch or off every path.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]}
+}
+
+proc forward_cone {net cone} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [sequential $inst] || [dict exists $cone [$inst getName]]} continue
+      dict set cone [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc backward_cone {net cone} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [sequential $inst] || [dict exists $cone [$inst getName]]} continue
+      dict set cone [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# The stall register is the one register that both readies reach.
+set reached {}
+foreach port {te_smp_ready eq_ready} {
+  set registers {}
+  foreach path [find_timing_paths -from [get_ports $port] -path_delay max -unconstrained \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[regexp {^(.*)/D$} $endpoint -> register]} {
+      lappend registers $register
+    }
+  }
+  dict set reached $port [lsort -unique $registers]
+}
+set stall_registers [lmap name [dict get $reached te_smp_ready] {expr {$name in [dict get $reached eq_ready] ? $name : [continue]}}]
+if {[llength $stall_registers] != 1} {
+  error "[llength $stall_registers] registers are reached by both readies, one stall register expected"
+}
+set stall_register [$block findInst [lindex $stall_registers 0]]
+set stall_cone [forward_cone [[$stall_register findITerm QN] getNet] {}]
+dict set stall_cone [$stall_register getName] 1
+
+set broadcast_cone {}
+set broadcast_pins {}
+foreach inst [$block getInsts] {
+  if {[string match *u_lane.r1_mu* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set broadcast_cone [backward_cone [[$inst findITerm D] getNet] $broadcast_cone]
+    lappend broadcast_pins [$inst getName]/D
+  }
+}
+if {[llength $broadcast_pins] != 128} {
+  error "[llength $broadcast_pins] r1_mu registers found, 128 expected"
+}
+set protected_cells [dict merge $stall_cone $broadcast_cone]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set protected_cells [$inst getName] 1
+  }
+}
+proc protected {inst} {
+  dict exists $::protected_cells [[sta::sta_to_db_inst $inst] getName]
+}
+puts "Protected from recovery: [dict size $stall_cone] cells of the stall cone, [dict size $broadcast_cone] of the delay broadcast, and the spares"
+
+proc cone_slacks {} {
+  set stall [find_timing_paths -from [get_cells [$::stall_register getName]] -path_delay max -scenes slow \
+    -sort_by_slack -group_path_count 1]
+  set broadcast [find_timing_paths -to [get_pins $::broadcast_pins] -path_delay max -scenes slow \
+    -sort_by_slack -group_path_count 1]
+  list [get_property [lindex $stall 0] slack] [get_property [lindex $broadcast 0] slack]
+}
+set cones_before [cone_slacks]
+
 # Moves keep the slew margin of the flow's repair. Without it, run 14's
 # recovery left 123 pins between 85% and 96% of the 320 ps limit. The
 # design's slew limit is lowered while cells move and restored afterwards.
@@ -369,7 +467,7 @@ set swaps {}
 foreach inst [get_cells *] {
   set db_inst [sta::sta_to_db_inst $inst]
   set master [$db_inst getMaster]
-  if {[threshold $master] ni {L SL} || [tree_cell $db_inst]} continue
+  if {[threshold $master] ni {L SL} || [tree_cell $db_inst] || [protected $inst]} continue
   set target [regsub {_(L|SL)$} [$master getName] _R]
   if {![dont_use $target] && [[ord::get_db] findMaster $target] ne "NULL" && [get_lib_cells -quiet */$target] ne ""} {
     lappend swaps $inst $target
@@ -381,7 +479,7 @@ set sizes {}
 foreach inst [get_cells *] {
   set db_inst [sta::sta_to_db_inst $inst]
   set name [[$db_inst getMaster] getName]
-  if {[threshold [$db_inst getMaster]] ne "" && ![tree_cell $db_inst] && [dict exists $smaller $name]} {
+  if {[threshold [$db_inst getMaster]] ne "" && ![tree_cell $db_inst] && ![protected $inst] && [dict exists $smaller $name]} {
     lappend sizes $inst [dict get $smaller $name]
   }
 }
@@ -553,6 +651,7 @@ check_constraints eco
 report_stage eco
 
 set leakage_after [leakage_by_threshold]
+set cones_after [cone_slacks]
 set area_after [cell_area]
 set electrical_after [electrical_violations]
 
@@ -571,9 +670,12 @@ foreach {vt label} {L LVT R RVT SL SLVT} {
 lappend table [format "%-34s %10.2f %10.2f" "cell leakage at SS (uW)" \
   [expr {[tcl::mathop::+ {*}[dict values $leakage_before]] * 1e6}] [expr {[tcl::mathop::+ {*}[dict values $leakage_after]] * 1e6}]]
 lappend table [format "%-34s %10.1f %10.1f" "cell area (um2)" $area_before $area_after]
+lappend table [format "%-34s %10.1f %10.1f" "stall register, setup at SS (ps)" {*}[lmap pair [list $cones_before $cones_after] {lindex $pair 0}]]
+lappend table [format "%-34s %10.1f %10.1f" "delay broadcast, setup at SS (ps)" {*}[lmap pair [list $cones_before $cones_after] {lindex $pair 1}]]
 lappend table [format "%-34s %10d %10d" "slew, capacitance, fanout misses" [dict size $electrical_before] [dict size $electrical_after]]
 lappend table "[expr {$buffers_after - $buffers_before}] hold buffers added at a margin of $margin ps, $markers route violations"
 lappend table "[expr {[dict size $recovered] - $resized}] cells moved to RVT and $resized down-sized at a setup margin of $recovery_margin ps"
+lappend table "[dict size $stall_cone] stall cone and [dict size $broadcast_cone] delay broadcast cells and the spares kept their masters"
 lappend table "Leakage is read at the slow corner (SS, 0.63 V, 100 C), SRAMs not included."
 puts [join $table \n]
 set channel [open $reports/eco_summary.rpt w]

@@ -64,6 +64,22 @@ FLOORPLAN_SETTINGS   := DONT_USE UTILIZATION ASPECT CORE_WIDTH CORE_HEIGHT CORE_
 SCAN_TIE      := TIELOx1_ASAP7_75t_R
 SCAN_SETTINGS := SCAN_TIE
 
+# SPARES
+# Groups reach every register within these radii (um, Manhattan, to the
+# group's farthest cell) at global placement, closer in the units where late
+# changes are likeliest. The spare plan in the specification derives them.
+SPARE_DENSE_RADIUS := 10
+SPARE_LANE_GROUPS  := 3
+SPARE_RADIUS       := 13
+# A group's cells from west to east in its south row, then, after the slash,
+# in its north row, each with the tie that holds its inputs.
+SPARE_GROUP        := SDFHx1_ASAP7_75t_R:low INVx2_ASAP7_75t_R:low INVx2_ASAP7_75t_R:low NAND2x1_ASAP7_75t_R:high \
+  NAND2x1_ASAP7_75t_R:high TIEHIx1_ASAP7_75t_R:tie / TIELOx1_ASAP7_75t_R:tie NOR2x1_ASAP7_75t_R:low NOR2x1_ASAP7_75t_R:low \
+  AOI22x1_ASAP7_75t_R:high OAI22x1_ASAP7_75t_R:low XOR2x2_ASAP7_75t_R:low AND2x2_ASAP7_75t_R:high BUFx4_ASAP7_75t_R:low
+SPARE_AREA_PERCENT := 1.5 3.0
+SPARE_REACH        := 15
+SPARE_SETTINGS     := SPARE_GROUP SPARE_DENSE_RADIUS SPARE_LANE_GROUPS SPARE_RADIUS
+
 # PLACEMENT AND REPAIR
 PLACE_DENSITY      := 0.62
 SETUP_MARGIN       := 0
@@ -146,7 +162,7 @@ GDS_SETTINGS    := CELL_GDS GDS_ALLOW_EMPTY
 
 FLOW_VARIABLES := DESIGN THREADS RESULT REPORTS PLATFORM RTL_FILES FLOW_SDC CELL_LIBS MACRO_LIBS \
   TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) \
-  $(PLACE_SETTINGS) $(REPAIR_SETTINGS) MAX_ROUTING_LAYER \
+  $(PLACE_SETTINGS) $(SPARE_SETTINGS) SPARE_AREA_PERCENT SPARE_REACH $(REPAIR_SETTINGS) MAX_ROUTING_LAYER \
   CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SINK_BUFFER CLOCK_GATE_CLUSTER CLOCK_GATE_DIAMETER CLOCK_GATE_SIZES CLOCK_GATE_THRESHOLD SRAM_CLOCK_LEVELS SRAM_CLOCK_GATE CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP HOLD_MARGIN_FAST HOLD_MARGIN_SLOW ROUTING_ADJUSTMENT SLEW_MARGIN FILL_CELLS HOLD_ECO_MARGIN SETUP_ECO_MARGIN \
   RECOVERY_SETUP_MARGIN RECOVERY_SIZE_GUARD
 FLOW_ENV := $(foreach variable,$(FLOW_VARIABLES),$(variable)='$(strip $($(variable)))')
@@ -175,14 +191,15 @@ define run_stage
 	@echo "$(2): done in $$(cat $(LOGS)/$(2).time)"
 endef
 
-.PHONY: synth floorplan scan place repair dplace stitch cts groute droute eco final gds flow-ci \
-  check-floorplan check-floorplan-fails check-scan FORCE
+.PHONY: synth floorplan scan place spares repair dplace stitch cts groute droute eco final gds flow-ci \
+  check-floorplan check-floorplan-fails check-scan check-spare-access check-spare-access-fails FORCE
 FORCE:
 
 synth: $(RESULT)/1_synth.v
 floorplan: $(RESULT)/2_floorplan.odb
 scan: $(RESULT)/3_scan.odb
 place: $(RESULT)/4_place.odb
+spares: $(RESULT)/4_spares.odb
 repair: $(RESULT)/5_repair.odb
 dplace: $(RESULT)/6_dplace.odb
 stitch: $(RESULT)/7_stitch.odb
@@ -192,7 +209,7 @@ droute: $(RESULT)/10_droute.odb
 eco: $(RESULT)/11_eco.odb
 final: $(RESULT)/final.odb
 gds: $(RESULT)/final.gds
-flow-ci: place
+flow-ci: spares
 
 # STAGES
 $(STAMPS)/synth: $(RTL_FILES) $(FLOW_DIR)/synth.tcl FORCE
@@ -215,7 +232,12 @@ $(STAMPS)/place: $(RESULT)/3_scan.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,comm
 $(RESULT)/4_place.odb: $(STAMPS)/place
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/place.tcl,place)
 
-$(STAMPS)/repair: $(RESULT)/4_place.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl repair.tcl) FORCE
+$(STAMPS)/spares: $(RESULT)/4_place.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl spares.tcl spare_plan.py) FORCE
+	$(call stamp,$(SPARE_SETTINGS))
+$(RESULT)/4_spares.odb: $(STAMPS)/spares
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/spares.tcl,spares)
+
+$(STAMPS)/repair: $(RESULT)/4_spares.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl repair.tcl) FORCE
 	$(call stamp,$(REPAIR_SETTINGS))
 $(RESULT)/5_repair.odb: $(STAMPS)/repair
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/repair.tcl,repair)
@@ -272,27 +294,50 @@ $(RESULT)/final.gds: $(STAMPS)/gds
 	@echo "gds: done, log in $(LOGS)/gds.log"
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(RESULT)/2_floorplan.odb $(RESULT)/4_place.odb
-	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/4_place.odb \
+check-floorplan: $(RESULT)/2_floorplan.odb $(RESULT)/4_spares.odb
+	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/4_spares.odb SPARE_START_DB=$(RESULT)/4_spares.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
-# The same check on the final database, chains and hold buffers included.
-check-scan: $(RESULT)/2_floorplan.odb $(RESULT)/final.odb
-	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/final.odb \
+# The same check on the final database, chains, hold buffers and the spares'
+# places since their insertion included.
+check-scan: $(RESULT)/2_floorplan.odb $(RESULT)/4_spares.odb $(RESULT)/final.odb
+	$(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$(RESULT)/final.odb SPARE_START_DB=$(RESULT)/4_spares.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
-# The check must reject each damaged copy that the cases make.
-check-floorplan-fails: $(RESULT)/2_floorplan.odb $(RESULT)/4_place.odb
+# The check must reject each damaged copy that the cases make, with the
+# symptom that a case names.
+check-floorplan-fails: $(RESULT)/2_floorplan.odb $(RESULT)/4_spares.odb
 	@for case in tests/cases/floorplan_*.tcl; do \
-	  damaged=$(RESULT)/$$(basename $$case .tcl).odb; \
-	  $(FLOW_ENV) SOURCE_DB=$(RESULT)/4_place.odb DAMAGED_DB=$$damaged $(OPENROAD) $$case > /dev/null || exit 1; \
-	  if $(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$$damaged \
-	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(LOGS)/$$(basename $$case .tcl).log 2>&1; then \
+	  damaged=$(RESULT)/$$(basename $$case .tcl).odb; log=$(LOGS)/$$(basename $$case .tcl).log; \
+	  symptom=$$(sed -n 's/^# symptom: //p' $$case); \
+	  $(FLOW_ENV) SOURCE_DB=$(RESULT)/4_spares.odb DAMAGED_DB=$$damaged $(OPENROAD) $$case > /dev/null || exit 1; \
+	  if $(FLOW_ENV) FLOORPLAN_DB=$(RESULT)/2_floorplan.odb CHECK_DB=$$damaged SPARE_START_DB=$(RESULT)/4_spares.odb \
+	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a damaged floorplan"; exit 1; \
+	  elif [ -n "$$symptom" ] && ! grep -qF -- "FAIL: " $$log; then \
+	    echo "$$case: the check failed without a FAIL line"; exit 1; \
+	  elif [ -n "$$symptom" ] && ! grep -F -- "FAIL: " $$log | grep -qF -- "$$symptom"; then \
+	    grep FAIL $$log; echo "$$case: the check failed, but not on '$$symptom'"; exit 1; \
 	  else \
-	    grep FAIL $(LOGS)/$$(basename $$case .tcl).log; echo "$$case: rejected as it should be"; \
+	    grep FAIL $$log; echo "$$case: rejected as it should be"; \
 	  fi; \
 	done
+
+# SPARE PIN ACCESS
+check-spare-access: $(RESULT)/final.odb
+	$(FLOW_ENV) CHECK_DB=$(RESULT)/final.odb $(OPENROAD) $(FLOW_DIR)/check_spare_access.tcl
+
+check-spare-access-fails: $(RESULT)/final.odb
+	@$(FLOW_ENV) SOURCE_DB=$(RESULT)/final.odb DAMAGED_DB=$(RESULT)/spare_access_blocked.odb \
+	  $(OPENROAD) tests/cases/spare_access_blocked.tcl > /dev/null || exit 1
+	@if $(FLOW_ENV) CHECK_DB=$(RESULT)/spare_access_blocked.odb $(OPENROAD) $(FLOW_DIR)/check_spare_access.tcl \
+	    > $(LOGS)/spare_access_blocked.log 2>&1; then \
+	  echo "tests/cases/spare_access_blocked.tcl: the check passed obstructed spares"; exit 1; \
+	elif ! grep -q 'check-spare-access: FAIL, [0-9]* of' $(LOGS)/spare_access_blocked.log; then \
+	  tail -5 $(LOGS)/spare_access_blocked.log; echo "tests/cases/spare_access_blocked.tcl: the check failed another way"; exit 1; \
+	else \
+	  grep 'check-spare-access: FAIL' $(LOGS)/spare_access_blocked.log; echo "tests/cases/spare_access_blocked.tcl: rejected as it should be"; \
+	fi
 
 # SYNTHESIS REPEATS
 # Placement follows the netlist's cell names and order, so two syntheses of

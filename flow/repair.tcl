@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 4_place.odb
+load_stage 4_spares.odb
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -32,7 +32,7 @@ proc restitch::is_repeater {inst} {
 }
 
 proc restitch::is_scan_flop {inst} {
-  return [string match SDF* [[$inst getMaster] getName]]
+  return [expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc restitch::load_count {net} {

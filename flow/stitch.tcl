@@ -110,8 +110,9 @@ proc center {inst} {
 # SCAN FLOPS BY CLOCK
 set scan_flops {}
 set domain {}
+# Spare flops stay off the chains.
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
   if {$port ni {clk hclk}} {
     error "[$inst getName] is clocked from '$port', neither clk nor hclk"

@@ -41,8 +41,12 @@ own-pins:
 	@$(OWN_ENV) bash $(OWN_DIR)/floorplan.sh pins
 
 # STALL TIMING WITHOUT EXCEPTIONS
+# The stall register's endpoints and the delay broadcast keep this setup
+# slack at SS (ps), release 1.3's own target.
+OWN_STALL_TARGET ?= 60
+
 own-stall:
-	@$(OWN_ENV) OWN_SDC='$(OWN_SDC)' OWN_OTHER_SDCS='$(OWN_OTHER_SDCS)' bash $(OWN_DIR)/stall.sh
+	@$(OWN_ENV) OWN_SDC='$(OWN_SDC)' OWN_OTHER_SDCS='$(OWN_OTHER_SDCS)' OWN_STALL_TARGET='$(OWN_STALL_TARGET)' bash $(OWN_DIR)/stall.sh
 
 # SCAN SHIFT TIMING, ONE CORNER A SESSION
 own-scan-timing: own-scan-timing-ss own-scan-timing-tt own-scan-timing-ff

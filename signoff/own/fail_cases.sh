@@ -54,6 +54,9 @@ generate stall_multicycle bash tests/cases/own_stall_multicycle.sh constraints/f
   expect stall_multicycle "set_multicycle_path covers a stall path" own-stall \
     OWN_SDC="$cases/stall_multicycle.sdc" OWN_OTHER_SDCS=
 
+# A target that the stall paths cannot meet
+expect stall_target "ps target" own-stall OWN_STALL_TARGET=1000
+
 # SCAN SHIFT
 generate scan_shift_cut python3 signoff/own/scan_chains.py "$OWN_NETLIST" "$OWN_CELL_MODELS" \
     "$cases/scan_chains.txt" --members "$cases/scan_members.txt" &&

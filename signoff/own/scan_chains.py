@@ -117,7 +117,7 @@ def main():
     flops = []
     for cell, name, pins in instances:
         base = base_cell(cell)
-        if SCAN_FLOP.match(cell):
+        if SCAN_FLOP.match(cell) and not name.startswith("spare_"):
             flops.append(name)
         for pin, net in pins.items():
             if net is None or "'" in net:

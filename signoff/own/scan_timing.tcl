@@ -68,7 +68,10 @@ set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 load_parasitics
 
 # SCAN FLOPS
+# Spare flops have their clock tied low and stay off the chains.
 set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+set spare_flops [lsearch -all -inline -glob [lmap flop $flops {get_full_name $flop}] spare_*]
+set flops [lmap flop $flops {expr {[string match spare_* [get_full_name $flop]] ? [continue] : $flop}}]
 if {![llength $flops]} {
   lappend failures "no scan flop in $::env(OWN_ODB)"
   finish "nothing was timed"
@@ -128,9 +131,9 @@ if {[dict get $worst min] ne ""} {
   report_checks -path_delay min -to [get_pins [dict get $worst_pin min]] -format full_clock_expanded
 }
 
-set figure [format "%d SI pins and 8 scan outputs at %s, worst setup %s ps, worst hold %s ps, %d of %d scan flops unclocked (check_setup -no_clock: %d lines); scan_en free, clk and hclk at %.0f and %.0f ps; parasitics: %s" \
+set figure [format "%d SI pins and 8 scan outputs at %s, worst setup %s ps, worst hold %s ps, %d of %d scan flops unclocked, %d spare flops left out (check_setup -no_clock: %d lines); scan_en free, clk and hclk at %.0f and %.0f ps; parasitics: %s" \
   [llength $scan_pins] $corner [expr {[dict get $worst max] eq "" ? "none" : [format %.1f [dict get $worst max]]}] \
   [expr {[dict get $worst min] eq "" ? "none" : [format %.1f [dict get $worst min]]}] \
-  [llength $unclocked] [llength $flops] $no_clock_lines [get_property [get_clocks clk] period] \
+  [llength $unclocked] [llength $flops] [llength $spare_flops] $no_clock_lines [get_property [get_clocks clk] period] \
   [get_property [get_clocks hclk] period] [lindex $parasitics 2]]
 finish $figure

@@ -263,6 +263,7 @@ foreach port $ready_ports {
 
 set paths [find_timing_paths -from [get_cells $stall] -path_delay max -unconstrained \
   -group_path_count 1000000 -endpoint_path_count 1]
+set ends_paths $paths
 set ends [endpoint_names $paths]
 # A gate output that drives nothing ends the fanout too, and is no endpoint.
 set structural {}
@@ -309,5 +310,24 @@ foreach end $ends {
 lappend summary [format "%s to %d endpoints (%d clock gate enables, %d register inputs, %d macro pins, %d ports) %.1f ps" \
   $stall [llength $ends] [dict get $counts gates] [dict get $counts registers] [dict get $counts macros] \
   [dict get $counts ports] [worst $paths]]
+
+# DELAY BROADCAST
+# The delay FIFO's head reaches every lane's r1_mu registers in one cycle.
+set broadcast [get_pins -quiet -hierarchical *u_lane.r1_mu*/D]
+set paths [find_timing_paths -to $broadcast -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+set broadcast_slack [worst $paths]
+if {[llength $broadcast] != 128 || [llength $paths] != 128} {
+  lappend failures "[llength $broadcast] r1_mu register inputs and [llength $paths] timed paths to them, 128 expected"
+}
+lappend summary [format "delay broadcast to %d r1_mu registers %.1f ps" [llength $paths] $broadcast_slack]
+
+# The stall register and the broadcast keep the release's margin, which a
+# metal-only change could never restore.
+set target $::env(OWN_STALL_TARGET)
+foreach {label slack} [list "$stall to its endpoints" [worst $ends_paths] "the delay broadcast" $broadcast_slack] {
+  if {$slack eq "" || $slack < $target} {
+    lappend failures [format "%s has %s ps of setup slack at SS, below the %s ps target" $label $slack $target]
+  }
+}
 
 finish "worst setup slack at SS: [join $summary {, }]; $exception_count exceptions in [file tail $sdc], $covering covering these paths; parasitics: [lindex $parasitics 2]"
