@@ -356,8 +356,8 @@ proc recover {candidates guards slack} {
 }
 
 # PROTECTED CONES
-# The stall register's fan-out to its endpoints and the delay broadcast into
-# every lane's r1_mu registers are the block's named timing risk, and a
+# The stall register's fan-out to its endpoints and the delay broadcast to
+# every lane are the block's named timing risk, and a
 # metal-only change can never size them back up. Their cells keep their
 # masters, as do the spares, which are dont_touch or off every path.
 proc sequential {inst} {
@@ -407,9 +407,11 @@ foreach port {te_smp_ready eq_ready} {
   set registers {}
   foreach path [find_timing_paths -from [get_ports $port] -path_delay max -unconstrained \
       -group_path_count 100000 -endpoint_path_count 1] {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    if {[regexp {^(.*)/D$} $endpoint -> register]} {
-      lappend registers $register
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set pin [sta::sta_to_db_pin $endpoint]
+    if {[[$pin getMTerm] getName] eq "D"} {
+      lappend registers [[$pin getInst] getName]
     }
   }
   dict set reached $port [lsort -unique $registers]
@@ -422,16 +424,20 @@ set stall_register [$block findInst [lindex $stall_registers 0]]
 set stall_cone [forward_cone [[$stall_register findITerm QN] getNet] {}]
 dict set stall_cone [$stall_register getName] 1
 
+# Synthesis keeps one set of r1_mu registers for all lanes, so the broadcast
+# runs from the delay FIFO's head into them and from them into every lane's
+# phase products.
 set broadcast_cone {}
-set broadcast_pins {}
+set broadcast_registers {}
 foreach inst [$block getInsts] {
   if {[string match *u_lane.r1_mu* [$inst getName]] && [[$inst getMaster] isSequential]} {
     set broadcast_cone [backward_cone [[$inst findITerm D] getNet] $broadcast_cone]
-    lappend broadcast_pins [$inst getName]/D
+    set broadcast_cone [forward_cone [[$inst findITerm QN] getNet] $broadcast_cone]
+    lappend broadcast_registers [$inst getName]
   }
 }
-if {[llength $broadcast_pins] != 128} {
-  error "[llength $broadcast_pins] r1_mu registers found, 128 expected"
+if {[llength $broadcast_registers] < 32} {
+  error "[llength $broadcast_registers] r1_mu registers found, at least 32 expected"
 }
 set protected_cells [dict merge $stall_cone $broadcast_cone]
 foreach inst [$block getInsts] {
@@ -444,12 +450,16 @@ proc protected {inst} {
 }
 puts "Protected from recovery: [dict size $stall_cone] cells of the stall cone, [dict size $broadcast_cone] of the delay broadcast, and the spares"
 
+# A path search frees the paths of the one before, so each slack is read at once.
+proc worst_slack {args} {
+  get_property [lindex [find_timing_paths {*}$args -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0] slack
+}
+
 proc cone_slacks {} {
-  set stall [find_timing_paths -from [get_cells [$::stall_register getName]] -path_delay max -scenes slow \
-    -sort_by_slack -group_path_count 1]
-  set broadcast [find_timing_paths -to [get_pins $::broadcast_pins] -path_delay max -scenes slow \
-    -sort_by_slack -group_path_count 1]
-  list [get_property [lindex $stall 0] slack] [get_property [lindex $broadcast 0] slack]
+  set stall [worst_slack -from [get_cells [$::stall_register getName]]]
+  set into [worst_slack -to [lmap name $::broadcast_registers {get_pins $name/D}]]
+  set out [worst_slack -from [lmap name $::broadcast_registers {get_cells $name}]]
+  list $stall [expr {min($into, $out)}]
 }
 set cones_before [cone_slacks]
 

@@ -355,9 +355,9 @@ def breakdown(arguments):
     # Registers, clock gates and SRAMs carry their RTL names
     top_registers = []
     moved = collections.Counter()
-    unit_of = {}
+    unit_of = {name: "spares" for name in class_of if name.startswith("spare_")}
     for name, value in class_of.items():
-        if value in ("flop", "gate", "sram"):
+        if value in ("flop", "gate", "sram") and name not in unit_of:
             unit_of[name] = unit_of_name(name, rtl, moved, top_registers)
 
     # Clock tree cells take the units of the registers they clock
@@ -614,6 +614,28 @@ def breakdown(arguments):
     all_flops = sum(unit_flops.values())
     all_gated = sum(unit_gated.values())
     text(f"{'total':<22}{all_flops:>8,}{all_gated:>8,}{100 * all_gated / all_flops:>8.1f}%")
+    text("")
+    text("5. SRAMs by instance, Liberty power only (mW)")
+    header5 = f"{'instance':<44}{'macro':<22}{'internal':>11}{'switching':>11}{'leakage':>11}{'total':>11}"
+    text(header5)
+    text("-" * len(header5))
+    for name in sorted(name for name, (cell, kind) in cells.items() if kind == "macro"):
+        cell, internal, switching, leak = power[name]
+        text(f"{name:<44}{cell:<22}{internal:>11.3f}{switching:>11.3f}{leak:>11.4f}{internal + switching + leak:>11.3f}")
+    text("-" * len(header5))
+    text(f"{'total':<66}{sram[1]:>11.3f}{sram[2]:>11.3f}{sram[3]:>11.4f}{sram_total:>11.3f}")
+    text("Sign-off's macro_power_mw adds the specification's estimates to these figures.")
+    text("")
+    text("6. Spare cells (mW, in the logic total)")
+    spares = [name for name in cells if name.startswith("spare_")]
+    spare_power = [sum(power[name][column] for name in spares) for column in (1, 2, 3)]
+    spare_flops = [name for name in spares if kind_of[name] == "flop"]
+    spare_clock = sum(flops[name][3] for name in spare_flops if name in flops) if spare_flops else 0.0
+    text(f"{len(spares):,} spare cells, {len(spare_flops)} of them flops: internal {spare_power[0]:.3f}, "
+         f"switching {spare_power[1]:.3f}, leakage {spare_power[2]:.4f}, total {sum(spare_power):.3f} "
+         f"({100 * sum(spare_power) / logic_total:.2f}% of the logic total)")
+    text(f"The spare flops' clock pins take {spare_clock:.3f} mW of internal power; the clock tree's share of driving them "
+         "is in the clock tree rows.")
     text("")
     text("Notes")
     for note in notes:

@@ -315,9 +315,10 @@ foreach tie $ties {
 }
 puts "Removed [llength $ties] temporary tie cells"
 
-# Buffers left without a load on the old tied-low scan outputs
+# Buffers left without a load on the old tied-low scan outputs. The spare
+# buffers have none by design.
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
   set net [$output getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {

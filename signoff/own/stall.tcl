@@ -263,7 +263,6 @@ foreach port $ready_ports {
 
 set paths [find_timing_paths -from [get_cells $stall] -path_delay max -unconstrained \
   -group_path_count 1000000 -endpoint_path_count 1]
-set ends_paths $paths
 set ends [endpoint_names $paths]
 # A gate output that drives nothing ends the fanout too, and is no endpoint.
 set structural {}
@@ -311,20 +310,41 @@ lappend summary [format "%s to %d endpoints (%d clock gate enables, %d register 
   $stall [llength $ends] [dict get $counts gates] [dict get $counts registers] [dict get $counts macros] \
   [dict get $counts ports] [worst $paths]]
 
+set stall_worst [worst $paths]
+
 # DELAY BROADCAST
-# The delay FIFO's head reaches every lane's r1_mu registers in one cycle.
-set broadcast [get_pins -quiet -hierarchical *u_lane.r1_mu*/D]
-set paths [find_timing_paths -to $broadcast -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
-set broadcast_slack [worst $paths]
-if {[llength $broadcast] != 128 || [llength $paths] != 128} {
-  lappend failures "[llength $broadcast] r1_mu register inputs and [llength $paths] timed paths to them, 128 expected"
+# The delay FIFO's head reaches the r1_mu registers, which synthesis keeps
+# once for all lanes, and they reach every lane's phase products, each in
+# one cycle.
+set broadcast [get_cells -quiet *u_lane.r1_mu*]
+if {[llength $broadcast] < 32} {
+  lappend failures "[llength $broadcast] r1_mu registers, at least 32 expected"
+  finish "no delay broadcast"
 }
-lappend summary [format "delay broadcast to %d r1_mu registers %.1f ps" [llength $paths] $broadcast_slack]
+set into [worst [find_timing_paths -to [get_pins -of_objects $broadcast -filter "name == D"] -path_delay max \
+  -group_path_count 1 -endpoint_path_count 1]]
+set paths [find_timing_paths -from $broadcast -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+set lanes {}
+foreach path $paths {
+  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]} [get_full_name [get_property $path endpoint]] -> lane]} {
+    set slack [get_property $path slack]
+    if {![dict exists $lanes $lane] || $slack < [dict get $lanes $lane]} {
+      dict set lanes $lane $slack
+    }
+  }
+}
+set out [worst $paths]
+if {[dict size $lanes] != 4} {
+  lappend failures "the r1_mu registers reach [dict size $lanes] lanes, 4 expected"
+}
+set broadcast_slack [expr {min($into, $out)}]
+lappend summary [format "delay broadcast into %d r1_mu registers %.1f ps and from them to lanes %s" \
+  [llength $broadcast] $into [join [lmap lane [lsort -integer [dict keys $lanes]] {format "%s %.1f" $lane [dict get $lanes $lane]}] {, }]]
 
 # The stall register and the broadcast keep the release's margin, which a
 # metal-only change could never restore.
 set target $::env(OWN_STALL_TARGET)
-foreach {label slack} [list "$stall to its endpoints" [worst $ends_paths] "the delay broadcast" $broadcast_slack] {
+foreach {label slack} [list "$stall to its endpoints" $stall_worst "the delay broadcast" $broadcast_slack] {
   if {$slack eq "" || $slack < $target} {
     lappend failures [format "%s has %s ps of setup slack at SS, below the %s ps target" $label $slack $target]
   }
