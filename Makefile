@@ -78,9 +78,12 @@ signoff:
 
 # LAYOUT PICTURE
 # The GUI needs a display, which xvfb-run gives.
-# The routed picture shows the top signal layer over the cells, without fill.
+# The routed picture shows the top signal layer over the cells, without fill,
+# with the spare groups marked.
 PICTURE_STAGE  ?= final
 PICTURE_LAYERS ?= M7
+PICTURE_HIGHLIGHT ?= spare_*
 picture: $(BUILD)/mukdahan_fdr/$(PICTURE_STAGE).odb
 	PICTURE_DB=$< PICTURE_PNG=$(CURDIR)/runs/$(PICTURE_STAGE).png PICTURE_WIDTH=600 PICTURE_LAYERS='$(PICTURE_LAYERS)' \
+	  PICTURE_HIGHLIGHT='$(PICTURE_HIGHLIGHT)' \
 	  xvfb-run -a openroad -gui -no_init flow/picture.tcl

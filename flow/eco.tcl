@@ -252,9 +252,38 @@ proc low_endpoints {delay margin} {
   return $low
 }
 
+# Every load of the clock nets from a register back to the root. A swapped
+# flop's clock pin changes the delay of each net that it loads, and with it
+# the clock arrival of every register below that net.
+proc clock_branch_loads {inst names} {
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      dict set names [$cell getName] 1
+      if {![$iterm isOutputSignal]} continue
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $names
+}
+
 # Cells on each path to an endpoint that fell under its margin, or further
-# under it than before, with the loads of the path's nets and the clock
-# nets' loads at both ends of it. The next path search frees the paths, so
+# under it than before, with the loads of the path's nets and of the clock
+# branches at both ends of it. The next path search frees the paths, so
 # they are read at once.
 proc missed_cells {delay margin before} {
   set names {}
@@ -268,13 +297,7 @@ proc missed_cells {delay margin before} {
       expr {$pin eq "NULL" ? [continue] : $pin}
     }]
     foreach pin [list [lindex $points 0] [lindex $points end]] {
-      foreach iterm [[$pin getInst] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          foreach load [[$iterm getNet] getITerms] {
-            dict set names [[$load getInst] getName] 1
-          }
-        }
-      }
+      set names [clock_branch_loads [$pin getInst] $names]
     }
     foreach pin $points {
       dict set names [[$pin getInst] getName] 1
@@ -329,8 +352,7 @@ proc recover {candidates guards slack} {
     }
     set moved [dict size $::pass_moves]
     for {set round 0} {[dict size $::pass_moves]} {incr round} {
-      set misses [dict merge [missed_cells max $::recovery_margin $::setup_low] \
-        [missed_cells min $::margin $::hold_low] [electrical_cells $::recovery_electrical]]
+      set misses [dict merge [missed_cells max $::recovery_margin $::setup_low] [electrical_cells $::recovery_electrical]]
       if {![dict size $misses]} break
       set undone 0
       foreach name [dict keys $misses] {
@@ -383,13 +405,19 @@ proc forward_cone {net cone} {
   return $cone
 }
 
-proc backward_cone {net cone} {
+proc backward_cone {net cone {registers 0}} {
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || [sequential $inst] || [dict exists $cone [$inst getName]]} continue
+      if {![$iterm isOutputSignal] || [dict exists $cone [$inst getName]]} continue
+      if {[sequential $inst]} {
+        if {$registers && ![[$inst getMaster] isBlock]} {
+          dict set cone [$inst getName] 1
+        }
+        continue
+      }
       dict set cone [$inst getName] 1
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
@@ -439,7 +467,21 @@ foreach inst [$block getInsts] {
 if {[llength $broadcast_registers] < 32} {
   error "[llength $broadcast_registers] r1_mu registers found, at least 32 expected"
 }
-set protected_cells [dict merge $stall_cone $broadcast_cone]
+# The AHB outputs have about 1 ns of setup slack, so recovery would move
+# every cell behind them, registers included, and add about 50 ps to the
+# clock-to-output times that the integration notes give (ahb_hreadyout 349 to
+# 402 ps between releases 1.1 and 1.2). Their cones keep their masters too.
+set ahb_cone {}
+foreach bterm [$block getBTerms] {
+  if {[string match ahb_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    set ahb_cone [backward_cone [$bterm getNet] $ahb_cone 1]
+  }
+}
+if {![dict size $ahb_cone]} {
+  error "no cell drives an AHB output"
+}
+
+set protected_cells [dict merge $stall_cone $broadcast_cone $ahb_cone]
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     dict set protected_cells [$inst getName] 1
@@ -448,17 +490,17 @@ foreach inst [$block getInsts] {
 proc protected {inst} {
   dict exists $::protected_cells [[sta::sta_to_db_inst $inst] getName]
 }
-puts "Protected from recovery: [dict size $stall_cone] cells of the stall cone, [dict size $broadcast_cone] of the delay broadcast, and the spares"
+puts "Protected from recovery: [dict size $stall_cone] cells of the stall cone, [dict size $broadcast_cone] of the delay broadcast, [dict size $ahb_cone] of the AHB outputs, and the spares"
 
 # A path search frees the paths of the one before, so each slack is read at once.
-proc worst_slack {args} {
+proc cone_slack {args} {
   get_property [lindex [find_timing_paths {*}$args -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0] slack
 }
 
 proc cone_slacks {} {
-  set stall [worst_slack -from [get_cells [$::stall_register getName]]]
-  set into [worst_slack -to [lmap name $::broadcast_registers {get_pins $name/D}]]
-  set out [worst_slack -from [lmap name $::broadcast_registers {get_cells $name}]]
+  set stall [cone_slack -from [get_cells [$::stall_register getName]]]
+  set into [cone_slack -to [lmap name $::broadcast_registers {get_pins $name/D}]]
+  set out [cone_slack -from [lmap name $::broadcast_registers {get_cells $name}]]
   list $stall [expr {min($into, $out)}]
 }
 set cones_before [cone_slacks]
@@ -470,7 +512,6 @@ set slew_limit [sta::max_slew_check_limit]
 set_max_transition [expr {$slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
 set recovery_electrical [electrical_violations]
 set setup_low [low_endpoints max $recovery_margin]
-set hold_low [low_endpoints min $margin]
 set frozen {}
 set recovered {}
 set swaps {}
@@ -505,6 +546,17 @@ puts "Recovery: [expr {[dict size $recovered] - $resized}] cells moved to RVT, $
 puts [format "Recovery: %d pins over the lowered slew limit of %.0f ps or another electrical limit before it, %d after" \
   [dict size $recovery_electrical] [expr {$slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0)}] [dict size [electrical_violations]]]
 set_max_transition $slew_limit [current_design]
+
+# HOLD AFTER RECOVERY
+# Moves are undone for setup and slew only. On run 17's block, hold on a few
+# scan-in paths fell by up to 15 ps after a pass although no moved cell was
+# left on the path or its clock branch, so the undo never converged and every
+# pass was undone. Hold is repaired once more instead.
+set hold_after_recovery [misses min $margin]
+if {$hold_after_recovery} {
+  repair_timing -hold -setup_margin 0 -hold_margin $margin
+}
+puts "Recovery: $hold_after_recovery endpoints under the $margin ps hold margin after it, repaired again"
 
 # UNCHANGED DATABASE
 set new_cells 0
@@ -685,7 +737,7 @@ lappend table [format "%-34s %10.1f %10.1f" "delay broadcast, setup at SS (ps)" 
 lappend table [format "%-34s %10d %10d" "slew, capacitance, fanout misses" [dict size $electrical_before] [dict size $electrical_after]]
 lappend table "[expr {$buffers_after - $buffers_before}] hold buffers added at a margin of $margin ps, $markers route violations"
 lappend table "[expr {[dict size $recovered] - $resized}] cells moved to RVT and $resized down-sized at a setup margin of $recovery_margin ps"
-lappend table "[dict size $stall_cone] stall cone and [dict size $broadcast_cone] delay broadcast cells and the spares kept their masters"
+lappend table "[dict size $stall_cone] stall cone, [dict size $broadcast_cone] delay broadcast and [dict size $ahb_cone] AHB output cells and the spares kept their masters"
 lappend table "Leakage is read at the slow corner (SS, 0.63 V, 100 C), SRAMs not included."
 puts [join $table \n]
 set channel [open $reports/eco_summary.rpt w]

@@ -24,5 +24,10 @@ if {[info exists ::env(PICTURE_LAYERS)] && $::env(PICTURE_LAYERS) ne ""} {
   }
 }
 
+# Instances to mark, such as the spare groups
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
+
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 exit
