@@ -66,11 +66,12 @@ ci:
 # The flow is rebuilt to GDS from the sources, then every check runs at every
 # mode and corner. OWN_CHECKS names the make targets of the project's own
 # checks, which run after it whatever its verdict.
-OWN_CHECKS ?= own-fourstate own-slvt own-outline own-pins own-stall own-scan-timing own-scan-shift own-checks-fail
+OWN_CHECKS ?= own-fourstate own-slvt own-outline own-pins own-stall own-scan-timing own-scan-shift own-checks-fail \
+  check-spare-access check-spare-access-fails
 SIGNOFF_OUT := $(BUILD)/signoff/mukdahan_fdr
 
 signoff:
-	$(MAKE) gds check-scan check-spare-access check-spare-access-fails
+	$(MAKE) gds check-scan
 	status=0; \
 	$(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=$$?; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
