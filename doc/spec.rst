@@ -518,9 +518,10 @@ and the other gates. Its cells therefore lie within 3 um of each other.
 Count and area
 ^^^^^^^^^^^^^^
 
-The spares take between 1.5% and 3% of the other cells' area. At 2.5%, about
-130 um2, that is about 85 groups, which is also about what the spread below
-needs. Every size figure counts the spares apart from the logic: the flow's
+The spares take between 1.5% and 3% of the other cells' area, about 80 to
+160 um2, or 51 to 101 groups. The spread below needs about 90, and release
+1.3 has 90 groups of 1,260 cells and 140.4 um2, 2.67% of the other cells'
+area at insertion. Every size figure counts the spares apart from the logic: the flow's
 stage summaries print them on a line of their own, and the cell counts, cell
 area and utilization in the run records and the README leave them out.
 
@@ -541,7 +542,7 @@ places groups by a greedy cover of the registers where they stand:
 
 Groups go only where both rows are free of taps and macro halos, with at
 least 1.08 um between two groups in a row. The 2 um between 13 and 15 um covers the later moves of
-the registers. In release 1.2's placement they moved by a median of 0.11 um
+the registers. In the rebuild of release 1.2 (run 16) they moved by a median of 0.11 um
 from global placement to global route, 0.65 um at the 99th percentile and
 6.2 um at most.
 

@@ -76,7 +76,9 @@ global_route -end_incremental
 # ROUTE
 set drc [file rootname $::env(CHECK_DB)]_spare_access_drc.rpt
 file delete -force $drc
-detailed_route -output_drc $drc -verbose 0
+# A pin the router cannot reach leaves violations that no iteration clears,
+# so the route stops after a fixed count.
+detailed_route -output_drc $drc -droute_end_iter 12 -verbose 1
 set markers 0
 if {[file exists $drc]} {
   set channel [open $drc]
