@@ -196,3 +196,36 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 38,590
      - 5,401
      - run14
+   * - run 16
+     - release 1.2 rebuilt (0f161c6), 8 threads
+     - final database, no sign-off; the ahb_hreadyout trace
+     - 26.1
+     - 0
+     - +30.7 (SS), +9.0 (FF)
+     - 0
+     - 0 router markers
+     - 38,571
+     - 5,399
+     - run16
+   * - run 17
+     - spares, 84ea404 and later edits, 4 threads
+     - sign-off 28 passed, record failed without --record; recovery all undone
+     - 48.5
+     - 0
+     - +27.8 (SS), +4.8 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,615 and 1,260 spares
+     - 5,419 and 140 spares
+     - run16
+   * - run 18 (release 1.3)
+     - flow bb34caf, own checks 44c98cd, clean clone
+     - sign-off PASS with the lock compared, own checks pass (own-checks-fail after its case fix), views built; logic power 21.40 mW against 21.20 mW
+     - 28.8
+     - 0
+     - +32.0 (SS), +9.4 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,646 and 1,260 spares
+     - 5,413 and 140 spares
+     - run16

@@ -170,3 +170,83 @@ that drive them, ``make power-breakdown``).
   and with nets added it passed every pin, even one under a second cell laid
   on top, since the analysis works per master. It now routes a trial change
   instead, which on run 17 routed 1,080 new nets with 0 violations.
+
+Run 18: release 1.3
+-------------------
+
+Run 18 is ``make signoff`` from a clean clone with an empty build folder
+and an empty home folder, 8 threads, in a checkout where the lock is
+compared. It started at bb34caf. Before its own checks began, the checkout
+was moved forward to 44c98cd, which changed only the spare access check's
+iteration limit, the spare count in the specification and this record, so
+every flow stage and sign-off ran on the inputs of both commits. Its global
+placement database is byte for byte run 16's, so the spares stand on
+release 1.2's placement.
+
+Sign-off gave::
+
+    SIGNOFF PASS mukdahan_fdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO kept its recovery and the cones::
+
+                                           before      after
+    slow setup (ps)                          44.7       28.8
+    fast hold (ps)                          -11.1        8.7
+    cell leakage at SS (uW)                260.47     118.22
+    stall register, setup at SS (ps)        145.3      132.2
+    delay broadcast, setup at SS (ps)       189.6      136.7
+    6836 cells moved to RVT and 523 down-sized at a setup margin of 30 ps
+    502 stall cone, 1014 delay broadcast and 227 AHB output cells and the spares kept their masters
+
+The floorplan check on the final database held the spares::
+
+    PASS: 90 spare groups, each of the 14 cells of SPARE_GROUP (0 not: )
+    PASS: spares take 140.4 um2, 2.59% of the 5412.8 um2 of other cells, within 1.5% to 3.0%
+    PASS: every one of 4880 registers lies within 15 um of a complete spare group (worst 13.28 um, u_xbus.west_data\[111\]$_DFF_P_)
+    PASS: the 1260 spares of 4_spares.odb keep their masters, places and orientations (0 not: )
+
+Every own check passed but own-checks-fail. Its SLVT case swaps every cell
+with an SLVT twin on a copy of the database, and stopped on a dont_touch
+spare (ODB-0368) before the copy was made, so the case counted as a
+failure. The case now leaves dont_touch cells alone (9a77bbd), and
+own-checks-fail was run again on the same build::
+
+    case slvt_swapped: own-slvt rejected it as it should (own-slvt: FAIL, SLVT 96.8% of 36509 cells (limit 35%), ...)
+    case stall_target: own-stall rejected it as it should (... 132.224182 ps of setup slack at SS, below the 1000 ps target)
+    own-checks-fail: PASS, every own check rejected its damaged input
+
+The logic power is 21.40 mW against release 1.3's target of 21.20 mW
+(runs/power_run18.rst). The spares take 0.381 mW, most of it in the clock
+branches that balance the spare flops to the mean arrival, and the
+protected cones at most 0.0054 mW. This is one attempt; the target stays
+open in signoff/pending. ``ahb_hreadyout``'s clock-to-output in the model
+check is 346.8 ps (rise) at 1.44 fF, against 405.1 ps in run 15.
+
+The trial change of check-spare-access on run 18's routed database::
+
+    check-spare-access: PASS, 1080 trial nets through 90 groups routed with 0 violations; every one of 3690 spare pins is routed, on a tie net or a trial net
+
+SPARE_FAILS_TEXT
+
+Rebuild
+^^^^^^^
+
+The routed database of release 1.3 is the start of the coming metal-only
+ECO, so it was built a second time: a clean clone of bb34caf, whose flow
+inputs are run 18's, with an empty build folder and an empty home folder,
+``make gds THREADS=8``, run beside run 18's sign-off at a lower priority.
+The two final DEFs are the same, byte for byte::
+
+    $ cmp release/final.def rebuild/final.def && echo same
+    same
+    $ sha256sum release/final.def rebuild/final.def
+    8fe180fc4723f8a3...  release/final.def
+    8fe180fc4723f8a3...  rebuild/final.def
+
+The synthesized netlist, the placement and spare databases and the final
+netlist are the same as well. The two GDS files differ only in their date
+stamps: of 5,240,101 records, the library's BGNLIB record and 144 BGNSTR
+records differ, all of them modification dates that the stream writer
+takes from the clock, and no other record. So ``make`` rebuilds release
+1.3's routed database exactly at 8 threads; another thread count was not
+tried.
