@@ -12,14 +12,17 @@ Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
 straps. The behaviour at the ports is specified in the interface notes, and we
 repeat here only what bears on integration.
 
-Every measured figure below comes from run 15 and its sign-off output,
-unless the text says otherwise. Run 15 is release 1.2, built from commit
-a40aacc by one ``make signoff`` from a clean clone with empty build and home
-folders and the lock compared, and it gave SIGNOFF PASS (section Sign-off).
-The port-register figures are sign-off's own. The insertion delay, scan
+Every measured figure below comes from run 18 and its sign-off output,
+unless the text says otherwise. Run 18 is release 1.3, built from commit
+44c98cd by one ``make signoff`` in a clone of its own, which ran sign-off
+with ``--record`` and gave SIGNOFF PASS (section Sign-off).
+Release 1.3 has the RTL, constraints, outline and clocks of release 1.2
+(run 15). It adds the spare cells (section Spare cells), and its post-route
+ECO keeps more cones out of the leakage recovery (section Sign-off). The
+port-register figures are sign-off's own. The insertion delay, scan
 enable, pin, grid and chain figures were written by
-``make integration-figures`` into ``build/mukdahan_fdr/integration/`` in run
-15's build folder.
+``make integration-figures`` into ``build/mukdahan_fdr/integration/`` in
+run 18's build folder.
 
 Clocks
 ======
@@ -28,7 +31,7 @@ The block has two clocks, both entering on the south edge. They are
 asynchronous to each other. Every crossing inside the block passes a
 synchronizer or the four-phase handshake, so the chip need not relate them.
 
-.. list-table:: Clocks, insertion delay of run 15
+.. list-table:: Clocks, insertion delay of run 18
    :header-rows: 1
    :widths: 10 22 12 10 22 24
 
@@ -42,20 +45,22 @@ synchronizer or the four-phase handshake, so the chip need not relate them.
      - south, M5, x = 42.2 um
      - 888 ps (1.125 GHz)
      - 10 ns
-     - 235.7 / 170.6 / 134.5 ps
-     - 215.1 to 256.0 ps, 4,723 registers
+     - 238.0 / 172.4 / 136.0 ps
+     - 218.0 to 260.5 ps, 4,813 registers (90 spare flops among them)
    * - ``hclk``
      - south, M5, x = 72.9 um
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 77.9 / 56.9 / 45.1 ps
-     - 76.9 to 78.8 ps, 157 registers
+     - 78.6 / 57.4 / 45.5 ps
+     - 77.3 to 80.3 ps, 157 registers
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
 modes. The clock gates of the ``clk`` tree are cloned down to its leaves, and
 each SRAM's clock gate hangs one level above the register leaves. The SRAM
-clock pins therefore sit ahead of the mean register arrival, at 211.2 to
-225.2 ps at SS and 116.5 to 129.7 ps at FF.
+clock pins therefore sit ahead of the mean register arrival, at 213.2 to
+232.2 ps at SS and 118.1 to 133.6 ps at FF. The spare flops hang on ``clk``
+and the tree balances them with the registers around them, so they are
+counted in the mean.
 
 Port budgets and the mean arrival
 ---------------------------------
@@ -70,7 +75,7 @@ clock pin nearest that mean, so the budget moves with the tree at each corner.
 For the chip this means that a budget starts when the edge reaches the
 block's registers, which is the edge at the ``clk`` pin plus the mean
 insertion delay above. An input with a budget of 320 ps may therefore arrive
-up to 320 ps after that point, which at SS is about 236 + 320 = 556 ps after
+up to 320 ps after that point, which at SS is about 238 + 320 = 558 ps after
 the edge at the ``clk`` pin. A chip clock tree that balances the block
 should give its ``clk`` and ``hclk`` pins the mean insertion delay as their
 sink latency.
@@ -85,7 +90,7 @@ that sign-off reported at each corner in the functional mode. In that mode the
 last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
 827 port registers there and 834 in shift.
 
-.. list-table:: Port registers, run 15 (negative is earlier than the mean)
+.. list-table:: Port registers, run 18 (negative is earlier than the mean)
    :header-rows: 1
    :widths: 10 14 40 36
 
@@ -95,13 +100,13 @@ last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
      - Bound at sign-off
    * - ``clk``
      - 827
-     - +20.3 / +16.5 / +14.3 ps, the register of ``fe_data[68]``
-       (``g_ring[2].u_ring.word_data[4]``) at every corner
+     - +22.5 / +17.5 / +15.0 ps, the register of ``fe_data[95]``
+       (``g_ring[2].u_ring.word_data[31]``) at SS and TT and that of
+       ``te_smp_data[17]`` at FF
      - 44.4 ps (5% of 888 ps)
    * - ``hclk``
      - 153
-     - -1.0 / -1.0 / -1.2 ps, ``command_index[6]`` at SS and TT and
-       ``command_data[16]`` at FF
+     - +1.7 / +1.5 / +1.5 ps, ``fabric_drift[31]`` at every corner
      - 125 ps (5% of 2.5 ns)
 
 Resets
@@ -175,7 +180,7 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, clocks included, and
 every output as loading 10 fF, in both modes. These are the specification's
 targets. A weaker driver or a larger load must be timed at chip level with the
 block's views. Every port that switches meets a buffer before any logic
-(sign-off, run 15).
+(sign-off, run 18).
 
 The functional budgets below are the specification's targets, except where
 the last column names one that the project added. In scan shift every port
@@ -307,9 +312,9 @@ pins on the two top strap layers, as 13 vertical M9 straps of each net over
 the full core height and as horizontal M8 straps over the full core width
 (9 of ``VDD`` and 10 of ``VSS``). The IR analysis below feeds the block at
 the M9 straps, so the chip grid should connect there. The grid below them is
-as follows, read from the run 15 database.
+as follows, read from the run 18 database.
 
-.. list-table:: Power grid of run 15
+.. list-table:: Power grid of run 18
    :header-rows: 1
    :widths: 12 14 14 18 42
 
@@ -323,6 +328,12 @@ as follows, read from the run 15 database.
      - 0.018 um
      - 0.54 um
      - rails along the cell rows
+   * - M3
+     - horizontal
+     - 0.034 um
+     - 0.54 um
+     - via landings on the rail tracks, in the via stacks from the M2
+       rails to the M5 straps
    * - M5
      - vertical
      - 0.12 um
@@ -356,7 +367,7 @@ The static IR drop limit is 3% per rail, and it covers the whole path from
 the chip's supply to every cell. A drop in the chip grid up to the block's
 pins adds to the block's own drop, so the block takes only part of the 3%.
 
-.. list-table:: Static IR drop of run 15, fed at the M9 pins, 0.7 V
+.. list-table:: Static IR drop of run 18, fed at the M9 pins, 0.7 V
    :header-rows: 1
    :widths: 12 18 16 28 26
 
@@ -367,17 +378,18 @@ pins adds to the block's own drop, so the block takes only part of the 3%.
      - Left for the chip grid
    * - ``VDD``
      - 1.31%
-     - 9.19 mV
+     - 9.20 mV
      - ring 0's SRAM (``g_ring[0].u_ring.g_one_macro.u_ram``) at
        (20.26, 83.76) um
      - 1.69% (11.8 mV)
    * - ``VSS``
-     - 1.06%
-     - 7.43 mV
-     - ring 0's SRAM at (20.26, 83.38) um
-     - 1.94% (13.6 mV)
+     - 1.12%
+     - 7.87 mV
+     - a clock gate of the reader
+       (``u_reader.g_address[1].u_ring_gate.u_icg``) at (36.67, 90.72) um
+     - 1.88% (13.1 mV)
 
-The drop was found with the 73.3 mW of the testbench's sustained workload run
+The drop was found with the 73.8 mW of the testbench's sustained workload run
 at TT, with ideal supplies at the M9 straps. Of that power, 52.4 mW is in the
 eight SRAMs, which is what their typical-only Liberty gives for the workload
 plus the specification's estimates of 3 mW for each ring SRAM and 1.5 mW for
@@ -392,7 +404,7 @@ to 6 shift on ``clk`` and chain 7 on ``hclk``, both at 100 MHz, so both clocks
 must run in shift. No chain crosses a clock domain, so none has a lockup
 latch, and no chain ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains of run 15 (4,880 flops)
+.. list-table:: Scan chains of run 18 (4,880 flops)
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -436,9 +448,11 @@ latch, and no chain ends on a synchronizer's first stage.
 The SDFH flop has only a QN output, so every link of a chain inverts, and a
 chain with an odd number of flops shifts its pattern out inverted. Scan
 patterns must allow for this. After the clock tree is built, the flops of each
-chain are reordered so that those on one clock leaf follow each other. Every
-chain keeps the members and the first and last flops that it had in release
-1.1, but the order between them differs, and patterns must be made again.
+chain are reordered so that those on one clock leaf follow each other. In
+run 18 every chain has the members and the first and last flops that it had
+in run 16, the rebuild of release 1.2, but the order between them differs,
+and patterns must be made again for release 1.3. The 90 spare flops are on
+no chain.
 ``make integration-figures`` lists each chain in order in
 ``chain_members.txt``. A full load takes 675 shift cycles, 6.75 us at
 100 MHz.
@@ -461,7 +475,7 @@ count from the input delay's edge at the pin, so they include the driving
 cell, and the latest pin is the one with the longest delay, whatever its
 slack.
 
-.. list-table:: scan_en in shift at 100 MHz, run 15
+.. list-table:: scan_en in shift at 100 MHz, run 18
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -471,45 +485,45 @@ slack.
      - FF
    * - delay from the pin to the latest SE pin, a clock gate clone
        (``g_lane[1].u_lane.g_stage_gate[7].u_gate.u_icg_clone1``)
-     - 577 ps
-     - 401 ps
-     - 310 ps
+     - 582.0 ps
+     - 405.3 ps
+     - 315.1 ps
    * - delay from the pin to the latest ``scan_out``
-     - 271 ps
-     - 189 ps
-     - 145 ps
+     - 266.5 ps
+     - 184.4 ps
+     - 141.0 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``clk``
-     - 6,262 ps
-     - 6,477 ps
-     - 6,593 ps
+     - 6,254 ps
+     - 6,470 ps
+     - 6,586 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``hclk``
-     - 6,502 ps
-     - 6,654 ps
-     - 6,732 ps
+     - 6,496 ps
+     - 6,649 ps
+     - 6,727 ps
    * - hold slack at SE pins with a minimum of 0, ``clk``
-     - 93.5 ps
-     - 63.0 ps
-     - 43.9 ps
+     - 93.0 ps
+     - 62.7 ps
+     - 42.1 ps
    * - hold slack at SE pins with a minimum of 0, ``hclk``
-     - 218.7 ps
-     - 153.8 ps
-     - 115.3 ps
+     - 211.9 ps
+     - 148.7 ps
+     - 113.4 ps
    * - setup slack at ``scan_out``, both clocks
-     - 3,700 ps
-     - 3,785 ps
-     - 3,828 ps
+     - 3,703 ps
+     - 3,786 ps
+     - 3,832 ps
    * - hold slack at ``scan_out``, both clocks
-     - 215.4 ps
-     - 150.7 ps
-     - 112.6 ps
+     - 210.2 ps
+     - 145.5 ps
+     - 110.0 ps
 
 In that session every path from ``scan_en`` met setup and hold at all three
 corners, so it can switch between shift and capture with the clocks running
 at 100 MHz, provided it changes no sooner than the mean clock arrival and no
 later than 3 ns after it. Capture at the functional period has not been
 timed. The project's own check of shift timing, also with ``scan_en`` free,
-gave hold slacks of +32.6, +20.0 and +10.3 ps at the SI pins at SS, TT and FF
-in run 15.
+gave hold slacks of +32.0, +18.6 and +9.5 ps at the SI pins at SS, TT and FF
+in run 18, with the 90 spare flops left out, since they are on no chain.
 
 SRAM macros
 ===========
@@ -523,19 +537,24 @@ SRAM macros
      - Count
      - Size
      - Clock pins
-     - Power of each, run 11 workload at TT
+     - Power of each, run 18 workload at TT
    * - ring
      - ``fakeregfile_128x64``
      - 4
      - 8.36 x 33.6 um
      - ``rclk``, ``wclk``
-     - 5.44 mW (Liberty) and 3 mW (estimate)
+     - 5.44 mW (Liberty) plus 3 mW (estimate), 8.44 mW
    * - tables
      - ``fakeram7_256x32``
      - 4
      - 8.36 x 42.0 um
      - ``clk``
-     - 3.16 mW (Liberty) and 1.5 mW (estimate)
+     - 3.16 mW (Liberty) plus 1.5 mW (estimate), 4.66 mW
+
+The Liberty figure is what the typical view gives each instance for the
+activity of the workload run, and it varies by less than 0.01 mW between
+instances. Sign-off adds the specification's estimates to it, so the eight
+SRAMs take 34.4 mW from Liberty and 18 mW of estimates, 52.4 mW in all.
 
 The kit gives these macros an abstract and one typical Liberty view (0.7 V,
 25 C) and no layout. The block's GDS therefore holds them as empty cells, and
@@ -544,6 +563,46 @@ does. The same typical view is used at every corner with a 10% derate instead
 of the 5% of the standard cells.
 Every figure that rests on the macros is an estimate: the timing of paths
 into and out of them, their power, and the IR drop.
+
+Spare cells
+===========
+
+The block carries spare cells, so that a functional fix found after the
+masks are made needs only new metal masks. They are placed in 90 groups
+after global placement, so that every register lies within 15 um of a
+complete group. The specification, section Spares, lists the cells of a
+group and how a fix uses them.
+
+- Run 18 has 1,260 spare cells of 140.4 um2, 2.59% of the other cells' area
+  and 1.0% of the core. The flow's stage summaries count them on a line of
+  their own, and the cell counts, cell area and utilization in the run
+  records leave them out.
+- Every spare is FIRM. The gates, the ties and the tie nets are dont_touch as
+  well, so no repair, legalization, clock tree or ECO step changes them. The
+  spare flops are left without dont_touch, because the clock tree builder stops
+  on a dont_touch sink. The post-route ECO skips every spare by name.
+- Every spare input is tied to a tie cell of its own group, and the outputs
+  are open.
+- The 90 spare flops hang on ``clk``, and the clock tree balances them with
+  the registers around them. Their D, SI and SE are tied low, so they
+  capture a constant and are on no scan chain. Test pattern generation must
+  treat them as non-scan flops.
+- In the workload run of run 18 at TT the spares take 0.38 mW, nearly all of
+  it in the spare flops' clock pins and the clock tree cells that drive them.
+
+A metal-only change may alter the signal wires on M1 to M7 and the vias V1
+to V6. It may not move, add or remove a cell (fill and decap included), and
+it may not touch the base layers, the M1 and M2 rails, or the grid's straps
+and their vias. The clock routing changes only by the wire to a spare
+flop's clock pin, where a fix moves it to a leaf of ``hclk`` or of a gated
+branch, and that leaf's registers must then be timed again. The block's
+outline and its M8 and M9 supply pins therefore stay as they are.
+
+The project's spare access check makes a trial metal-only change on a
+scratch copy of the routed block, in which each spare's output drives a tied
+input of the next spare in its group, and routes it. On run 18 it routed
+1,080 trial nets through the 90 groups with 0 violations, and every one of
+the 3,690 spare pins was routed, on a tie net or a trial net.
 
 LANES
 =====
@@ -555,8 +614,8 @@ for that build. LANES sets the width of the sample and bin buses
 (32 x LANES bits) and the throughput (one block every 256 / LANES cycles), and
 the ID register reports it in bits [7:0]. At LANES = 2 the RTL is linted and
 all twelve runs of the testbench pass outside sign-off
-(``make bench-lanes2``), but the block has not been implemented, so it would
-need a run of its own.
+(``make bench-lanes2``, as recorded with run 11, and not run in run 18),
+but the block has not been implemented, so it would need a run of its own.
 
 Throughput and the sustained input bound
 ========================================
@@ -602,7 +661,7 @@ Views
 
 ``make views`` builds the hand-off views from the routed database into
 ``build/mukdahan_fdr/views/`` and reads each one back with the tool that
-consumes it. The views of release 1.2 are built from run 15's routed
+consumes it. The views of release 1.3 are built from run 18's routed
 database by ``make views`` on the same build, and every view was read back
 without error.
 
@@ -655,16 +714,16 @@ because the port's own wire and pin are already in the extracted block, and
 a pin capacitance would add them to that load a second time. The first index
 of the tables is 1.44 fF, so a load below it is extrapolated by the reader.
 
-The model check of run 15 times the SS model and the routed block alike,
+The model check of run 18 times the SS model and the routed block alike,
 without port delays, loads, driving cells, derates or uncertainty. It judged
 20 of its 24 figures, and every one is within 0.1 ps of the block, against the
 check's tolerance of 2 ps. The other four are the outputs at 0 fF, below the
-tables, where the model reads ``ahb_hreadyout`` 1.3 ps early (rise) and
+tables, where the model reads ``ahb_hreadyout`` 1.0 ps early (rise) and
 ``xbo_valid`` 0.7 ps early (rise). Setup and hold are the checks that the
 model puts on an input against the clock at the block's pin, and the
 clock-to-output delays count from the clock pin.
 
-.. list-table:: Model check of run 15 at SS, block against model
+.. list-table:: Model check of run 18 at SS, block against model
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -674,48 +733,64 @@ clock-to-output delays count from the clock pin.
      - Fall
    * - ``ahb_hreadyout``
      - clock to output at 1.44 fF
-     - 405.1 / 405.2 ps
-     - 401.8 / 401.9 ps
+     - 346.8 / 346.8 ps
+     - 345.1 / 345.1 ps
    * - ``ahb_hreadyout``
      - clock to output at 10 fF
-     - 433.8 / 433.8 ps
-     - 425.0 / 425.0 ps
+     - 369.6 / 369.6 ps
+     - 363.7 / 363.7 ps
    * - ``ahb_hreadyout``
      - clock to output at 20 fF
-     - 466.0 / 466.0 ps
-     - 449.4 / 449.5 ps
+     - 395.1 / 395.2 ps
+     - 383.2 / 383.3 ps
    * - ``xbo_valid``
      - clock to output at 10 fF
-     - 491.3 / 491.3 ps
-     - 491.2 / 491.2 ps
+     - 489.5 / 489.5 ps
+     - 489.3 / 489.3 ps
    * - ``fe_valid``
      - setup
-     - -15.5 / -15.5 ps
-     - -34.5 / -34.5 ps
+     - -22.3 / -22.3 ps
+     - -40.9 / -40.9 ps
    * - ``fe_valid``
      - hold
-     - 83.8 / 83.8 ps
-     - 89.6 / 89.6 ps
+     - 86.6 / 86.6 ps
+     - 92.6 / 92.6 ps
    * - ``ahb_hsel``
      - setup
-     - 182.6 / 182.6 ps
-     - 153.1 / 153.1 ps
+     - 182.2 / 182.2 ps
+     - 147.7 / 147.7 ps
    * - ``ahb_hsel``
      - hold
-     - -61.1 / -61.1 ps
-     - -20.9 / -20.9 ps
+     - -65.0 / -65.0 ps
+     - -24.4 / -24.4 ps
+
+``ahb_hreadyout`` leaves the block 346.8 ps after the ``hclk`` edge at the
+pin (rise, SS, 1.44 fF, run 18). Release 1.2 had given 405.1 ps (run 15) and
+release 1.1 347.4 ps (run 11). The rise came from the post-route leakage
+recovery of release 1.2, which judges setup slack alone and therefore moved
+the launching registers and buffers behind the AHB outputs from LVT to RVT.
+The rebuilds of releases 1.1 and 1.2 in run 16, timed the same way, gave
+349.0 and 402.1 ps. Release 1.3 keeps those cones out of the recovery, so
+the figure is back to about that of release 1.1.
 
 Sign-off
 --------
 
-Run 15 gave SIGNOFF PASS, with 28 checks passed, the lock among them, and
+Run 18 gave SIGNOFF PASS, with 28 checks passed, the lock among them, and
 frozen, antenna, rebuilt, levels, faults and record not applicable. Antennas
-were not checked, because the kit has no antenna rules. Every own check of the
-project passed in the same run. ``signoff run --release`` on the same build
-also gave SIGNOFF PASS, with 29 checks passed, the record among them. The
-worst slacks of both modes are below.
+were not checked, because the kit has no antenna rules. With ``--record``
+the record check writes the run's figures and compares none.
 
-.. list-table:: Worst slack of run 15 at sign-off
+The project's own checks of four-state outputs, SLVT share, outline, pins,
+stall timing, scan timing, scan shift and spare access passed in the same
+run. The check that each own check rejects a damaged input failed in one
+case, because the damaged SLVT input could not be made while the spares are
+dont_touch. With the case changed to leave the spares alone, it passed on
+the same build. ``signoff run --release`` has not been run on run 18,
+because one target of release 1.3, the logic power, is open. The worst
+slacks of both modes are below.
+
+.. list-table:: Worst slack of run 18 at sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -724,28 +799,33 @@ worst slacks of both modes are below.
      - TT
      - FF
    * - setup, functional
-     - 29.1 ps
-     - 148.2 ps
-     - 206.5 ps
+     - 28.8 ps
+     - 156.9 ps
+     - 214.6 ps
    * - hold, functional
-     - 32.6 ps
-     - 19.8 ps
-     - 9.1 ps
+     - 32.0 ps
+     - 18.6 ps
+     - 9.4 ps
    * - setup, shift
-     - 569.5 ps
-     - 660.3 ps
-     - 711.4 ps
+     - 566.4 ps
+     - 658.1 ps
+     - 709.6 ps
    * - hold, shift
-     - 32.6 ps
-     - 19.8 ps
-     - 9.1 ps
+     - 32.0 ps
+     - 18.6 ps
+     - 9.4 ps
 
 Every input meets hold with the minimum delay of 0 given in section Ports
-and budgets. The worst hold path at TT is a port path, from
-``ahb_hwdata[9]`` to ``command_data[9]``, while at SS (a scan link) and at FF
-it lies inside the block. The worst slew is 277 ps at SS, against the limit of
+and budgets. The worst hold path at FF is a port path, from ``fe_data[21]``
+to ``g_ring[0].u_ring.word_data[21]``, while at SS and TT it is a scan link
+inside the block. The worst slew is 269 ps at SS, against the limit of
 320 ps.
 
-After routing, the ECO repairs hold to a margin of 8 ps and then moves cells
-to RVT, and one size down, wherever setup at SS keeps 30 ps. The functional
-setup at SS and the hold at FF therefore lie close to those two margins.
+After routing, the ECO repairs hold to a margin of 8 ps, moves cells to
+RVT, and one size down, wherever setup at SS keeps 30 ps, and then repairs
+hold once more. The functional setup at SS and the hold at FF therefore lie
+close to those two margins. The cones of the stall register, the delay
+broadcast and the AHB outputs keep their masters, as do the spares. In
+run 18 the ECO moved 6,836 cells to RVT and down-sized 523, and it kept 502
+cells of the stall cone, 1,014 of the delay broadcast and 227 of the AHB
+outputs.
