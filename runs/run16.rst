@@ -226,7 +226,14 @@ The trial change of check-spare-access on run 18's routed database::
 
     check-spare-access: PASS, 1080 trial nets through 90 groups routed with 0 violations; every one of 3690 spare pins is routed, on a tie net or a trial net
 
-SPARE_FAILS_TEXT
+Its failing case puts group 0 under M1 to M3 obstructions, and the check
+rejected it after the route's 12 iterations::
+
+    check-spare-access: FAIL, 0 of 1260 trial and tie nets unrouted, 78 route violations ()
+    tests/cases/spare_access_blocked.tcl: rejected as it should be
+
+``make signoff`` therefore ended with exit status 1 for own-checks-fail
+alone.
 
 Rebuild
 ^^^^^^^

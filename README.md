@@ -12,7 +12,7 @@ Release 1.1 is run 11, built from commit fb94e19, and it stays buildable from th
 
 Release 1.2 is run 15, built from commit a40aacc. It has the same RTL and constraints as release 1.1, with a rebuilt clock tree, scan order and hold repair (runs/run12.rst), clock routing rules that the post-route ECO now keeps, and leakage and area recovery in that ECO (runs/run14.rst). Run 15 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view, and `make integration-figures` and `make power-breakdown` ran. `signoff run signoff/mukdahan_fdr.toml --release` on the same build gave SIGNOFF PASS (29 checks passed). runs/signoff.csv holds the figures that sign-off recorded in run 15.
 
-Release 1.3 is run 18, with the same RTL, constraints, outline and clock as release 1.2. It adds 90 groups of spare cells for metal-only changes (specification, section Spares), keeps the stall register's fan-out, the delay broadcast and the cones behind the AHB outputs out of the post-route leakage recovery, and repairs hold once more after that recovery (runs/run16.rst). Run 18 is one `make signoff` from a clean clone with an empty build folder and an empty home folder, 8 threads, in a checkout where the lock is compared. It started at commit bb34caf; before its own checks began, the checkout was moved forward to 44c98cd, which changed only the spare access check, so every stage of the flow ran on the inputs of both commits. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable), and its --record renewed runs/signoff.csv. Every own check passed but own-checks-fail, whose SLVT case could not make its damaged copy, because it tried to swap a dont_touch spare; with the case fixed (9a77bbd), own-checks-fail passed on the same build. On the same build, `make views` built and read back every view, and `make integration-figures` and `make power-breakdown` ran. One target of release 1.3 is open, the logic power (21.40 against 21.20 mW), so `signoff run --release` was not run. A second build of the same commit to GDS, in another empty folder at 8 threads, wrote the same final DEF (runs/run16.rst, section Rebuild).
+Release 1.3 is run 18, with the same RTL, constraints, outline and clock as release 1.2. It adds 90 groups of spare cells for metal-only changes (specification, section Spares), keeps the stall register's fan-out, the delay broadcast and the cones behind the AHB outputs out of the post-route leakage recovery, and repairs hold once more after that recovery (runs/run16.rst). Run 18 is one `make signoff` from a clean clone with an empty build folder and an empty home folder, 8 threads, in a checkout where the lock is compared. It started at commit bb34caf; before its own checks began, the checkout was moved forward to 44c98cd, which changed only the spare access check, so every stage of the flow ran on the inputs of both commits. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable), and its --record renewed runs/signoff.csv. Every own check passed but own-checks-fail, whose SLVT case could not make its damaged copy, because it tried to swap a dont_touch spare, so `make signoff` ended with status 1; with the case fixed (9a77bbd), own-checks-fail passed on the same build. On the same build, `make views` built and read back every view, and `make integration-figures` and `make power-breakdown` ran. One target of release 1.3 is open, the logic power (21.40 against 21.20 mW), so `signoff run --release` was not run. A second build of the same commit to GDS, in another empty folder at 8 threads, wrote the same final DEF (runs/run16.rst, section Rebuild).
 
 Run 13 (commit b460959) was cut as release 1.2 first. It passed sign-off with the lock compared, and `signoff run --release` on its build gave SIGNOFF PASS (29 checks passed), but its ECO still took the clock routing rules off and recovered no leakage. Run 14 (commit 81f52c9) added both and passed sign-off and `--release` (29 checks passed) too, but its recovery had used the data slew margin down to 308 ps against 320 ps at SS, so run 15 repeats it with the flow's slew margin kept. Run 12 (commit 2d8faea) ended FF hold at +4.6 ps, under release 1.2's own +5 ps.
 
