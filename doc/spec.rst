@@ -554,9 +554,14 @@ Tie-off and use
   drives more than 16 pins.
 - Outputs are left open, except the ties'.
 - The spare flop's D, SI and SE are tied low, so it captures a constant and
-  stays off the scan chains. Its clock pin hangs on ``clk`` and the clock
-  tree balances it with the registers around it. A tied clock pin would read
-  as an unclocked register in the timer and in sign-off.
+  stays off the scan chains. Its clock pin hangs on ``clk``: a tied clock pin
+  would read as an unclocked register in the timer and in sign-off. The flop
+  is off the clock while the tree is built and balanced, and its clock pin
+  then joins the nearest net of ``clk``'s tree that a tree buffer drives, with
+  no clock gate above it and no SRAM clock gate on it. So the tree adds no
+  buffer for the spares, and no delay buffer pads their arrival, which
+  cost 0.36 mW at TT in the first build of release 1.3 (run 18), where the
+  tree balanced them like any register.
 - The gates, the ties and the tie nets are dont_touch, and every spare is
   FIRM, so that no repair, legalization, clock tree or ECO step changes them.
   The flop is left free of dont_touch, since the clock tree builder stops on
@@ -567,9 +572,12 @@ A metal-only change uses a spare as follows.
 #. Cut the input's wire to its tie cell and connect the input to the new net.
    An unused input stays on its tie.
 #. Connect the output to its loads, and cut any load's old connection.
-#. For a flop on ``hclk`` or behind a clock gate, move its clock pin from
-   ``clk`` to a nearby leaf net of that clock. Its pin and wire then load
-   that leaf, so the leaf's registers are timed again for setup and hold.
+#. A flop used on ``clk`` keeps its clock net, which is already a net of the
+   tree near it, but arrives earlier than a leaf register: time its paths
+   for hold. For a flop on ``hclk``, behind a clock gate or that must arrive
+   with the leaf registers, move its clock pin to a nearby leaf net of that
+   clock. Its pin and wire then load that leaf, so the leaf's registers are
+   timed again for setup and hold.
 #. Route the changed nets on M1 to M7 with their vias, and time the result
    at every corner.
 

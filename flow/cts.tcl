@@ -93,6 +93,21 @@ puts "Clock gate clones: $clones added to $gates gates, at most $cluster registe
 global_connect
 detailed_placement
 
+# SPARE FLOPS OFF THE TREE
+# The spare flops are off the clock while the tree is built and balanced.
+# On it, in run 18, they formed short branches of their own, which the
+# branch balancing padded to the mean arrival: 26 delay buffers and 12 tree
+# buffers more than release 1.2, 0.36 mW at TT for registers that hold
+# nothing. They are hung on the nearest clock net afterwards (below).
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+puts "Spare flops off the clock during the tree build: [llength $spare_flops]"
+
 # CLOCK TREES
 # Only the two clock ports get a tree, so the gates' own nets stay unbuffered.
 # Each SRAM clock pin hangs alone behind its own clock gate, so the SRAMs sit
@@ -288,6 +303,70 @@ dict for {name mean} $root_mean {
 }
 puts "Branch balancing inserted $inserted delay buffers"
 detailed_placement
+
+# SPARE FLOPS ON THE NEAREST CLOCK NET
+# Each spare flop's clock pin joins the nearest net of clk's tree that a tree
+# buffer drives, with no clock gate on its way up and no SRAM clock gate on
+# it: the same connection that a metal-only change would make to clock a
+# spare flop, here made once so that no clock pin floats. Most registers sit
+# behind clock gates, so the nets that feed the gates are taken as well as
+# the ungated leaves (in a first trial, ungated leaves alone were 44 and left
+# a spare flop 78.5 um from the nearest). The distance is to the nearest pin
+# of the net, driver or load.
+set leaves {}
+set front [list [[$block findBTerm clk] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set points {}
+    set usable 1
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend points $x $y
+      }
+      if {![$iterm isInputSignal]} continue
+      if {[[$load getMaster] isBlock] || [lsearch -exact $sram_gates $load] >= 0} {
+        set usable 0
+      } elseif {[string match BUF* [[$load getMaster] getName]]} {
+        set output [[$load findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+    if {$usable && [clock_driver $net] ne ""} {
+      dict set leaves [$net getName] $points
+    }
+  }
+  set front $next
+}
+if {[llength $spare_flops] && ![dict size $leaves]} {
+  error "no clock net of clk for the spare flops"
+}
+set farthest 0
+foreach inst $spare_flops {
+  set clock [$inst findITerm CLK]
+  lassign [$clock getAvgXY] found spare_x spare_y
+  if {!$found} {
+    error "spare flop [$inst getName] has no clock pin shape"
+  }
+  set best ""
+  dict for {name points} $leaves {
+    foreach {x y} $points {
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+  }
+  $clock connect [$block findNet $best]
+  set farthest [expr {max($farthest, $best_distance)}]
+}
+puts [format "Spare flops on the nearest clock net of clk: %d, of %d nets, farthest %.2f um from a pin of its net" \
+  [llength $spare_flops] [dict size $leaves] [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 
 # SCAN ORDER ON THE BUILT TREE
 source [file join [file dirname [info script]] restitch.tcl]

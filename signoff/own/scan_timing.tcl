@@ -68,7 +68,7 @@ set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 load_parasitics
 
 # SCAN FLOPS
-# Spare flops have their clock tied low and stay off the chains.
+# Spare flops are on no chain and are left out.
 set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
 set spare_flops [lsearch -all -inline -glob [lmap flop $flops {get_full_name $flop}] spare_*]
 set flops [lmap flop $flops {expr {[string match spare_* [get_full_name $flop]] ? [continue] : $flop}}]
