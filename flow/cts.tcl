@@ -98,7 +98,7 @@ detailed_placement
 # On it, in run 18, they formed short branches of their own, which the
 # branch balancing padded to the mean arrival: 26 delay buffers and 12 tree
 # buffers more than release 1.2, 0.36 mW at TT for registers that hold
-# nothing. They are hung on the nearest clock net afterwards (below).
+# nothing. They are hung on the nearest leaf afterwards (below).
 set spare_flops {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -304,46 +304,36 @@ dict for {name mean} $root_mean {
 puts "Branch balancing inserted $inserted delay buffers"
 detailed_placement
 
-# SPARE FLOPS ON THE NEAREST CLOCK NET
-# Each spare flop's clock pin joins the nearest net of clk's tree that a tree
-# buffer drives, with no clock gate on its way up and no SRAM clock gate on
-# it: the same connection that a metal-only change would make to clock a
-# spare flop, here made once so that no clock pin floats. Most registers sit
-# behind clock gates, so the nets that feed the gates are taken as well as
-# the ungated leaves (in a first trial, ungated leaves alone were 44 and left
-# a spare flop 78.5 um from the nearest). The distance is to the nearest pin
-# of the net, driver or load.
+# SPARE FLOPS ON THE NEAREST LEAF
+# Each spare flop's clock pin joins the nearest leaf net of clk, gated or
+# not, that already clocks registers, so that the spare arrives with the
+# registers around it. This is the connection that a metal-only change would
+# make to clock a spare flop, here made once so that no clock pin floats.
+# Ungated leaves alone were 44 and left a spare flop 78.5 um from the
+# nearest. Any net of the tree above the gates served in run 20, but put spare
+# flops up to 108 ps ahead of every register at SS, which the block's timing
+# model then gave as its shortest clock tree path. The distance is to the
+# nearest pin of the leaf, driver or load.
+set clock_port_net [[$block findBTerm clk] getNet]
 set leaves {}
-set front [list [[$block findBTerm clk] getNet]]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    set points {}
-    set usable 1
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        lappend points $x $y
-      }
-      if {![$iterm isInputSignal]} continue
-      if {[[$load getMaster] isBlock] || [lsearch -exact $sram_gates $load] >= 0} {
-        set usable 0
-      } elseif {[string match BUF* [[$load getMaster] getName]]} {
-        set output [[$load findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend next $output
-        }
-      }
-    }
-    if {$usable && [clock_driver $net] ne ""} {
-      dict set leaves [$net getName] $points
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  if {[lindex [lindex [clock_path $net] 0] end] ne $clock_port_net} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points $x $y
     }
   }
-  set front $next
+  dict set leaves [$net getName] $points
 }
 if {[llength $spare_flops] && ![dict size $leaves]} {
-  error "no clock net of clk for the spare flops"
+  error "no leaf of clk for the spare flops"
 }
 set farthest 0
 foreach inst $spare_flops {
@@ -365,7 +355,7 @@ foreach inst $spare_flops {
   $clock connect [$block findNet $best]
   set farthest [expr {max($farthest, $best_distance)}]
 }
-puts [format "Spare flops on the nearest clock net of clk: %d, of %d nets, farthest %.2f um from a pin of its net" \
+puts [format "Spare flops on the nearest leaf of clk: %d, of %d leaves, farthest %.2f um from a pin of its leaf" \
   [llength $spare_flops] [dict size $leaves] [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 
 # SCAN ORDER ON THE BUILT TREE
