@@ -557,11 +557,12 @@ Tie-off and use
   stays off the scan chains. Its clock pin hangs on ``clk``: a tied clock pin
   would read as an unclocked register in the timer and in sign-off. The flop
   is off the clock while the tree is built and balanced, and its clock pin
-  then joins the nearest net of ``clk``'s tree that a tree buffer drives, with
-  no clock gate above it and no SRAM clock gate on it. So the tree adds no
-  buffer for the spares, and no delay buffer pads their arrival, which
-  cost 0.36 mW at TT in the first build of release 1.3 (run 18), where the
-  tree balanced them like any register.
+  then joins the nearest leaf of ``clk`` that clocks registers, gated or not,
+  so that it arrives with them. The tree adds no buffer for the spares,
+  which cost 0.36 mW at TT in the first build of release 1.3 (run 18), where
+  the tree balanced them like any register. On a net higher up the tree
+  they arrived up to 108 ps before every register (run 20), and the block's
+  timing model took its shortest clock path from them.
 - The gates, the ties and the tie nets are dont_touch, and every spare is
   FIRM, so that no repair, legalization, clock tree or ECO step changes them.
   The flop is left free of dont_touch, since the clock tree builder stops on
@@ -572,12 +573,11 @@ A metal-only change uses a spare as follows.
 #. Cut the input's wire to its tie cell and connect the input to the new net.
    An unused input stays on its tie.
 #. Connect the output to its loads, and cut any load's old connection.
-#. A flop used on ``clk`` keeps its clock net, which is already a net of the
-   tree near it, but arrives earlier than a leaf register: time its paths
-   for hold. For a flop on ``hclk``, behind a clock gate or that must arrive
-   with the leaf registers, move its clock pin to a nearby leaf net of that
-   clock. Its pin and wire then load that leaf, so the leaf's registers are
-   timed again for setup and hold.
+#. A spare flop is clocked by the leaf nearest to it, which may be behind a
+   clock gate. Where the change needs a free-running clock, ``hclk`` or
+   another gate, move its clock pin to a nearby leaf net of that clock. Its
+   pin and wire then load that leaf, so the leaf's registers are timed again
+   for setup and hold.
 #. Route the changed nets on M1 to M7 with their vias, and time the result
    at every corner.
 

@@ -229,3 +229,36 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 38,646 and 1,260 spares
      - 5,413 and 140 spares
      - run16
+   * - run 19
+     - spare flops off the tree, a0fdc38 and its first version, on run 18's stitched database, 8 threads
+     - global route; estimated logic power 0.33 mW below run 18
+     - 18.5
+     - 0
+     - +2.2 (FF)
+     - 0
+     - not routed
+     - 38,644 and 1,260 spares
+     - 5,418 and 140 spares
+     - run19
+   * - run 20
+     - flow a0fdc38, clean clone
+     - sign-off PASS with the lock compared, own checks pass; spare flops up to 108 ps ahead of the registers
+     - 22.4
+     - 0
+     - +30.2 (SS), +7.7 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,728 and 1,260 spares
+     - 5,418 and 140 spares
+     - run19
+   * - run 21 (release 1.3)
+     - flow 21c8930, clean clone
+     - sign-off PASS with the lock compared, own checks pass, views built; every target of release 1.3 met
+     - 23.9
+     - 0
+     - +30.7 (SS), +8.9 (FF)
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,698 and 1,260 spares
+     - 5,414 and 140 spares
+     - run19

@@ -2,9 +2,9 @@
 
 Mukdahan-FDR is the fractional resampler and timing interpolator of one receive chain of an E-band modem. It stores the front end's samples in a ring of four SRAMs, sends them to the shared transform engine as overlap-save blocks of 256 samples with a hop of 192 (191 or 193 when the timing accumulator slips), and rotates the returning bins by the block's fractional delay before they go to the equalizer. The other polarization's sample bus crosses the block in exactly two register stages. It is one flat ASAP7 block, `mukdahan_fdr`, at 1.125 GHz, with LANES = 4, four 1R1W 128x64 ring SRAMs and four 256x32 quarter-wave tables.
 
-![Routed layout, run 18 (release 1.3)](runs/final.png)
+![Routed layout, run 21 (release 1.3)](runs/final.png)
 
-*The routed block of run 18 (release 1.3), without fill: ring SRAMs (left pair of columns) and table SRAMs (right pair) flush with the north edge, the placed cells, the M7 routing, and the 90 spare groups marked.*
+*The routed block of run 21 (release 1.3), without fill: ring SRAMs (left pair of columns) and table SRAMs (right pair) flush with the north edge, the placed cells, the M7 routing, and the 90 spare groups marked.*
 
 ## Results
 
@@ -12,35 +12,37 @@ Release 1.1 is run 11, built from commit fb94e19, and it stays buildable from th
 
 Release 1.2 is run 15, built from commit a40aacc. It has the same RTL and constraints as release 1.1, with a rebuilt clock tree, scan order and hold repair (runs/run12.rst), clock routing rules that the post-route ECO now keeps, and leakage and area recovery in that ECO (runs/run14.rst). Run 15 is one `make signoff` from a clean clone of that commit with an empty build folder and an empty home folder, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed. On the same build, `make views` built and read back every hand-off view, and `make integration-figures` and `make power-breakdown` ran. `signoff run signoff/mukdahan_fdr.toml --release` on the same build gave SIGNOFF PASS (29 checks passed). runs/signoff.csv holds the figures that sign-off recorded in run 15.
 
-Release 1.3 is run 18, with the same RTL, constraints, outline and clock as release 1.2. It adds 90 groups of spare cells for metal-only changes (specification, section Spares), keeps the stall register's fan-out, the delay broadcast and the cones behind the AHB outputs out of the post-route leakage recovery, and repairs hold once more after that recovery (runs/run16.rst). Run 18 is one `make signoff` from a clean clone with an empty build folder and an empty home folder, 8 threads, in a checkout where the lock is compared. It started at commit bb34caf; before its own checks began, the checkout was moved forward to 44c98cd, which changed only the spare access check, so every stage of the flow ran on the inputs of both commits. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable), and its --record renewed runs/signoff.csv. Every own check passed but own-checks-fail, whose SLVT case could not make its damaged copy, because it tried to swap a dont_touch spare, so `make signoff` ended with status 1; with the case fixed (9a77bbd), own-checks-fail passed on the same build. On the same build, `make views` built and read back every view, and `make integration-figures` and `make power-breakdown` ran. One target of release 1.3 is open, the logic power (21.40 against 21.20 mW), so `signoff run --release` was not run. A second build of the same commit to GDS, in another empty folder at 8 threads, wrote the same final DEF (runs/run16.rst, section Rebuild).
+Release 1.3 is run 21, built from commit 21c8930, with the same RTL, constraints, outline and clock as release 1.2. It adds 90 groups of spare cells for metal-only changes (specification, section Spares), keeps the stall register's fan-out, the delay broadcast and the cones behind the AHB outputs out of the post-route leakage recovery, and repairs hold once more after that recovery (runs/run16.rst). Its clock tree stage takes the spare flops off the clock while the tree is built and balanced, and then hangs each on the nearest leaf that clocks registers (runs/run19.rst). Run 21 is one `make signoff` from a clean clone with an empty build folder and an empty home folder, 8 threads, in a checkout where the lock is compared. It gave **SIGNOFF PASS** (28 checks passed, the lock among them; frozen, antenna, rebuilt, levels, faults and record not applicable), every own check passed, and its --record renewed runs/signoff.csv. On the same build, `make views` built and read back every view, and `make integration-figures` and `make power-breakdown` ran. `signoff run signoff/mukdahan_fdr.toml --release` on the same build gave SIGNOFF PASS (29 checks passed). A second build of the same commit to GDS, in another empty folder at 8 threads, was compared with it (runs/run19.rst, section Rebuild).
+
+Run 18 (commits bb34caf and 44c98cd) was the first build of release 1.3. It passed sign-off with the lock compared, but its logic power was 21.40 mW against the job's 21.20 mW, because the clock tree balanced the spare flops like registers. Run 20 (commit a0fdc38) hung the spare flops on nets higher up the tree; it met every target, but put spare flops up to 108 ps ahead of every register, which the block's timing model took as its shortest clock path. Both stay in the run table.
 
 Run 13 (commit b460959) was cut as release 1.2 first. It passed sign-off with the lock compared, and `signoff run --release` on its build gave SIGNOFF PASS (29 checks passed), but its ECO still took the clock routing rules off and recovered no leakage. Run 14 (commit 81f52c9) added both and passed sign-off and `--release` (29 checks passed) too, but its recovery had used the data slew margin down to 308 ps against 320 ps at SS, so run 15 repeats it with the flow's slew margin kept. Run 12 (commit 2d8faea) ended FF hold at +4.6 ps, under release 1.2's own +5 ps.
 
-| target | specification | release 1.1 (run 11) | release 1.2 (run 15) | release 1.3 (run 18) |
+| target | specification | release 1.1 (run 11) | release 1.2 (run 15) | release 1.3 (run 21) |
 |---|---|---|---| --- |
-| core clock, setup at SS with 5% OCV | 888 ps | +20.0 ps func (TT +156.2, FF +211.6) | +29.1 ps func (TT +148.2, FF +206.5) | +28.8 ps func (TT +180.7, FF +246.4) |
-| fabric clock | 2.5 ns | met (hclk +767.4 ps in the flow's final report) | met (hclk +635.8 ps in the flow's final report) | met (hclk +657.3 ps in the flow's final report) |
-| scan shift | 10 ns | setup +493.4 ps at SS | setup +569.5 ps at SS | setup +566.4 ps at SS |
-| hold, func and shift | met at SS and FF | SS +15.7 ps, TT +12.7 ps, FF +5.6 ps | SS +32.6 ps, TT +19.8 ps, FF +9.1 ps | SS +32.0 ps, TT +18.6 ps, FF +9.4 ps |
+| core clock, setup at SS with 5% OCV | 888 ps | +20.0 ps func (TT +156.2, FF +211.6) | +29.1 ps func (TT +148.2, FF +206.5) | +23.9 ps func (TT +133.7, FF +199.6) |
+| fabric clock | 2.5 ns | met (hclk +767.4 ps in the flow's final report) | met (hclk +635.8 ps in the flow's final report) | met (hclk +652.0 ps in the flow's final report) |
+| scan shift | 10 ns | setup +493.4 ps at SS | setup +569.5 ps at SS | setup +569.1 ps at SS |
+| hold, func and shift | met at SS and FF | SS +15.7 ps, TT +12.7 ps, FF +5.6 ps | SS +32.6 ps, TT +19.8 ps, FF +9.1 ps | SS +30.7 ps, TT +19.0 ps, FF +8.9 ps |
 | slew, capacitance and fanout | Liberty and SDC limits at every corner | no violation; worst slew 276 ps against 320 ps | no violation; worst slew 277 ps against 320 ps | no violation; worst slew 269 ps against 320 ps |
-| clock | built tree, clock-pin slew at most 60 ps | mean insertion 323.6 ps at SS, slew 57.8 ps at TT | mean insertion 235.7 ps at SS, slew 37.4 ps at TT | mean insertion 238 ps at SS, slew 37.5 ps at TT |
-| port registers from the mean arrival | within 44.4 ps | 18.3 ps | 20.3 ps | 22.5 ps |
-| cells | about 48,000 (ceiling 96,000) | 33,145 synthesized; 39,288 placed with 4,305 hold buffers | 33,145 synthesized; 35,193 placed with 594 hold buffers | 33,145 synthesized; 35,249 placed with 610 hold buffers, and 1,260 spare cells apart |
+| clock | built tree, clock-pin slew at most 60 ps | mean insertion 323.6 ps at SS, slew 57.8 ps at TT | mean insertion 235.7 ps at SS, slew 37.4 ps at TT | mean insertion 236 ps at SS, slew 41.4 ps at TT |
+| port registers from the mean arrival | within 44.4 ps | 18.3 ps | 20.3 ps | 17.2 ps |
+| cells | about 48,000 (ceiling 96,000) | 33,145 synthesized; 39,288 placed with 4,305 hold buffers | 33,145 synthesized; 35,193 placed with 594 hold buffers | 33,145 synthesized; 35,301 placed with 702 hold buffers, and 1,260 spare cells apart |
 | LANES | 2 to 4 | 4, the maximum (RTL freeze ef4fe11) | 4 | 4 |
 | reader and rotator throughput | at most 64 cycles a block | 64.00 and 64.00 (bench workload) | 64.00 and 64.00 | 64.00 and 64.00 |
 | bin latency | at most 11 cycles | 9 edges, asserted in every run | 9 edges, asserted in every run | 9 edges, asserted in every run |
 | crossing bus | exactly 2 cycles | 2, asserted every cycle | 2, asserted every cycle | 2, asserted every cycle |
 | die area | at most 14,342 um2 | 14,341 um2 (141.264 x 101.520 um) | 14,341 um2, same outline | 14,341 um2, same outline |
 | outline | 1.4:1, long edges north and south | 1.400; core fixed at 139.104 x 99.360 um (own-outline) | 1.400, same core | 1.400, same core |
-| utilization | 52% at the start | 52.4% at the floorplan, 59.5% routed | 52.4% at the floorplan, 57.4% routed | 52.4% at the floorplan, 57.4% routed without the spares (58.5% with them) |
+| utilization | 52% at the start | 52.4% at the floorplan, 59.5% routed | 52.4% at the floorplan, 57.4% routed | 52.4% at the floorplan, 57.5% routed without the spares (58.5% with them) |
 | SLVT share | at most 35% of cells | 2.3% (own-slvt) | 0.3% | 0.6%, spares included |
-| static IR drop | 3% per rail | VDD 1.34%, VSS 1.09%, at 78.3 mW | VDD 1.31%, VSS 1.06%, at 73.3 mW | VDD 1.31%, VSS 1.12%, at 73.8 mW |
+| static IR drop | 3% per rail | VDD 1.34%, VSS 1.09%, at 78.3 mW | VDD 1.31%, VSS 1.06%, at 73.3 mW | VDD 1.31%, VSS 1.12%, at 73.5 mW |
 | routing layers | signals M1 to M7, power M8 and M9 | held; 0 router violations | held; 0 router violations | held; 0 router violations |
-| DRC and LVS | no class beyond a stock block | DRC 0 (23,333 stock markers not judged), LVS pass | DRC 0 (22,517 stock markers not judged), LVS pass | DRC 0 (22,921 stock markers not judged), LVS pass |
-| stall setup at SS without exceptions | met | te_smp_ready +263.6 ps, eq_ready +225.8 ps, stall register +119.6 ps (own-stall) | te_smp_ready +269.0 ps, eq_ready +206.5 ps, stall register to 524 endpoints +38.6 ps | te_smp_ready +287.4 ps, eq_ready +218.8 ps, stall register to 524 endpoints +132.2 ps, delay broadcast +136.7 ps |
+| DRC and LVS | no class beyond a stock block | DRC 0 (23,333 stock markers not judged), LVS pass | DRC 0 (22,517 stock markers not judged), LVS pass | DRC 0 (22,811 stock markers not judged), LVS pass |
+| stall setup at SS without exceptions | met | te_smp_ready +263.6 ps, eq_ready +225.8 ps, stall register +119.6 ps (own-stall) | te_smp_ready +269.0 ps, eq_ready +206.5 ps, stall register to 524 endpoints +38.6 ps | te_smp_ready +271.0 ps, eq_ready +195.3 ps, stall register to 524 endpoints +152.9 ps, delay broadcast +136.4 ps |
 | random stalls and drift, bit-exact | no lost or repeated bin | pass on the RTL and on the synthesized and final netlists | pass on the RTL and on the synthesized and final netlists | pass on the RTL and on the synthesized and final netlists |
 | scan | every chain shifts | 8 chains (675, 674, 675, 675, 675, 674, 675 on clk, 157 on hclk) (own-scan-shift) | the same 8 chains, reordered by clock leaf, shift | the same 8 chains, shift; the 90 spare flops are on no chain |
-| scan shift timing with scan_en free | met | hold +11.5 ps SS, +11.0 ps TT, +8.3 ps FF (own-scan-timing) | hold +32.6 ps SS, +20.0 ps TT, +10.3 ps FF | hold +32.0 ps SS, +18.6 ps TT, +9.5 ps FF |
+| scan shift timing with scan_en free | met | hold +11.5 ps SS, +11.0 ps TT, +8.3 ps FF (own-scan-timing) | hold +32.6 ps SS, +20.0 ps TT, +10.3 ps FF | hold +30.7 ps SS, +19.0 ps TT, +8.9 ps FF |
 | control outputs after reset | none unknown | none, RTL and final netlist (own-fourstate) | none, RTL and final netlist | none, RTL and final netlist |
 | coverage and mutants | | lines 99.3%, branches 99.5%; mutants 30 of 30, control 17 of 20 | lines 99.3%, branches 99.5%; mutants 29 of 30 (mutant 10 survived, see Open), control 17 of 20; 30 of 30 in the --release run | lines 99.3%, branches 99.5%; mutants 30 of 30, control 17 of 20 |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC | all built and read back; SS model within 0.1 ps on 20 figures (make views) | all built and read back; 20 of 24 SS model figures judged, all within 2 ps (make views) | all built and read back; 20 of 24 SS model figures judged, all within 2 ps |
@@ -59,30 +61,30 @@ Release 1.2 has targets of its own beside the specification's. Power is sign-off
 
 Release 1.3 has targets of its own beside the specification's. Sizes count the spares apart; power includes them.
 
-| release 1.3 target | goal | release 1.2 (run 15) | run 17 (trial, no recovery) | release 1.3 (run 18) |
-|---|---|---|---|---|
-| spare area | 1.5% to 3% of the cell area | no spares | 140.4 um2, 2.67% at insertion | 140.4 um2, 90 groups of 14 cells, 2.59% of the other cells (floorplan check on the final database), met |
-| spare reach | every register within 15 um of a complete group | | 12.99 um at insertion | worst 13.28 um at the final database, met |
-| spare pins | every pin reachable by the router | | a trial change routed 1,080 nets, 0 violations | a trial change routed 1,080 nets through all 90 groups with 0 violations, so every one of 3,690 spare pins is routed (check-spare-access), met |
-| spares kept | none moved, resized or swapped after insertion | | same masters, places and orientations | same masters, places and orientations at the final database, met |
-| stall register and delay broadcast | at least +60 ps at SS | +38.6 ps (stall register) | +149.2 and +191.3 ps | +132.2 and +136.7 ps (own-stall), met |
-| setup, func at SS | at least +20 ps | +29.1 ps | +48.5 ps | +28.8 ps, met |
-| hold at FF | at least +5 ps | +9.1 ps | +4.8 ps | +9.4 ps, met |
-| clock-pin slew at TT | at most 55 ps | 37.4 ps | | 37.5 ps, met |
-| hold buffers | at most 2,000 | 594 | 579 | 610, met |
-| logic power, spares included | at most 21.20 mW | 20.91 mW | 21.83 mW | 21.40 mW, **missed** by 0.20 mW (open) |
-| cell area without the spares | at most 5,330 um2 | 5,302.0 um2 | 5,320.2 um2 | 5,313.7 um2 (sign-off's 5,454.1 less 140.4), met |
-| sign-off | SIGNOFF PASS with the lock compared and every own check | pass | 28 passed, record failed without --record | pass, lock compared; own-checks-fail passed after its case fix |
+| release 1.3 target | goal | release 1.2 (run 15) | run 18 | run 20 | release 1.3 (run 21) |
+|---|---|---|---|---|---|
+| spare area | 1.5% to 3% of the cell area | no spares | 140.4 um2, 2.59% | 140.4 um2, 2.59% | 140.4 um2, 90 groups of 14 cells, 2.59% of the other cells (floorplan check on the final database), met |
+| spare reach | every register within 15 um of a complete group | | 13.28 um | 13.28 um | worst 13.28 um at the final database, met |
+| spare pins | every pin reachable by the router | | 1,080 trial nets, 0 violations | 1,080 trial nets, 0 violations | a trial change routed 1,080 nets through all 90 groups with 0 violations, so every one of 3,690 spare pins is routed (check-spare-access), met |
+| spares kept | none moved, resized or swapped after insertion | | same masters, places and orientations | the same | same masters, places and orientations at the final database, met |
+| stall register and delay broadcast | at least +60 ps at SS | +38.6 ps (stall register) | +132.2 and +136.7 ps | +152.6 and +131.8 ps | +152.9 and +136.4 ps (own-stall), met |
+| setup, func at SS | at least +20 ps | +29.1 ps | +28.8 ps | +22.4 ps | +23.9 ps, met |
+| hold at FF | at least +5 ps | +9.1 ps | +9.4 ps | +7.7 ps | +8.9 ps, met |
+| clock-pin slew at TT | at most 55 ps | 37.4 ps | 37.5 ps | 53.6 ps, on a spare flop | 41.4 ps, met |
+| hold buffers | at most 2,000 | 594 | 610 | 732 | 702, met |
+| logic power, spares included | at most 21.20 mW | 20.91 mW | 21.40 mW, missed | 21.15 mW | 21.05 mW, met |
+| cell area without the spares | at most 5,330 um2 | 5,302.0 um2 | 5,313.7 um2 | 5,318.8 um2 | 5,314.8 um2 (sign-off's 5,455.2 less 140.4), met |
+| sign-off | SIGNOFF PASS with the lock compared and every own check | pass | pass; own-checks-fail after its case fix | pass, every own check | pass, lock compared, every own check; --release 29 passed, met |
 
-In run 18 the spares take 0.381 mW of logic power: 0.124 mW in the spare flops' clock pins and 0.256 mW in the clock tree cells that drive them (runs/power_run18.rst). The spare flops hang on `clk`, because a tied clock pin reads as an unclocked register in the timer and in sign-off. The protected cones keep 1,743 cells out of the recovery at a cost of at most 0.0054 mW, which is what swapping all their LVT and SLVT cells to RVT saved in a scratch copy. Most of the spares' tree power is in the clock branch balancing, which delays the spares' short branches to the mean arrival like any other branch (26 more delay buffers than run 15, +0.253 mW). Logic power rose from 20.91 to 21.40 mW against release 1.2; the 0.20 mW over the target is the open item of release 1.3, with one attempt made so far (Open).
+In run 21 the spares take 0.116 mW of logic power, all of it in the spare flops' clock pins; no clock buffer drives only spares, and most spare flops hang on a gated leaf (runs/power_run21.rst). In run 18 they took 0.381 mW, because the tree builder gave the scattered spare flops short branches of their own, and the flow's branch balancing padded them to the mean arrival with 26 delay buffers (+0.253 mW) beside 12 more tree buffers. The clock tree stage now takes the spare flops off the clock while it builds and balances the tree, so that the tree has release 1.2's 111 delay buffers and 181 tree buffers, and then hangs each spare flop on the nearest leaf of `clk` that clocks registers, gated or not, at most 6.9 um away. At SS the spare flops then arrive at 220.7 to 252.8 ps, within the registers' 218.5 to 252.9 ps. A tied clock pin was not an option, because the timer and sign-off read it as an unclocked register. The protected cones keep 1,740 cells out of the recovery at a cost of at most 0.0054 mW, which is what swapping all their LVT and SLVT cells to RVT saved in a scratch copy of run 18. Logic power rose from 20.91 to 21.05 mW against release 1.2.
 
-runs/power_run11.rst, runs/power_run12.rst, runs/power_run15.rst and runs/power_run18.rst break the logic power down by class, by unit and by threshold (`make power-breakdown`, runs 11, 12, 15 and 18); run 18's also lists each SRAM and the spares. From release 1.1 to run 12 the clock network fell from 8.67 to 5.49 mW and the hold buffers from 1.55 to 0.11 mW. Run 13 added 77 hold buffers and 0.02 mW. In runs 14 and 15 the post-route ECO moved about 7,100 cells to RVT and down-sized about 580, which cut cell leakage at SS from 256.6 to 106.5 uW (the ECO's own figure, run 15) and logic power at TT by 0.45 mW, mostly in the flops.
+runs/power_run11.rst, runs/power_run12.rst, runs/power_run15.rst, runs/power_run18.rst and runs/power_run21.rst break the logic power down by class, by unit and by threshold (`make power-breakdown`, runs 11, 12, 15, 18 and 21); those of runs 18 and 21 also list each SRAM and the spares. From release 1.1 to run 12 the clock network fell from 8.67 to 5.49 mW and the hold buffers from 1.55 to 0.11 mW. Run 13 added 77 hold buffers and 0.02 mW. In runs 14 and 15 the post-route ECO moved about 7,100 cells to RVT and down-sized about 580, which cut cell leakage at SS from 256.6 to 106.5 uW (the ECO's own figure, run 15) and logic power at TT by 0.45 mW, mostly in the flops.
 
 The SRAMs have typical-only timing and power views, so every figure on a path or a supply that touches them is an estimate.
 
 ## Status
 
-Release 1.3 (run 18, 44c98cd) gives SIGNOFF PASS with the lock compared and every own check passing, and meets every target of the specification, but one of its own targets is open: its logic power is 21.40 mW against 21.20 mW, which signoff/pending lists. It is therefore not cut as a release that meets its job, and `signoff run --release` was not run. Release 1.2 (run 15, a40aacc) stays **signed off** and buildable from its commit, as does release 1.1 (fb94e19). The closure from run 5 is recorded in runs/run5.rst to runs/run14.rst and in the run table (runs/index.rst). The figures in this README come from run 18 unless a column or a sentence names another run.
+Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock compared, every own check passes, and it meets every target of the specification and of its own job. `signoff run --release` on its build gave SIGNOFF PASS (29 checks passed), so release 1.3 is **signed off**. Release 1.2 (run 15, a40aacc) and release 1.1 (fb94e19) stay buildable from their commits. The closure from run 5 is recorded in runs/run5.rst to runs/run14.rst and in the run table (runs/index.rst). The figures in this README come from run 21 unless a column or a sentence names another run.
 
 ### Closed
 - Specification, interface notes, integration notes and the review table (doc/).
@@ -96,33 +98,34 @@ Release 1.3 (run 18, 44c98cd) gives SIGNOFF PASS with the lock compared and ever
 - Clock routing rules and leakage recovery (runs/run14.rst): the clock nets' rules keep the LEF width and spacing on M1 to M3, where the router tapers them to the pins, so the post-route ECO now routes with the rules in place (0 markers in runs 14 and 15). The ECO then moves cells to RVT and one size down where setup at SS keeps 30 ps and slews keep the flow's 15% margin, and reports leakage by threshold before and after: cell leakage at SS 256.6 to 106.5 uW, logic power at TT 21.36 to 20.91 mW, cell area 5,312.5 to 5,302.0 um2 (run 13 to run 15).
 - Power breakdown by class and unit from sign-off's TT analysis (`make power-breakdown`, runs/power_run11.rst, runs/power_run12.rst and runs/power_run15.rst). It shows no gain for a finer clock gate in the sign-off workload, which never stalls, so the RTL is unchanged.
 - Spare cells for metal-only changes (specification, section Spares; runs/run16.rst): a stage after global placement places 90 two-row groups of 14 RVT cells (a scan flop on `clk`, two inverters, two NAND2, two NOR2, AOI22, OAI22, XOR2, AND2, BUFx4, TIEHI and TIELO) by a greedy cover of the registers, closer in the control, accumulator, reader and bin control units and three to each lane. They are FIRM, the gates and ties dont_touch, and the ECO skips them. The floorplan check holds count, mix, area share, reach, ties and places at the spare stage and on the final database, and five cases each fail it. `make check-spare-access` routes a trial change through every group on a scratch copy of the routed database, and fails on a group under obstructions.
-- Cones kept out of the post-route recovery: the stall register's fan-out (502 cells), the delay broadcast into and out of the shared r1_mu registers (1,014) and the cones behind the AHB outputs (227, registers included). own-stall holds the stall register and the broadcast to 60 ps at SS (+132.2 and +136.7 ps in run 18). `ahb_hreadyout`'s clock-to-output at SS and 1.44 fF is 346.8 ps again (405.1 ps in run 15); its rise came from the recovery's swaps (runs/run16.rst).
-- Rebuild of release 1.3's database: a second `make gds` of the release commit in another empty folder at 8 threads (runs/run16.rst, section Rebuild).
-- Hand-off views, built by `make views` from the routed database of run 18 (release 1.3), run 15 (release 1.2) and run 11 (release 1.1), in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
+- Cones kept out of the post-route recovery: the stall register's fan-out (499 cells in run 21), the delay broadcast into and out of the shared r1_mu registers (1,014) and the cones behind the AHB outputs (227, registers included). own-stall holds the stall register and the broadcast to 60 ps at SS (+152.9 and +136.4 ps in run 21). `ahb_hreadyout`'s clock-to-output at SS and 1.44 fF is 346.8 ps in run 21, as in run 18 (405.1 ps in run 15); its rise came from the recovery's swaps (runs/run16.rst).
+- Spare flops off the clock tree (runs/run19.rst): the clock tree stage builds and balances the tree without them and then hangs each on the nearest leaf of `clk` that clocks registers, so that the spares add no clock buffer and arrive with the registers. Release 1.3's logic power fell from 21.40 mW (run 18) to 21.05 mW (run 21).
+- Rebuild of release 1.3's database: a second `make gds` of the release commit in another empty folder at 8 threads (runs/run19.rst, section Rebuild).
+- Hand-off views, built by `make views` from the routed database of run 21 (release 1.3), run 15 (release 1.2) and run 11 (release 1.1), in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
 
 ### Open
-- Release 1.3's logic power is 21.40 mW against its target of 21.20 mW (signoff/pending, release13_logic_power). The spares take 0.381 mW of it, 0.124 mW in the spare flops' clock pins and 0.256 mW in the clock tree that drives them, mostly branch balancing. One attempt has been made; the next ones are to leave the spare flops' branches out of the balancing, or to attach the spare flops to the nearest leaf after the tree is built, so that no buffer is added for them. A tied clock pin is not one, because the timer and sign-off read it as an unclocked register.
+- A spare flop hangs on the leaf nearest to it, which is behind a clock gate for most of them, so it is clocked only while that gate is open. A metal-only change that needs a free-running clock must move the clock pin to an ungated leaf (specification, section Spares). Sign-off's worst clock-pin slew at TT, 41.4 ps in run 21, is on a spare flop and on a register of the same leaf.
+- The clock tree stage did not repeat exactly between two builds of the same stitched database: a trial and run 21 mirrored 10,446 and 10,447 cells in the tree stage's detailed placement, and their global routes differed by 0.1 ps of setup and 0.9 ps of hold (runs/run19.rst). Two clean builds of 21c8930 wrote the same final DEF.
 - The post-route ECO no longer undoes recovery moves for hold. On run 17's block every pass was undone because hold on a few scan-in paths fell with no moved cell left near them, and the cause was not found; hold is repaired once more after the recovery instead (runs/run16.rst).
-- Release 1.3's smallest margins are hold at FF (+9.4 ps), where the post-route ECO repairs to 8 ps, and setup at SS (+28.8 ps), where its leakage recovery stops at 30 ps. The recovery still spends slack that other paths did not need; the fabric clock's worst setup went from 760 ps in run 13 to 657 ps.
-- The worst data slew at SS is 269 ps against 320 ps. The ECO holds slews to 272 ps while it moves cells, estimated on the parasitics of the route before its own, so the routed figure can end above it (277 ps in run 15).
+- Release 1.3's smallest margins are hold at FF (+8.9 ps), where the post-route ECO repairs to 8 ps, and setup at SS (+23.9 ps, a crossing bus output), where its leakage recovery stops at 30 ps on the ECO's own extraction. The recovery still spends slack that other paths did not need; the fabric clock's worst setup went from 760 ps in run 13 to 652 ps.
+- The worst data slew at SS is 269 ps against 320 ps (run 21). The ECO holds slews to 272 ps while it moves cells, estimated on the parasitics of the route before its own, so the routed figure can end above it (277 ps in run 15).
 - The down-sizing reroutes about 1,000 nets, and the ECO takes about 20 minutes against 9 in run 13. It saved about 10 um2 of cell area.
-- Hold repair may use the HB delay cells, which the flow bars elsewhere as weak cells; run 15's 594 hold buffers were all HB4xp67 cells, and run 18 has 610 hold buffers.
-- In run 18's `make signoff`, own-checks-fail failed on its SLVT case, whose script stopped on a dont_touch spare before it could make the damaged copy. The case now skips dont_touch cells (9a77bbd), and own-checks-fail passed on the same build afterwards.
+- Hold repair may use the HB delay cells, which the flow bars elsewhere as weak cells; run 15's 594 hold buffers were all HB4xp67 cells, and run 21 has 702 hold buffers.
 - Three control mutants survive in run 11's sign-off count. The carry of OVERFLOW_BEATS into bit 24 needs 2^24 drops, 16.8 million cycles, beyond the bench's time budget; `make bench-carries` reaches it outside sign-off and fails on a copy of the RTL with that mutation. The table-busy term of te_bin_ready is redundant, because a table command starts only with the core disabled and the delay FIFO empty, and the FIFO stays empty until the command ends. The core's IDLE command copy is equivalent, because the command registers are loaded before the core sees the request and hold until the next one. No test can tell these two apart from the design, and the bench already has the twelve runs that sign-off allows.
-- The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both. Sign-off proved it equivalent in runs 9 and 11, and it did not survive in runs 13, 14 and 18 or in the --release run on run 15's build, while in run 10 and in run 15's `make signoff` it counted as a survivor (29 of 30), with the same RTL.
+- The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both. Sign-off proved it equivalent in runs 9 and 11, and it did not survive in runs 13, 14, 18, 20 and 21 or in the --release run on run 15's build, while in run 10 and in run 15's `make signoff` it counted as a survivor (29 of 30), with the same RTL.
 - The command lane register is caught only by the slow_core run, with the core clock at 4.3 ns, slower than the fabric clock. The specification states no clock ratio; at the stated periods AHB-Lite's wait states and the two-edge copy hide the mutant.
 - LANES = 2 is simulated outside sign-off, against the model's LANES = 2 vectors, and the block is not implemented at two lanes.
 - The smallest margins of release 1.1 are hold at FF (+5.6 ps, a lane's r4 to r5 registers, just above the ECO's 5 ps margin) and the clock-pin slew at TT (57.8 ps against 60 ps, lane 3's r2 registers). Run 10 had 11.0 ps and 48.3 ps from the same RTL and settings. Run 12's clock-pin slew at TT is 39.0 ps.
 - The ring model returns the old word on a same-word read and write; the start condition of 264 samples keeps the two apart, and no run checks ring addresses directly.
 - Sustained input must stay at or below 3 x (1 - stall fraction) x (192 - insertions per block) / 192 samples a cycle (interface notes, section Throughput and the ring bound); above it the ring drops beats and counts them.
 - The SRAMs have no layout in the platform, so the GDS and its hand-off copy hold them as empty cells and DRC reads them as black boxes.
-- The timing models' tables start at 1.44 fF. Below that a reader extrapolates, and at 0 fF the model gives `ahb_hreadyout` 1.0 ps early (run 18's model check).
+- The timing models' tables start at 1.44 fF. Below that a reader extrapolates, and at 0 fF the model gives `ahb_hreadyout` 1.1 ps early (run 21's model check).
 - Synthesis depended on the home folder that Yosys ran with, through the order in which it names feedthrough buffers. The names no longer depend on that order, but where the home folder comes in was not found, so another step could still depend on it; `make check-synth-repeat` would show it.
 - scan_en is timed in shift at SS, TT and FF; a change of scan_en for capture at the functional period is not timed.
 
 ## Size
 
-The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that the specification allows, the frozen RTL synthesizes to 33,145 cells, and 39,288 are placed with scan, the clock tree and the hold buffers in run 11, 35,193 in runs 13 to 15 and 35,249 in run 18, which carries 1,260 spare cells beside them. No logic was added to reach a size.
+The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that the specification allows, the frozen RTL synthesizes to 33,145 cells, and 39,288 are placed with scan, the clock tree and the hold buffers in run 11, 35,193 in runs 13 to 15 and 35,301 in run 21, which carries 1,260 spare cells beside them. No logic was added to reach a size.
 
 ## Tools
 
