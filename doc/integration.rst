@@ -12,17 +12,19 @@ Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
 straps. The behaviour at the ports is specified in the interface notes, and we
 repeat here only what bears on integration.
 
-Every measured figure below comes from run 18 and its sign-off output,
-unless the text says otherwise. Run 18 is release 1.3, built from commit
-44c98cd by one ``make signoff`` in a clone of its own, which ran sign-off
+Every measured figure below comes from run 21 and its sign-off output,
+unless the text says otherwise. Run 21 is release 1.3, built from commit
+21c8930 by one ``make signoff`` in a clone of its own, which ran sign-off
 with ``--record`` and gave SIGNOFF PASS (section Sign-off).
 Release 1.3 has the RTL, constraints, outline and clocks of release 1.2
 (run 15). It adds the spare cells (section Spare cells), and its post-route
-ECO keeps more cones out of the leakage recovery (section Sign-off). The
-port-register figures are sign-off's own. The insertion delay, scan
-enable, pin, grid and chain figures were written by
+ECO keeps more cones out of the leakage recovery (section Sign-off). Run 21
+differs from run 18, the first build of release 1.3, only in how the spare
+flops are clocked. The port-register figures and the latency ranges of the
+registers and of the spare flops are sign-off's own. The insertion delay,
+scan enable, pin, grid and chain figures were written by
 ``make integration-figures`` into ``build/mukdahan_fdr/integration/`` in
-run 18's build folder.
+run 21's build folder.
 
 Clocks
 ======
@@ -31,7 +33,7 @@ The block has two clocks, both entering on the south edge. They are
 asynchronous to each other. Every crossing inside the block passes a
 synchronizer or the four-phase handshake, so the chip need not relate them.
 
-.. list-table:: Clocks, insertion delay of run 18
+.. list-table:: Clocks, insertion delay of run 21
    :header-rows: 1
    :widths: 10 22 12 10 22 24
 
@@ -45,22 +47,29 @@ synchronizer or the four-phase handshake, so the chip need not relate them.
      - south, M5, x = 42.2 um
      - 888 ps (1.125 GHz)
      - 10 ns
-     - 238.0 / 172.4 / 136.0 ps
-     - 218.0 to 260.5 ps, 4,813 registers (90 spare flops among them)
+     - 235.9 / 170.5 / 134.3 ps
+     - 218.5 to 252.9 ps, 4,723 registers, and 220.7 to 252.8 ps, the
+       90 spare flops
    * - ``hclk``
      - south, M5, x = 72.9 um
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 78.6 / 57.4 / 45.5 ps
-     - 77.3 to 80.3 ps, 157 registers
+     - 78.7 / 57.5 / 45.7 ps
+     - 77.4 to 81.1 ps, 157 registers
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
 modes. The clock gates of the ``clk`` tree are cloned down to its leaves, and
 each SRAM's clock gate hangs one level above the register leaves. The SRAM
-clock pins therefore sit ahead of the mean register arrival, at 213.2 to
-232.2 ps at SS and 118.1 to 133.6 ps at FF. The spare flops hang on ``clk``
-and the tree balances them with the registers around them, so they are
-counted in the mean.
+clock pins therefore sit ahead of the mean register arrival, at 212.3 to
+224.8 ps at SS and 117.2 to 131.3 ps at FF.
+
+The spare flops are left out of the tree's balancing and hang on the
+nearest leaf of ``clk`` that clocks registers (section Spare cells), so they
+arrive with the registers of that leaf. Their latencies lie within those of
+the registers at every corner, at 220.7 to 252.8 ps at SS, 158.2 to
+183.1 ps at TT and 123.5 to 144.3 ps at FF. They are registers of ``clk``
+all the same and are counted in the mean, which they move by less than
+0.1 ps.
 
 Port budgets and the mean arrival
 ---------------------------------
@@ -75,7 +84,7 @@ clock pin nearest that mean, so the budget moves with the tree at each corner.
 For the chip this means that a budget starts when the edge reaches the
 block's registers, which is the edge at the ``clk`` pin plus the mean
 insertion delay above. An input with a budget of 320 ps may therefore arrive
-up to 320 ps after that point, which at SS is about 238 + 320 = 558 ps after
+up to 320 ps after that point, which at SS is about 236 + 320 = 556 ps after
 the edge at the ``clk`` pin. A chip clock tree that balances the block
 should give its ``clk`` and ``hclk`` pins the mean insertion delay as their
 sink latency.
@@ -90,7 +99,7 @@ that sign-off reported at each corner in the functional mode. In that mode the
 last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
 827 port registers there and 834 in shift.
 
-.. list-table:: Port registers, run 18 (negative is earlier than the mean)
+.. list-table:: Port registers, run 21 (negative is earlier than the mean)
    :header-rows: 1
    :widths: 10 14 40 36
 
@@ -100,13 +109,14 @@ last flop of each ``clk`` chain drives no port (section Scan), so ``clk`` has
      - Bound at sign-off
    * - ``clk``
      - 827
-     - +22.5 / +17.5 / +15.0 ps, the register of ``fe_data[95]``
-       (``g_ring[2].u_ring.word_data[31]``) at SS and TT and that of
-       ``te_smp_data[17]`` at FF
+     - -17.2 / +13.2 / +10.7 ps, the register of ``te_bin_data[1]``
+       (``g_lane[0].u_lane.r1_data[1]``) at SS and that of
+       ``fe_data[82]`` (``g_ring[2].u_ring.word_data[18]``) at TT and FF
      - 44.4 ps (5% of 888 ps)
    * - ``hclk``
      - 153
-     - +1.7 / +1.5 / +1.5 ps, ``fabric_drift[31]`` at every corner
+     - +2.3 / +2.1 / +2.1 ps, the register of ``ahb_hwdata[11]``
+       (``command_data[11]``) at every corner
      - 125 ps (5% of 2.5 ns)
 
 Resets
@@ -180,7 +190,7 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, clocks included, and
 every output as loading 10 fF, in both modes. These are the specification's
 targets. A weaker driver or a larger load must be timed at chip level with the
 block's views. Every port that switches meets a buffer before any logic
-(sign-off, run 18).
+(sign-off, run 21).
 
 The functional budgets below are the specification's targets, except where
 the last column names one that the project added. In scan shift every port
@@ -312,9 +322,9 @@ pins on the two top strap layers, as 13 vertical M9 straps of each net over
 the full core height and as horizontal M8 straps over the full core width
 (9 of ``VDD`` and 10 of ``VSS``). The IR analysis below feeds the block at
 the M9 straps, so the chip grid should connect there. The grid below them is
-as follows, read from the run 18 database.
+as follows, read from the run 21 database.
 
-.. list-table:: Power grid of run 18
+.. list-table:: Power grid of run 21
    :header-rows: 1
    :widths: 12 14 14 18 42
 
@@ -367,7 +377,7 @@ The static IR drop limit is 3% per rail, and it covers the whole path from
 the chip's supply to every cell. A drop in the chip grid up to the block's
 pins adds to the block's own drop, so the block takes only part of the 3%.
 
-.. list-table:: Static IR drop of run 18, fed at the M9 pins, 0.7 V
+.. list-table:: Static IR drop of run 21, fed at the M9 pins, 0.7 V
    :header-rows: 1
    :widths: 12 18 16 28 26
 
@@ -378,18 +388,18 @@ pins adds to the block's own drop, so the block takes only part of the 3%.
      - Left for the chip grid
    * - ``VDD``
      - 1.31%
-     - 9.20 mV
+     - 9.19 mV
      - ring 0's SRAM (``g_ring[0].u_ring.g_one_macro.u_ram``) at
        (20.26, 83.76) um
      - 1.69% (11.8 mV)
    * - ``VSS``
      - 1.12%
      - 7.87 mV
-     - a clock gate of the reader
-       (``u_reader.g_address[1].u_ring_gate.u_icg``) at (36.67, 90.72) um
+     - a buffer on the ring SRAMs' write mask (``place2418``) at
+       (36.94, 60.48) um
      - 1.88% (13.1 mV)
 
-The drop was found with the 73.8 mW of the testbench's sustained workload run
+The drop was found with the 73.5 mW of the testbench's sustained workload run
 at TT, with ideal supplies at the M9 straps. Of that power, 52.4 mW is in the
 eight SRAMs, which is what their typical-only Liberty gives for the workload
 plus the specification's estimates of 3 mW for each ring SRAM and 1.5 mW for
@@ -404,7 +414,7 @@ to 6 shift on ``clk`` and chain 7 on ``hclk``, both at 100 MHz, so both clocks
 must run in shift. No chain crosses a clock domain, so none has a lockup
 latch, and no chain ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains of run 18 (4,880 flops)
+.. list-table:: Scan chains of run 21 (4,880 flops)
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -449,10 +459,10 @@ The SDFH flop has only a QN output, so every link of a chain inverts, and a
 chain with an odd number of flops shifts its pattern out inverted. Scan
 patterns must allow for this. After the clock tree is built, the flops of each
 chain are reordered so that those on one clock leaf follow each other. In
-run 18 every chain has the members and the first and last flops that it had
-in run 16, the rebuild of release 1.2, but the order between them differs,
-and patterns must be made again for release 1.3. The 90 spare flops are on
-no chain.
+run 21 every chain has the members and the first and last flops that it had
+in run 18, and so in run 16, the rebuild of release 1.2. The order between
+them is that of run 18 in chain 7 but differs in chains 0 to 6, so patterns
+must be made from run 21's order. The 90 spare flops are on no chain.
 ``make integration-figures`` lists each chain in order in
 ``chain_members.txt``. A full load takes 675 shift cycles, 6.75 us at
 100 MHz.
@@ -475,7 +485,7 @@ count from the input delay's edge at the pin, so they include the driving
 cell, and the latest pin is the one with the longest delay, whatever its
 slack.
 
-.. list-table:: scan_en in shift at 100 MHz, run 18
+.. list-table:: scan_en in shift at 100 MHz, run 21
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -484,46 +494,48 @@ slack.
      - TT
      - FF
    * - delay from the pin to the latest SE pin, a clock gate clone
-       (``g_lane[1].u_lane.g_stage_gate[7].u_gate.u_icg_clone1``)
-     - 582.0 ps
-     - 405.3 ps
-     - 315.1 ps
+     - 580.8 ps
+     - 403.0 ps
+     - 311.8 ps
    * - delay from the pin to the latest ``scan_out``
-     - 266.5 ps
-     - 184.4 ps
-     - 141.0 ps
+     - 263.8 ps
+     - 183.2 ps
+     - 140.7 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``clk``
-     - 6,254 ps
-     - 6,470 ps
-     - 6,586 ps
+     - 6,257 ps
+     - 6,472 ps
+     - 6,589 ps
    * - setup slack at SE pins with 3 ns from the mean arrival, ``hclk``
-     - 6,496 ps
-     - 6,649 ps
-     - 6,727 ps
+     - 6,507 ps
+     - 6,656 ps
+     - 6,733 ps
    * - hold slack at SE pins with a minimum of 0, ``clk``
-     - 93.0 ps
-     - 62.7 ps
-     - 42.1 ps
+     - 87.6 ps
+     - 59.2 ps
+     - 41.3 ps
    * - hold slack at SE pins with a minimum of 0, ``hclk``
-     - 211.9 ps
-     - 148.7 ps
-     - 113.4 ps
+     - 209.2 ps
+     - 146.5 ps
+     - 111.8 ps
    * - setup slack at ``scan_out``, both clocks
-     - 3,703 ps
-     - 3,786 ps
+     - 3,708 ps
+     - 3,790 ps
      - 3,832 ps
    * - hold slack at ``scan_out``, both clocks
-     - 210.2 ps
-     - 145.5 ps
-     - 110.0 ps
+     - 206.4 ps
+     - 143.3 ps
+     - 106.4 ps
+
+The latest SE pin is on ``u_smp_link.u_head_gate.u_icg_clone7`` at SS and
+on ``g_lane[1].u_lane.g_stage_gate[7].u_gate.u_icg_clone3`` at TT and FF.
 
 In that session every path from ``scan_en`` met setup and hold at all three
 corners, so it can switch between shift and capture with the clocks running
 at 100 MHz, provided it changes no sooner than the mean clock arrival and no
 later than 3 ns after it. Capture at the functional period has not been
 timed. The project's own check of shift timing, also with ``scan_en`` free,
-gave hold slacks of +32.0, +18.6 and +9.5 ps at the SI pins at SS, TT and FF
-in run 18, with the 90 spare flops left out, since they are on no chain.
+gave hold slacks of +30.7, +19.0 and +8.9 ps at the SI pins at SS, TT and FF
+in run 21, with the 90 spare flops left out, since they are on no chain.
 
 SRAM macros
 ===========
@@ -537,7 +549,7 @@ SRAM macros
      - Count
      - Size
      - Clock pins
-     - Power of each, run 18 workload at TT
+     - Power of each, run 21 workload at TT
    * - ring
      - ``fakeregfile_128x64``
      - 4
@@ -573,7 +585,7 @@ after global placement, so that every register lies within 15 um of a
 complete group. The specification, section Spares, lists the cells of a
 group and how a fix uses them.
 
-- Run 18 has 1,260 spare cells of 140.4 um2, 2.59% of the other cells' area
+- Run 21 has 1,260 spare cells of 140.4 um2, 2.59% of the other cells' area
   and 1.0% of the core. The flow's stage summaries count them on a line of
   their own, and the cell counts, cell area and utilization in the run
   records leave them out.
@@ -583,24 +595,40 @@ group and how a fix uses them.
   on a dont_touch sink. The post-route ECO skips every spare by name.
 - Every spare input is tied to a tie cell of its own group, and the outputs
   are open.
-- The 90 spare flops hang on ``clk``, and the clock tree balances them with
-  the registers around them. Their D, SI and SE are tied low, so they
-  capture a constant and are on no scan chain. Test pattern generation must
-  treat them as non-scan flops.
-- In the workload run of run 18 at TT the spares take 0.38 mW, nearly all of
-  it in the spare flops' clock pins and the clock tree cells that drive them.
+- The 90 spare flops are clocked by ``clk`` but take no part in building
+  its tree. Their clock pins are disconnected while the tree is built and
+  balanced, and each then joins the nearest leaf net of ``clk`` that already
+  clocks registers, behind a clock gate or not. In run 21 the farthest spare
+  flop is 6.86 um from a pin of its leaf, and 74 of the 90 are on gated
+  leaves. The tree adds no buffer for the spares, and it has 111 delay
+  buffers and 181 tree buffers.
+- Their D, SI and SE are tied low, so they capture a constant and are on no
+  scan chain. Test pattern generation must treat them as non-scan flops.
+- In the workload run of run 21 at TT the spares take 0.116 mW, nearly all
+  of it internal power of the spare flops' clock pins. The load that these
+  pins add to the leaf nets that they join is charged to the buffers and
+  clock gates that drive those nets, in the clock tree and clock gate rows
+  of the power breakdown.
+
+The spare flops therefore arrive with the registers around them (section
+Clocks), and their clock edges are no slower. The worst clock-pin slew at
+TT, which sign-off limits to 60 ps, is 41.4 ps at
+``spare_g10_sdfhx1_0/CLK``, and the worst of the registers
+(``eq_push_data[95]``) has 41.4 ps as well.
 
 A metal-only change may alter the signal wires on M1 to M7 and the vias V1
 to V6. It may not move, add or remove a cell (fill and decap included), and
 it may not touch the base layers, the M1 and M2 rails, or the grid's straps
-and their vias. The clock routing changes only by the wire to a spare
-flop's clock pin, where a fix moves it to a leaf of ``hclk`` or of a gated
-branch, and that leaf's registers must then be timed again. The block's
-outline and its M8 and M9 supply pins therefore stay as they are.
+and their vias. A spare flop on a gated leaf is clocked only while that
+gate is open. Where a fix needs a free-running clock, ``hclk`` or another
+gate, it moves the flop's clock pin to a nearby leaf of that clock, and that
+leaf's registers must then be timed again for setup and hold. Only that
+wire changes in the clock routing. The block's outline and its M8 and M9
+supply pins therefore stay as they are.
 
 The project's spare access check makes a trial metal-only change on a
 scratch copy of the routed block, in which each spare's output drives a tied
-input of the next spare in its group, and routes it. On run 18 it routed
+input of the next spare in its group, and routes it. On run 21 it routed
 1,080 trial nets through the 90 groups with 0 violations, and every one of
 the 3,690 spare pins was routed, on a tie net or a trial net.
 
@@ -614,7 +642,7 @@ for that build. LANES sets the width of the sample and bin buses
 (32 x LANES bits) and the throughput (one block every 256 / LANES cycles), and
 the ID register reports it in bits [7:0]. At LANES = 2 the RTL is linted and
 all twelve runs of the testbench pass outside sign-off
-(``make bench-lanes2``, as recorded with run 11, and not run in run 18),
+(``make bench-lanes2``, as recorded with run 11, and not run in run 21),
 but the block has not been implemented, so it would need a run of its own.
 
 Throughput and the sustained input bound
@@ -661,7 +689,7 @@ Views
 
 ``make views`` builds the hand-off views from the routed database into
 ``build/mukdahan_fdr/views/`` and reads each one back with the tool that
-consumes it. The views of release 1.3 are built from run 18's routed
+consumes it. The views of release 1.3 are built from run 21's routed
 database by ``make views`` on the same build, and every view was read back
 without error.
 
@@ -714,16 +742,16 @@ because the port's own wire and pin are already in the extracted block, and
 a pin capacitance would add them to that load a second time. The first index
 of the tables is 1.44 fF, so a load below it is extrapolated by the reader.
 
-The model check of run 18 times the SS model and the routed block alike,
+The model check of run 21 times the SS model and the routed block alike,
 without port delays, loads, driving cells, derates or uncertainty. It judged
 20 of its 24 figures, and every one is within 0.1 ps of the block, against the
 check's tolerance of 2 ps. The other four are the outputs at 0 fF, below the
-tables, where the model reads ``ahb_hreadyout`` 1.0 ps early (rise) and
+tables, where the model reads ``ahb_hreadyout`` 1.1 ps early (rise) and
 ``xbo_valid`` 0.7 ps early (rise). Setup and hold are the checks that the
 model puts on an input against the clock at the block's pin, and the
 clock-to-output delays count from the clock pin.
 
-.. list-table:: Model check of run 18 at SS, block against model
+.. list-table:: Model check of run 21 at SS, block against model
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -733,39 +761,48 @@ clock-to-output delays count from the clock pin.
      - Fall
    * - ``ahb_hreadyout``
      - clock to output at 1.44 fF
-     - 346.8 / 346.8 ps
-     - 345.1 / 345.1 ps
+     - 346.8 / 346.9 ps
+     - 344.9 / 345.0 ps
    * - ``ahb_hreadyout``
      - clock to output at 10 fF
-     - 369.6 / 369.6 ps
-     - 363.7 / 363.7 ps
+     - 369.7 / 369.7 ps
+     - 363.5 / 363.5 ps
    * - ``ahb_hreadyout``
      - clock to output at 20 fF
-     - 395.1 / 395.2 ps
-     - 383.2 / 383.3 ps
+     - 395.2 / 395.2 ps
+     - 383.1 / 383.1 ps
    * - ``xbo_valid``
      - clock to output at 10 fF
-     - 489.5 / 489.5 ps
-     - 489.3 / 489.3 ps
+     - 486.1 / 486.2 ps
+     - 483.6 / 483.7 ps
    * - ``fe_valid``
      - setup
-     - -22.3 / -22.3 ps
-     - -40.9 / -40.9 ps
+     - -12.9 / -12.9 ps
+     - -31.6 / -31.6 ps
    * - ``fe_valid``
      - hold
-     - 86.6 / 86.6 ps
-     - 92.6 / 92.6 ps
+     - 78.6 / 78.6 ps
+     - 84.4 / 84.4 ps
    * - ``ahb_hsel``
      - setup
-     - 182.2 / 182.2 ps
-     - 147.7 / 147.7 ps
+     - 182.1 / 182.1 ps
+     - 147.5 / 147.5 ps
    * - ``ahb_hsel``
      - hold
-     - -65.0 / -65.0 ps
-     - -24.4 / -24.4 ps
+     - -63.8 / -63.8 ps
+     - -24.1 / -24.1 ps
+
+The model's clock tree arcs of ``clk`` are 166.5 ps for
+``min_clock_tree_path``, at the clock pin of lane 3's table SRAM
+(``g_lane[3].u_lane.u_table.u_ram``), and 218.5 ps for
+``max_clock_tree_path``, at ``g_ring[2].u_ring.word_data[18]`` (rise, SS,
+run 21). The shortest arc is an SRAM's, since each SRAM's clock gate hangs
+above the register leaves (section Clocks). The chip clock tree should take
+the mean arrival of section Clocks as the block's sink latency, not those
+arcs.
 
 ``ahb_hreadyout`` leaves the block 346.8 ps after the ``hclk`` edge at the
-pin (rise, SS, 1.44 fF, run 18). Release 1.2 had given 405.1 ps (run 15) and
+pin (rise, SS, 1.44 fF, run 21). Release 1.2 had given 405.1 ps (run 15) and
 release 1.1 347.4 ps (run 11). The rise came from the post-route leakage
 recovery of release 1.2, which judges setup slack alone and therefore moved
 the launching registers and buffers behind the AHB outputs from LVT to RVT.
@@ -776,21 +813,22 @@ the figure is back to about that of release 1.1.
 Sign-off
 --------
 
-Run 18 gave SIGNOFF PASS, with 28 checks passed, the lock among them, and
+Run 21 gave SIGNOFF PASS, with 28 checks passed, the lock among them, and
 frozen, antenna, rebuilt, levels, faults and record not applicable. Antennas
 were not checked, because the kit has no antenna rules. With ``--record``
 the record check writes the run's figures and compares none.
 
 The project's own checks of four-state outputs, SLVT share, outline, pins,
 stall timing, scan timing, scan shift and spare access passed in the same
-run. The check that each own check rejects a damaged input failed in one
-case, because the damaged SLVT input could not be made while the spares are
-dont_touch. With the case changed to leave the spares alone, it passed on
-the same build. ``signoff run --release`` has not been run on run 18,
-because one target of release 1.3, the logic power, is open. The worst
-slacks of both modes are below.
+run, and so did the check that each own check rejects a damaged input. The
+spare access check rejected its own damaged case, with the first group
+under M1 to M3 obstructions, on 79 route violations, and ``make signoff``
+ended with status 0. ``signoff run --release`` on the same build gave SIGNOFF PASS with 29
+checks passed.
+The logic power of run 21, the target of release 1.3 that run 18 missed, is
+21.052 mW at TT against 21.20 mW. The worst slacks of both modes are below.
 
-.. list-table:: Worst slack of run 18 at sign-off
+.. list-table:: Worst slack of run 21 at sign-off
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -799,33 +837,35 @@ slacks of both modes are below.
      - TT
      - FF
    * - setup, functional
-     - 28.8 ps
-     - 156.9 ps
-     - 214.6 ps
+     - 23.9 ps
+     - 133.7 ps
+     - 199.6 ps
    * - hold, functional
-     - 32.0 ps
-     - 18.6 ps
-     - 9.4 ps
+     - 30.7 ps
+     - 19.0 ps
+     - 8.9 ps
    * - setup, shift
-     - 566.4 ps
-     - 658.1 ps
-     - 709.6 ps
+     - 569.1 ps
+     - 660.2 ps
+     - 711.3 ps
    * - hold, shift
-     - 32.0 ps
-     - 18.6 ps
-     - 9.4 ps
+     - 30.7 ps
+     - 19.0 ps
+     - 8.9 ps
 
 Every input meets hold with the minimum delay of 0 given in section Ports
-and budgets. The worst hold path at FF is a port path, from ``fe_data[21]``
-to ``g_ring[0].u_ring.word_data[21]``, while at SS and TT it is a scan link
-inside the block. The worst slew is 269 ps at SS, against the limit of
-320 ps.
+and budgets. The worst hold path at SS and TT is a scan link inside the
+block, from ``eq_push_data[121]`` to the SI pin of ``eq_data[96]``, and at
+FF a data path inside the block, from ``eq_push_data[112]`` to
+``u_eq_link.spare_data[112]``, in both modes. The worst functional setup
+path at every corner is the output path of ``xbo_data[105]``. The worst
+slew is 269 ps at SS, against the limit of 320 ps.
 
 After routing, the ECO repairs hold to a margin of 8 ps, moves cells to
 RVT, and one size down, wherever setup at SS keeps 30 ps, and then repairs
 hold once more. The functional setup at SS and the hold at FF therefore lie
 close to those two margins. The cones of the stall register, the delay
 broadcast and the AHB outputs keep their masters, as do the spares. In
-run 18 the ECO moved 6,836 cells to RVT and down-sized 523, and it kept 502
+run 21 the ECO moved 6,832 cells to RVT and down-sized 515, and it kept 499
 cells of the stall cone, 1,014 of the delay broadcast and 227 of the AHB
 outputs.
