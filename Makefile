@@ -19,7 +19,7 @@ include tb/bench.mk
 .PHONY: help test ci lint bench signoff-bench signoff-early signoff check-floorplan picture
 
 help:
-	@echo "make test        CI's test command: model tests, sign-off function groups, flow to spare insertion, early sign-off"
+	@echo "make test        CI's test command: model tests, sign-off function groups, flow to spare insertion, metal-only check cases, early sign-off"
 	@echo "make bench       the testbench through signoff (lock, design, bench)"
 	@echo "make bench-lanes2  the testbench at LANES = 2 against the model's LANES = 2 vectors"
 	@echo "make bench-carries OVERFLOW_BEATS past 2^24, a run of about 21 million cycles"
@@ -28,6 +28,7 @@ help:
 	@echo "make dplace      the flow through detailed placement"
 	@echo "make gds         the flow through routing to final.odb and final.gds"
 	@echo "make signoff     the flow to GDS, every sign-off check, and OWN_CHECKS"
+	@echo "make check-metal-only BASE_DEF=F [CHANGED_DEF=F]  a changed DEF against a base DEF, for a metal-only change"
 	@echo "make views       hand-off views from the routed database, each read back once"
 	@echo "make integration-figures  clock, scan_en, grid, pin and chain figures of the integration notes"
 	@echo "make power-breakdown  sign-off's TT logic power by cell class and by unit"
@@ -60,6 +61,7 @@ ci:
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) check-metal-only-cases
 	$(MAKE) signoff-early
 
 # FULL SIGN-OFF

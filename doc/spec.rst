@@ -586,6 +586,19 @@ not move, add or remove a cell, fill or decap cell, and may not touch the
 base layers, the M1 and M2 rails, the grid's straps and vias on M5 to M9, or
 the clock routing other than the wires to the pins that it moves.
 
+``make check-metal-only BASE_DEF=... CHANGED_DEF=...`` holds a change to
+these rules on the DEF of the changed block against that of the block it
+starts from. The outline, the rows, the ports, the power grid's special nets
+and every cell (name, master, place, orientation and status, fill, decap and
+spares included) must be unchanged, and every signal net must route on M1 to
+M7 with vias whose layers are M1 to M7 and V1 to V6 only. It reads the DEF,
+not the GDS. It does not hold the rule on the clock routing: the clock nets
+are signal nets in the DEF, so their changes are counted with the others,
+and the change's own timing must show them. Its cases in ``make test`` fail on a
+moved, flipped, resized, swapped, added or removed cell, a wire on M8, a V7
+via, a changed rail, strap, port, outline or row, and on a file that it cannot
+read whole.
+
 Power grid
 ==========
 

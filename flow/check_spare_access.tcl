@@ -10,7 +10,8 @@ if {![grt::have_routes]} {
 # A metal-only change on a scratch copy of the routed block: in every group,
 # each gate's or flop's output drives the first tied input of the next cell,
 # in a ring. Every spare pin is then either on its tie net, already routed,
-# or on a new net that the router must reach. Nothing is written back.
+# or on a new net that the router must reach. Nothing is written back to
+# the database.
 set groups {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_g([0-9]+)_.*_([0-9]+)$} [$inst getName] -> group index]} {
@@ -96,6 +97,11 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+# With TRIAL_DEF set, the routed trial change is written out, so that it can
+# be compared with the routed block as a metal-only change (make check-metal-only).
+if {[info exists ::env(TRIAL_DEF)] && $::env(TRIAL_DEF) ne ""} {
+  write_def $::env(TRIAL_DEF)
 }
 if {[llength $unrouted] || $markers} {
   puts "check-spare-access: FAIL, [llength $unrouted] of [expr {[llength $trial_nets] + [dict size $tie_nets]}] trial and tie nets unrouted, $markers route violations ([lrange $unrouted 0 9])"

@@ -192,7 +192,8 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan place spares repair dplace stitch cts groute droute eco final gds flow-ci \
-  check-floorplan check-floorplan-fails check-scan check-spare-access check-spare-access-fails FORCE
+  check-floorplan check-floorplan-fails check-scan check-spare-access check-spare-access-fails \
+  check-metal-only check-metal-only-cases FORCE
 FORCE:
 
 synth: $(RESULT)/1_synth.v
@@ -325,7 +326,7 @@ check-floorplan-fails: $(RESULT)/2_floorplan.odb $(RESULT)/4_spares.odb
 
 # SPARE PIN ACCESS
 check-spare-access: $(RESULT)/final.odb
-	$(FLOW_ENV) CHECK_DB=$(RESULT)/final.odb $(OPENROAD) $(FLOW_DIR)/check_spare_access.tcl
+	$(FLOW_ENV) CHECK_DB=$(RESULT)/final.odb TRIAL_DEF='$(TRIAL_DEF)' $(OPENROAD) $(FLOW_DIR)/check_spare_access.tcl
 
 check-spare-access-fails: $(RESULT)/final.odb
 	@$(FLOW_ENV) SOURCE_DB=$(RESULT)/final.odb DAMAGED_DB=$(RESULT)/spare_access_blocked.odb \
@@ -338,6 +339,20 @@ check-spare-access-fails: $(RESULT)/final.odb
 	else \
 	  grep 'check-spare-access: FAIL' $(LOGS)/spare_access_blocked.log; echo "tests/cases/spare_access_blocked.tcl: rejected as it should be"; \
 	fi
+
+# METAL-ONLY CHANGES
+# A changed layout's DEF against a base DEF, for a metal-only change: the same
+# cells, places, ports, outline, rows and power grid, and signal routing on
+# M1 to M7 and V1 to V6 only. BASE_DEF is the routed block that the change
+# starts from, say release 1.3's final.def; CHANGED_DEF is the changed one.
+# TRIAL_DEF, given to check-spare-access, writes its routed trial change.
+CHANGED_DEF ?= $(RESULT)/final.def
+check-metal-only:
+	@if [ -z "$(BASE_DEF)" ]; then echo "check-metal-only: FAIL, BASE_DEF names no base DEF"; exit 1; fi
+	python3 $(FLOW_DIR)/check_metal_only.py --tech-lef $(TECH_LEF) $(BASE_DEF) $(CHANGED_DEF)
+
+check-metal-only-cases:
+	python3 tests/cases/metal_only_cases.py --tech-lef $(TECH_LEF)
 
 # SYNTHESIS REPEATS
 # Placement follows the netlist's cell names and order, so two syntheses of
