@@ -591,13 +591,13 @@ these rules on the DEF of the changed block against that of the block it
 starts from. The outline, the rows, the ports, the power grid's special nets
 and every cell (name, master, place, orientation and status, fill, decap and
 spares included) must be unchanged, and every signal net must route on M1 to
-M7 with vias whose layers are M1 to M7 and V1 to V6 only. It reads the DEF,
-not the GDS. It does not hold the rule on the clock routing: the clock nets
-are signal nets in the DEF, so their changes are counted with the others,
-and the change's own timing must show them. Its cases in ``make test`` fail on a
-moved, flipped, resized, swapped, added or removed cell, a wire on M8, a V7
-via, a changed rail, strap, port, outline or row, and on a file that it cannot
-read whole.
+M7 with vias whose layers are M1 to M7 and V1 to V6 only. A clock net (USE
+CLOCK) may change only where the change moves a pin onto or off it; a clock
+net that keeps its pins must keep its routing. It reads the DEF, not the
+GDS. Its cases in ``make test`` fail on a moved, flipped, resized, swapped,
+added or removed cell, a wire on M8, a V7 via, a clock net rerouted with its
+pins unchanged, a changed rail, strap, port, outline or row, and on a file
+that it cannot read whole.
 
 Power grid
 ==========

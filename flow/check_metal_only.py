@@ -10,7 +10,9 @@ files of the block:
 - the header (design, units, outline, rows, tracks), the components, the
   pins, the special nets and the blockages must be the same statements;
 - every regular net of the changed DEF may use wires on M1 to M7 only and
-  vias whose layers are M1 to M7 and V1 to V6 only.
+  vias whose layers are M1 to M7 and V1 to V6 only;
+- a clock net (USE CLOCK in the base) may change only if the change moves a
+  pin onto or off it: a clock net with the same pins must keep its routing.
 
 It reads the DEF, not the GDS. Any line that it cannot parse, a via that it
 cannot resolve, a missing file or a missing section fails the check.
@@ -160,6 +162,24 @@ def def_vias(statement_list, where):
     return vias
 
 
+def is_clock(statement):
+    return any(statement[i:i + 3] == ["+", "USE", "CLOCK"] for i in range(len(statement) - 2))
+
+
+def connections(statement):
+    """The net's pins: the '( instance pin )' groups before its first '+'."""
+    end = statement.index("+") if "+" in statement else len(statement)
+    groups = []
+    position = 1
+    while position < end:
+        if statement[position] != "(":
+            raise Fail(f"net {statement[0]}: connection list has '{statement[position]}'")
+        closing = statement.index(")", position)
+        groups.append(tuple(statement[position + 1:closing]))
+        position = closing + 1
+    return sorted(groups)
+
+
 NUMBER = re.compile(r"-?\d+(\.\d+)?$")
 # A via may carry an orientation after its name.
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -256,9 +276,21 @@ def compare(base_path, changed_path, lef_path):
         first = sorted(bad_layers)[0]
         problems.append(f"NETS: {len(bad_layers)} nets route outside M1-M7 and V1-V6, first {first} on {','.join(bad_layers[first])}")
     changed_nets = sum(1 for n in set(old_nets) & set(new_nets) if old_nets[n] != new_nets[n])
+    # A clock net may change only where the change moves a pin onto or off it.
+    moved, rerouted = 0, []
+    for name, statement in old_nets.items():
+        if not is_clock(statement) or name not in new_nets or new_nets[name] == statement:
+            continue
+        if connections(statement) != connections(new_nets[name]):
+            moved += 1
+        else:
+            rerouted.append(name)
+    if rerouted:
+        problems.append(f"NETS: {len(rerouted)} clock nets rerouted with the same pins, first {sorted(rerouted)[0]}")
     summary = (f"{counts['COMPONENTS']} components, {counts['PINS']} pins, {counts['SPECIALNETS']} special nets"
                f" compared; nets: {changed_nets} changed, {len(set(new_nets) - set(old_nets))} added,"
-               f" {len(set(old_nets) - set(new_nets))} removed, changed and added nets on"
+               f" {len(set(old_nets) - set(new_nets))} removed ({moved} clock nets with moved pins,"
+               f" {len(rerouted)} clock nets rerouted with the same pins), changed and added nets on"
                f" {','.join(sorted(layers_of_changed)) or 'no layer'}")
     return problems, summary
 

@@ -11,11 +11,12 @@ VIAS 2 ;
     - via1_2_864_18_1_24_36_36 + VIARULE M2_M1 + CUTSIZE 18 18  + LAYERS M1 V1 M2  + CUTSPACING 18 18  + ENCLOSURE 0 0 2 0  + ROWCOL 1 24  ;
     - via7_8_544_288_4_7_78_78 + VIARULE M8_M7 + CUTSIZE 32 32  + LAYERS M7 V7 M8  + CUTSPACING 46 46  + ENCLOSURE 22 0 11 4  + ROWCOL 4 7  ;
 END VIAS
-COMPONENTS 6 ;
+COMPONENTS 7 ;
     - u_logic NAND2x1_ASAP7_75t_R + PLACED ( 2160 1080 ) FS ;
     - u_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 3240 1080 ) FS ;
     - spare_g0_nand_1 NAND2x1_ASAP7_75t_R + FIRM ( 5400 1080 ) FS ;
     - spare_g0_tiehi_2 TIEHIx1_ASAP7_75t_R + FIRM ( 5940 1080 ) FS ;
+    - spare_g0_sdfhx1_0 SDFHx1_ASAP7_75t_R + FIRM ( 6480 1350 ) N ;
     - FILLER_0_1 DECAPx2_ASAP7_75t_R + SOURCE DIST + PLACED ( 4320 1080 ) FS ;
     - FILLER_1_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 4320 1350 ) N ;
 END COMPONENTS
@@ -37,7 +38,18 @@ SPECIALNETS 2 ;
     - VSS ( * VSS ) + USE GROUND
       + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 1080 ) ( 9720 1080 ) ;
 END SPECIALNETS
-NETS 3 ;
+NETS 4 ;
+    - clk ( PIN clk ) ( u_reg CLK ) ( spare_g0_sdfhx1_0 CLK ) + USE CLOCK
+      + ROUTED M4 ( 0 2700 ) ( 3300 * )
+      NEW M4 ( 3300 2700 ) ( 6600 * )
+      NEW M3 ( 3300 1200 ) ( * 2700 )
+      NEW M3 ( 6600 1500 ) ( * 2700 )
+      NEW M3 ( 3300 2700 ) VIA34
+      NEW M3 ( 6600 2700 ) VIA34
+      NEW M2 ( 3300 1200 ) VIA23
+      NEW M2 ( 6600 1500 ) VIA23
+      NEW M1 ( 3300 1200 ) VIA12
+      NEW M1 ( 6600 1500 ) VIA12 ;
     - a ( u_logic Y ) ( u_reg D ) + USE SIGNAL
       + ROUTED M2 ( 2300 1200 ) ( 3300 * )
       NEW M1 ( 2300 1200 ) VIA12

@@ -2,7 +2,7 @@
 """Cases of the metal-only check (flow/check_metal_only.py).
 
 Each case edits tests/cases/metal_only_base.def in a temporary folder and
-runs the check against the base. Two cases are metal-only changes and must
+runs the check against the base. Three cases are metal-only changes and must
 pass; every other case must fail with its own reason. The script fails if
 any case gets another verdict or reason.
 
@@ -52,7 +52,7 @@ Y_VIA = "      NEW M1 ( 3400 1200 ) VIA12 ;"
 # name: (list of (old, new) edits, expected exit status, expected text)
 CASES = {
     "same": ([], 0, "PASS"),
-    "spare_wired_in": ([(REROUTE_OLD, REROUTE_NEW), ("NETS 3 ;", "NETS 4 ;")], 0, "nets: 2 changed, 1 added"),
+    "spare_wired_in": ([(REROUTE_OLD, REROUTE_NEW), ("NETS 4 ;", "NETS 5 ;")], 0, "nets: 2 changed, 1 added"),
     "cell_moved": ([("u_logic NAND2x1_ASAP7_75t_R + PLACED ( 2160 1080 )",
                      "u_logic NAND2x1_ASAP7_75t_R + PLACED ( 2214 1080 )")], 1, "COMPONENTS: 1 changed"),
     "cell_flipped": ([("PLACED ( 3240 1080 ) FS", "PLACED ( 3240 1080 ) S")], 1, "COMPONENTS: 1 changed"),
@@ -60,22 +60,34 @@ CASES = {
                       1, "COMPONENTS: 1 changed, first spare_g0_nand_1"),
     "spare_swapped_lvt": ([("spare_g0_nand_1 NAND2x1_ASAP7_75t_R", "spare_g0_nand_1 NAND2x1_ASAP7_75t_L")],
                           1, "COMPONENTS: 1 changed"),
-    "cell_added": ([("COMPONENTS 6 ;", "COMPONENTS 7 ;\n    - eco_buf BUFx2_ASAP7_75t_R + PLACED ( 7020 1080 ) FS ;")],
+    "cell_added": ([("COMPONENTS 7 ;", "COMPONENTS 8 ;\n    - eco_buf BUFx2_ASAP7_75t_R + PLACED ( 7020 1080 ) FS ;")],
                    1, "COMPONENTS: 1 added, first eco_buf"),
-    "decap_removed": ([("COMPONENTS 6 ;", "COMPONENTS 5 ;"),
+    "decap_removed": ([("COMPONENTS 7 ;", "COMPONENTS 6 ;"),
                        ("    - FILLER_0_1 DECAPx2_ASAP7_75t_R + SOURCE DIST + PLACED ( 4320 1080 ) FS ;\n", "")],
                       1, "COMPONENTS: 1 removed, first FILLER_0_1"),
     "wire_on_m8": ([(Y_VIA, "      NEW M8 ( 3400 2700 ) ( 3400 3000 )\n" + Y_VIA)], 1, "first y on M8"),
     "via_v7": ([(Y_VIA, "      NEW M7 ( 3400 2700 ) VIA78\n" + Y_VIA)], 1, "first y on M8,V7"),
     "generated_via_v7": ([(Y_VIA, "      NEW M7 ( 3400 2700 ) via7_8_544_288_4_7_78_78\n" + Y_VIA)], 1, "first y on M8,V7"),
     "unknown_via": ([(Y_VIA, "      NEW M2 ( 3400 2700 ) VIA_NOWHERE\n" + Y_VIA)], 1, "uses via VIA_NOWHERE"),
+    "clock_rerouted": ([("      NEW M4 ( 3300 2700 ) ( 6600 * )", "      NEW M4 ( 3300 2754 ) ( 6600 * )")],
+                       1, "1 clock nets rerouted with the same pins, first clk"),
+    "clock_pin_moved": ([("( u_reg CLK ) ( spare_g0_sdfhx1_0 CLK ) + USE CLOCK", "( u_reg CLK ) + USE CLOCK"),
+                         ("      NEW M4 ( 3300 2700 ) ( 6600 * )\n", ""),
+                         ("      NEW M3 ( 6600 1500 ) ( * 2700 )\n", ""),
+                         ("      NEW M3 ( 6600 2700 ) VIA34\n", ""),
+                         ("      NEW M2 ( 6600 1500 ) VIA23\n", ""),
+                         ("      NEW M1 ( 6600 1500 ) VIA12 ;", ""),
+                         ("      NEW M1 ( 3300 1200 ) VIA12\n", "      NEW M1 ( 3300 1200 ) VIA12 ;\n"),
+                         ("NETS 4 ;", "NETS 5 ;\n    - eco_clk ( spare_g0_sdfhx1_0 CLK ) + USE CLOCK\n"
+                          "      + ROUTED M2 ( 6600 1500 ) ( 6700 * )\n      NEW M1 ( 6600 1500 ) VIA12 ;")],
+                        0, "(1 clock nets with moved pins, 0 clock nets rerouted"),
     "rail_changed": ([("FOLLOWPIN ( 1080 1080 ) ( 9720 1080 )", "FOLLOWPIN ( 1080 1080 ) ( 9666 1080 )")],
                      1, "SPECIALNETS: 1 changed, first VSS"),
     "strap_changed": ([("NEW M8 1600 + SHAPE STRIPE", "NEW M8 1200 + SHAPE STRIPE")], 1, "SPECIALNETS: 1 changed, first VDD"),
     "port_moved": ([("+ PLACED ( 10800 2700 ) N ;", "+ PLACED ( 10800 2754 ) N ;")], 1, "PINS: 1 changed, first y"),
     "outline_changed": ([("DIEAREA ( 0 0 ) ( 10800 5400 )", "DIEAREA ( 0 0 ) ( 10854 5400 )")], 1, "header differs"),
     "row_changed": ([("ROW ROW_1 asap7sc7p5t 1080 1350 N", "ROW ROW_1 asap7sc7p5t 1134 1350 N")], 1, "header differs"),
-    "count_wrong": ([("NETS 3 ;", "NETS 4 ;")], 1, "announces 4 statements and holds 3"),
+    "count_wrong": ([("NETS 4 ;", "NETS 5 ;")], 1, "announces 5 statements and holds 4"),
     "truncated": ([("END NETS\nEND DESIGN\n", "")], 1, "section NETS has no END"),
     "no_end_design": ([("END DESIGN\n", "")], 1, "no END DESIGN"),
     "open_statement": ([(Y_VIA, "      NEW M1 ( 3400 1200 ) VIA12")], 1, "not closed by ';'"),
@@ -125,7 +137,8 @@ def main():
     if failures:
         print(f"metal-only cases: FAIL, {failures} of {total} cases got another verdict")
         return 1
-    print(f"metal-only cases: PASS, {total} cases, 2 metal-only changes passed and {total - 2} others failed")
+    passing = sum(1 for _, status, _ in CASES.values() if status == 0)
+    print(f"metal-only cases: PASS, {total} cases, {passing} metal-only changes passed and {total - passing} others failed")
     return 0
 
 

@@ -100,14 +100,14 @@ Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock comp
 - Spare cells for metal-only changes (specification, section Spares; runs/run16.rst): a stage after global placement places 90 two-row groups of 14 RVT cells (a scan flop on `clk`, two inverters, two NAND2, two NOR2, AOI22, OAI22, XOR2, AND2, BUFx4, TIEHI and TIELO) by a greedy cover of the registers, closer in the control, accumulator, reader and bin control units and three to each lane. They are FIRM, the gates and ties dont_touch, and the ECO skips them. The floorplan check holds count, mix, area share, reach, ties and places at the spare stage and on the final database, and five cases each fail it. `make check-spare-access` routes a trial change through every group on a scratch copy of the routed database, and fails on a group under obstructions.
 - Cones kept out of the post-route recovery: the stall register's fan-out (499 cells in run 21), the delay broadcast into and out of the shared r1_mu registers (1,014) and the cones behind the AHB outputs (227, registers included). own-stall holds the stall register and the broadcast to 60 ps at SS (+152.9 and +136.4 ps in run 21). `ahb_hreadyout`'s clock-to-output at SS and 1.44 fF is 346.8 ps in run 21, as in run 18 (405.1 ps in run 15); its rise came from the recovery's swaps (runs/run16.rst).
 - Spare flops off the clock tree (runs/run19.rst): the clock tree stage builds and balances the tree without them and then hangs each on the nearest leaf of `clk` that clocks registers, so that the spares add no clock buffer and arrive with the registers. Release 1.3's logic power fell from 21.40 mW (run 18) to 21.05 mW (run 21).
-- A check for metal-only changes (specification, section Spares; runs/metal_only.rst): `make check-metal-only` compares a changed block's DEF with the DEF that it starts from, and fails unless the cells, ports, outline, rows and power grid are unchanged and every signal net routes on M1 to M7 and V1 to V6. Its 23 cases run in `make test`, and 21 of them fail it. On run 21's database it passed the rebuild's final DEF (no change) and the routed trial change of `make check-spare-access` (1,080 new nets on M1 to M6).
+- A check for metal-only changes (specification, section Spares; runs/metal_only.rst): `make check-metal-only` compares a changed block's DEF with the DEF that it starts from, and fails unless the cells, ports, outline, rows and power grid are unchanged, every signal net routes on M1 to M7 and V1 to V6, and every clock net whose pins the change does not move keeps its routing. Its 25 cases run in `make test`, and 22 of them fail it. On run 21's database it passed the rebuild's final DEF (no change).
 - Rebuild of release 1.3's database: a second `make gds` of the release commit in another empty folder at 8 threads (runs/run19.rst, section Rebuild).
 - Hand-off views, built by `make views` from the routed database of run 21 (release 1.3), run 15 (release 1.2) and run 11 (release 1.1), in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
 
 ### Open
 - A spare flop hangs on the leaf nearest to it, which is behind a clock gate for most of them, so it is clocked only while that gate is open. A metal-only change that needs a free-running clock must move the clock pin to an ungated leaf (specification, section Spares). Sign-off's worst clock-pin slew at TT, 41.4 ps in run 21, is on a spare flop and on a register of the same leaf.
 - The clock tree stage did not repeat exactly between two builds of the same stitched database: a trial and run 21 mirrored 10,446 and 10,447 cells in the tree stage's detailed placement, and their global routes differed by 0.1 ps of setup and 0.9 ps of hold (runs/run19.rst). Two clean builds of 21c8930 wrote the same final DEF.
-- The metal-only check reads the DEF, not the GDS, and does not hold the specification's rule on the clock routing: a clock net that a change reroutes is counted with the other nets. In the trial change on run 21's database the router moved three clock nets besides the spare nets (runs/metal_only.rst).
+- The routed trial change of `make check-spare-access` on run 21's database fails the metal-only check: the detailed router moved M2 and M3 jogs of three clock nets whose pins the trial does not move (0.47 and 0.36 um in two of them), beside the 1,080 new nets on M1 to M6. Setting the clock nets' wiring to FIXED before the route did not stop it. A real change must keep the router off the clock nets, or time those nets again, and how to do so was not found (runs/metal_only.rst). The metal-only check reads the DEF, not the GDS.
 - The post-route ECO no longer undoes recovery moves for hold. On run 17's block every pass was undone because hold on a few scan-in paths fell with no moved cell left near them, and the cause was not found; hold is repaired once more after the recovery instead (runs/run16.rst).
 - Release 1.3's smallest margins are hold at FF (+8.9 ps), where the post-route ECO repairs to 8 ps, and setup at SS (+23.9 ps, a crossing bus output), where its leakage recovery stops at 30 ps on the ECO's own extraction. The recovery still spends slack that other paths did not need; the fabric clock's worst setup went from 760 ps in run 13 to 652 ps.
 - The worst data slew at SS is 269 ps against 320 ps (run 21). The ECO holds slews to 272 ps while it moves cells, estimated on the parasitics of the route before its own, so the routed figure can end above it (277 ps in run 15).
