@@ -15,6 +15,10 @@ include flow/views.mk
 include flow/integration.mk
 include flow/power.mk
 include tb/bench.mk
+include eco/stage.mk
+include eco/eco.mk
+include eco/base.mk
+include eco/apply.mk
 
 .PHONY: help test ci lint bench signoff-bench signoff-early signoff check-floorplan picture
 
@@ -32,6 +36,14 @@ help:
 	@echo "make views       hand-off views from the routed database, each read back once"
 	@echo "make integration-figures  clock, scan_en, grid, pin and chain figures of the integration notes"
 	@echo "make power-breakdown  sign-off's TT logic power by cell class and by unit"
+	@echo "make eco-rtl     release 1.4's patches applied to copies of rtl/ and tb/ in build/eco1"
+	@echo "make eco-lint    the patched RTL linted at LANES = 4 and 2"
+	@echo "make eco-synth   the patched RTL through the flow's synthesis, the netlist for its equivalence check"
+	@echo "make eco-bench-saturation [NETLIST=F]  the saturation bench on the patched RTL, or on a gate netlist"
+	@echo "make eco-bench-saturation-fails [NETLIST=F]  the same bench must fail on release 1.3 where a counter wraps"
+	@echo "make eco-base    release 1.3's kept routed DEF unpacked, refused unless its checksum is the kept one"
+	@echo "make eco1        the metal-only ECO of release 1.4 on release 1.3's kept database, to final.odb and GDS"
+	@echo "make eco-mapping-plan  eco/mapping.tsv and eco/loads.tsv written again from release 1.3's kept database"
 
 # LINT AT BOTH LANE COUNTS
 RTL_LIST = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
@@ -62,6 +74,13 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) check-metal-only-cases
+	$(MAKE) eco-lint
+	$(MAKE) eco-bench-saturation
+	$(MAKE) eco-bench-saturation-fails
+	$(MAKE) eco-apply-cases
+	$(MAKE) eco-spare-check-cases
+	$(MAKE) eco-base
+	$(MAKE) eco-base-guard-fails
 	$(MAKE) signoff-early
 
 # FULL SIGN-OFF

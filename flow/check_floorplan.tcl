@@ -449,15 +449,64 @@ result [expr {$registers > 0 && $worst <= $::env(SPARE_REACH)}] \
   [format "every one of %d registers lies within %s um of a complete spare group (worst %.2f um, %s)" \
     $registers $::env(SPARE_REACH) $worst $worst_register]
 
+# ECO MAPPING
+# On a metal-only change's database, the spares that its mapping table
+# (ECO_MAPPING) names are held to the table, and the others to the rules
+# below. A bus bit may be named as the RTL writes it.
+set table {}
+if {[info exists ::env(ECO_MAPPING)] && $::env(ECO_MAPPING) ne ""} {
+  set channel [open $::env(ECO_MAPPING)]
+  set header {}
+  set unread {}
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    set line [string trimright $line \r]
+    if {[string trim $line] eq "" || [string index [string trimleft $line] 0] eq "#"} continue
+    set fields [lmap field [split $line \t] {string trim $field}]
+    if {![llength $header]} {
+      set header $fields
+    } elseif {[llength $fields] != 5 || [dict exists $table [lindex $fields 1]]} {
+      lappend unread $number
+    } else {
+      lassign $fields gate name cell pins clock
+      dict set table $name [list $cell [lsearch -all -inline -not -exact [split $pins " "] ""] $clock]
+    }
+  }
+  close $channel
+  result [expr {$header eq {gate instance cell pins clock} && [dict size $table] && ![llength $unread]}] \
+    "[file tail $::env(ECO_MAPPING)] maps [dict size $table] spares ([llength $unread] lines unread: [lrange $unread 0 4])"
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc tied_within {iterm group} {
+  set net [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+  return [expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]] &&
+    [string match spare_g${group}_* [[$driver getInst] getName]]}]
+}
+
 # Every spare input but the flop's clock hangs on a tie cell of its own
 # group, the flop's clock on clk, every other output is open, and every spare
 # stays FIRM where it was put.
 set loose {}
 set unfixed {}
+set used {}
 dict for {group cells} $groups {
   foreach inst $cells {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       lappend unfixed [$inst getName]
+    }
+    if {[dict exists $table [$inst getName]]} {
+      lappend used $inst
+      continue
     }
     set tie [string match TIE* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
@@ -468,9 +517,7 @@ dict for {group cells} $groups {
           lappend loose [$iterm getName]
         }
       } elseif {[$iterm isInputSignal]} {
-        set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
-        if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]] ||
-            ![string match spare_g${group}_* [[$driver getInst] getName]]} {
+        if {![tied_within $iterm $group]} {
           lappend loose [$iterm getName]
         }
       } elseif {$net ne "NULL" && !$tie} {
@@ -485,8 +532,78 @@ dict for {group cells} $groups {
     }
   }
 }
-result [expr {![llength $loose]}] "every spare input is tied within its group or clocked from clk, and every spare output is open ([llength $loose] not: [lrange $loose 0 4])"
+set unused [expr {[dict size $table] ? "unused " : ""}]
+result [expr {![llength $loose]}] "every ${unused}spare input is tied within its group or clocked from clk, and every ${unused}spare output is open ([llength $loose] not: [lrange $loose 0 4])"
 result [expr {![llength $unfixed]}] "every spare is FIRM ([llength $unfixed] not: [lrange $unfixed 0 4])"
+
+# USED SPARES
+# Each listed pin is on its table net and every other input on its group's
+# tie. A flop's clock is on the table's net, or on clk where the table gives
+# none, and its scan pins stay tied, so that it is on no chain.
+if {[dict size $table]} {
+  set departed {}
+  dict for {name entry} $table {
+    if {[lsearch -exact [lmap inst $used {$inst getName}] $name] < 0} {
+      lappend departed "$name is no spare of this database"
+    }
+  }
+  foreach inst $used {
+    set name [$inst getName]
+    regexp {^spare_g([0-9]+)_} $name -> group
+    lassign [dict get $table $name] cell pins clock
+    set master [[$inst getMaster] getName]
+    if {$master ne $cell} {
+      lappend departed "$name is a $master, the table says $cell"
+    }
+    set listed {}
+    foreach pair $pins {
+      if {[regexp {^([^=]+)=(.+)$} $pair -> pin net_name]} {
+        dict set listed $pin $net_name
+      } else {
+        lappend departed "$name has the unread pin '$pair'"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {[string match SDF* $master] && $pin in {SE SI}} {
+        if {![tied_within $iterm $group]} {
+          lappend departed "$name/$pin is on $net_name, not tied within group $group"
+        }
+      } elseif {[dict exists $listed $pin]} {
+        if {$net eq "NULL" || $net ne [find_net [dict get $listed $pin]]} {
+          lappend departed "$name/$pin is on $net_name, the table says [dict get $listed $pin]"
+        }
+      } elseif {$pin eq "CLK" && $clock ne "-"} {
+        if {$net eq "NULL" || $net ne [find_net $clock]} {
+          lappend departed "$name/CLK is on $net_name, the table's clock is $clock"
+        } elseif {[clock_root $iterm] ni {clk hclk}} {
+          lappend departed "$name/CLK is on $net_name, which no clock port reaches"
+        }
+      } elseif {$pin eq "CLK"} {
+        if {[clock_root $iterm] ne "clk"} {
+          lappend departed "$name/CLK is on $net_name, not clocked from clk"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {![tied_within $iterm $group]} {
+          lappend departed "$name/$pin is on $net_name, not tied within group $group"
+        }
+      } elseif {$net ne "NULL"} {
+        lappend departed "$name/$pin drives $net_name, which the table does not list"
+      }
+    }
+    if {[string match SDF* $master]} {
+      set output [[$inst findITerm QN] getNet]
+      if {$output ne "NULL" && [next_flop $output] ne ""} {
+        lappend departed "$name is on a scan chain, ahead of [[next_flop $output] getName]"
+      }
+    }
+  }
+  result [expr {![llength $departed]}] \
+    "the [llength $used] spares that [file tail $::env(ECO_MAPPING)] uses match it ([llength $departed] not: [lrange $departed 0 4])"
+}
 
 # The same spares, masters and places as where the flow put them
 if {[info exists ::env(SPARE_START_DB)]} {

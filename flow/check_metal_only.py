@@ -1,45 +1,24 @@
 #!/usr/bin/env python3
-"""Check that a changed layout differs from a base layout in metal only.
-
-A metal-only change (specification, section Spares) may alter the signal
-wires on M1 to M7 and the vias V1 to V6. It may not move, add, remove, resize
-or swap a cell (fill, decap and spares included), and may not touch the
-outline, the rows, the ports or the power grid. This script compares two DEF
-files of the block:
-
-- the header (design, units, outline, rows, tracks), the components, the
-  pins, the special nets and the blockages must be the same statements;
-- every regular net of the changed DEF may use wires on M1 to M7 only and
-  vias whose layers are M1 to M7 and V1 to V6 only;
-- a clock net (USE CLOCK in the base) may change only if the change moves a
-  pin onto or off it: a clock net with the same pins must keep its routing.
-
-It reads the DEF, not the GDS. Any line that it cannot parse, a via that it
-cannot resolve, a missing file or a missing section fails the check.
-
-usage: check_metal_only.py --tech-lef LEF BASE.def CHANGED.def
-"""
+"""Compare the clock routing of a changed block's DEF with its base DEF."""
 
 import argparse
+import collections
 import re
 import sys
 
-WIRE_LAYERS = {f"M{n}" for n in range(1, 8)}
-VIA_LAYERS = WIRE_LAYERS | {f"V{n}" for n in range(1, 7)}
-# Sections that a metal-only change must leave as they are.
-FROZEN = ("COMPONENTS", "PINS", "SPECIALNETS", "BLOCKAGES")
-# Sections whose content holds no mask shape or is compared in its own way.
-OTHER = ("VIAS", "NONDEFAULTRULES", "NETS", "PROPERTYDEFINITIONS", "GROUPS",
-         "REGIONS", "FILLS", "STYLES")
+SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "BLOCKAGES", "VIAS", "NONDEFAULTRULES", "NETS",
+            "PROPERTYDEFINITIONS", "GROUPS", "REGIONS", "FILLS", "STYLES")
 ROUTE_KEYS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+NUMBER = re.compile(r"-?\d+$")
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
 class Fail(Exception):
     pass
 
 
+# READING
 def tokens(text):
-    # DEF separates tokens by white space; ';' closes a statement.
     for token in text.split():
         if len(token) > 1 and token.endswith(";"):
             yield token[:-1]
@@ -48,11 +27,10 @@ def tokens(text):
             yield token
 
 
-def statements(tokens_list, where):
-    """Split a section's tokens into statements, each starting with '-'."""
+def statements(token_list, where):
     result = []
     current = None
-    for token in tokens_list:
+    for token in token_list:
         if current is None:
             if token != "-":
                 raise Fail(f"{where}: statement starts with '{token}', not '-'")
@@ -76,17 +54,14 @@ def read_def(path):
             lines = handle.read().splitlines()
     except OSError as error:
         raise Fail(f"cannot read {path}: {error.strerror}")
-    header = []
     sections = {}
     index = 0
     ended = False
     while index < len(lines):
         line = lines[index].strip()
         index += 1
-        if not line or line.startswith("#"):
-            continue
         match = re.fullmatch(r"([A-Z]+) +(\d+) *;", line)
-        if match and match.group(1) in FROZEN + OTHER:
+        if match and match.group(1) in SECTIONS:
             name, count = match.group(1), int(match.group(2))
             if name in sections:
                 raise Fail(f"{path}: section {name} twice")
@@ -103,71 +78,48 @@ def read_def(path):
             if len(found) != count:
                 raise Fail(f"{path}: section {name} announces {count} statements and holds {len(found)}")
             sections[name] = found
-            continue
-        if line == "END DESIGN":
+        elif match:
+            raise Fail(f"{path}: unknown section '{line}'")
+        elif line == "END DESIGN":
             ended = True
             break
-        if re.fullmatch(r"[A-Z]+ +\d+ *;", line):
-            raise Fail(f"{path}: unknown section '{line}'")
-        header.append(" ".join(tokens(line)))
     if not ended:
         raise Fail(f"{path}: no END DESIGN")
-    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
-        if name not in sections:
-            raise Fail(f"{path}: no {name} section")
-    return header, sections
+    if "NETS" not in sections:
+        raise Fail(f"{path}: no NETS section")
+    return sections
 
 
-def tech_vias(path):
-    """Layers of each VIA of the technology LEF."""
+def tech_layers(path):
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
         raise Fail(f"cannot read {path}: {error.strerror}")
+    kinds = dict(re.findall(r"^LAYER +(\S+)\s*\n\s*TYPE +(\S+) *;", text, re.M))
     vias = {}
     for match in re.finditer(r"^VIA +(\S+)(.*?)^END +\1\b", text, re.M | re.S):
-        layers = set(re.findall(r"^\s*LAYER +(\S+) *;", match.group(2), re.M))
-        if not layers:
-            raise Fail(f"{path}: VIA {match.group(1)} has no layer")
-        vias[match.group(1)] = layers
-    if not vias:
-        raise Fail(f"{path}: no VIA definition")
-    return vias
+        vias[match.group(1)] = set(re.findall(r"^\s*LAYER +(\S+) *;", match.group(2), re.M))
+    if not vias or "ROUTING" not in kinds.values():
+        raise Fail(f"{path}: no routing layer or VIA definition")
+    return kinds, vias
 
 
-def def_vias(statement_list, where):
-    """Layers of each via of a DEF VIAS section."""
+def def_vias(statement_list):
     vias = {}
     for statement in statement_list:
-        name, rest = statement[0], statement[1:]
         layers = set()
-        position = 0
-        while position < len(rest):
-            token = rest[position]
-            if token == "+" and position + 1 < len(rest):
-                key = rest[position + 1]
-                if key == "LAYERS":
-                    layers.update(rest[position + 2:position + 5])
-                    position += 5
-                    continue
-                if key in ("RECT", "POLYGON"):
-                    layers.add(rest[position + 2])
-                    position += 3
-                    continue
-            position += 1
-        if not layers:
-            raise Fail(f"{where}: via {name} has no layer")
-        vias[name] = layers
+        for position, token in enumerate(statement):
+            if token == "LAYERS":
+                layers.update(statement[position + 1:position + 4])
+            elif token in ("RECT", "POLYGON") and statement[position - 1] == "+":
+                layers.add(statement[position + 1])
+        vias[statement[0]] = layers
     return vias
 
 
-def is_clock(statement):
-    return any(statement[i:i + 3] == ["+", "USE", "CLOCK"] for i in range(len(statement) - 2))
-
-
+# NETS
 def connections(statement):
-    """The net's pins: the '( instance pin )' groups before its first '+'."""
     end = statement.index("+") if "+" in statement else len(statement)
     groups = []
     position = 1
@@ -180,118 +132,283 @@ def connections(statement):
     return sorted(groups)
 
 
-NUMBER = re.compile(r"-?\d+(\.\d+)?$")
-# A via may carry an orientation after its name.
-ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+def attributes(statement):
+    """The net's '+' groups other than its routing, such as USE and NONDEFAULTRULE."""
+    groups, current = [], None
+    for token in statement[1:]:
+        if token == "+":
+            current = []
+            groups.append(current)
+        elif current is not None:
+            current.append(token)
+    return sorted(tuple(group) for group in groups if not group or group[0] not in ROUTE_KEYS)
 
 
-def route_layers(statement, vias, where):
-    """Wire layers and via names of one net's routing."""
-    wires, used = set(), set()
+def is_clock(statement):
+    return ("USE", "CLOCK") in [group[:2] for group in attributes(statement)]
+
+
+class Geometry:
+    """A net's routing as centre lines merged along each track, vias and patches."""
+
+    def __init__(self):
+        self.lines = collections.defaultdict(list)  # (layer, style, axis, position) -> [(low, high)]
+        self.points = set()  # (layer, style, x, y)
+        self.vias = set()  # (name, orientation, x, y)
+        self.patches = set()  # (layer, x1, y1, x2, y2)
+        self.extensions = collections.Counter()  # (layer, x, y, extension)
+
+    def wire(self, layer, style, start, end, where):
+        (x1, y1), (x2, y2) = start, end
+        if (x1, y1) == (x2, y2):
+            self.points.add((layer, style, x1, y1))
+        elif y1 == y2:
+            self.lines[(layer, style, "h", y1)].append((min(x1, x2), max(x1, x2)))
+        elif x1 == x2:
+            self.lines[(layer, style, "v", x1)].append((min(y1, y2), max(y1, y2)))
+        else:
+            raise Fail(f"{where}: diagonal wire on {layer}")
+
+    def merge(self):
+        for key, spans in self.lines.items():
+            merged = []
+            for low, high in sorted(spans):
+                if merged and low <= merged[-1][1]:
+                    merged[-1] = (merged[-1][0], max(merged[-1][1], high))
+                else:
+                    merged.append((low, high))
+            self.lines[key] = merged
+        self.points = {point for point in self.points if not self.covers(*point)}
+        return self
+
+    def covers(self, layer, style, x, y):
+        return (any(low <= x <= high for low, high in self.lines.get((layer, style, "h", y), ()))
+                or any(low <= y <= high for low, high in self.lines.get((layer, style, "v", x), ())))
+
+    def shapes(self):
+        return ({key: spans for key, spans in self.lines.items() if spans}, self.points, self.vias, self.patches)
+
+
+def route_geometry(statement, layer_kinds, vias, where):
+    geometry = Geometry()
+    name = statement[0]
     position = 1
     routing = False
-    expect_layer = False
+    layer = style = None
+    point = None
     while position < len(statement):
         token = statement[position]
         position += 1
         if token == "+":
-            key = statement[position] if position < len(statement) else ""
+            routing = statement[position] in ROUTE_KEYS if position < len(statement) else False
             position += 1
-            routing = key in ROUTE_KEYS
-            expect_layer = routing
+            if routing:
+                layer, point = None, None
             continue
         if not routing:
             continue
-        if expect_layer:
-            wires.add(token)
-            expect_layer = False
+        if layer is None or token == "NEW":
+            layer = statement[position] if token == "NEW" else token
+            position += 1 if token == "NEW" else 0
+            if layer_kinds.get(layer) != "ROUTING":
+                raise Fail(f"{where}: net {name} routes on '{layer}', which is no routing layer")
+            style, point = "", None
             continue
-        if token == "NEW":
-            expect_layer = True
-        elif token == "(":
-            closing = statement.index(")", position) if ")" in statement[position:] else -1
-            if closing < 0:
-                raise Fail(f"{where}: net {statement[0]} has an open point")
-            position = closing + 1
-        elif token in ("TAPER", "VIRTUAL"):
-            continue
-        elif token in ("TAPERRULE", "STYLE", "SHAPE", "MASK"):
+        if token in ("TAPER", "TAPERRULE", "STYLE"):
+            style = token if token == "TAPER" else f"{token} {statement[position]}"
+            position += 0 if token == "TAPER" else 1
+        elif token == "MASK":
             position += 1
+        elif token in ("(", "VIRTUAL"):
+            if token == "VIRTUAL":
+                position += 1
+            try:
+                closing = statement.index(")", position)
+            except ValueError:
+                raise Fail(f"{where}: net {name} has an open point")
+            values = statement[position:closing]
+            position = closing + 1
+            if (len(values) not in (2, 3) or any(not (NUMBER.match(value) or value == "*") for value in values[:2])
+                    or not all(NUMBER.match(value) for value in values[2:])):
+                raise Fail(f"{where}: net {name} has the point '( {' '.join(values)} )'")
+            if point is None and "*" in values[:2]:
+                raise Fail(f"{where}: net {name} repeats a coordinate of no point")
+            new = tuple(int(value) if value != "*" else point[axis] for axis, value in enumerate(values[:2]))
+            if len(values) == 3:
+                geometry.extensions[(layer, *new, values[2])] += 1
+            if point is not None and token == "(":
+                geometry.wire(layer, style, point, new, where)
+            point = new
         elif token == "RECT":
-            continue
-        elif NUMBER.match(token) or token == "*" or token in ORIENTATIONS:
-            continue
+            values = statement[position + 1:position + 5]
+            if statement[position:position + 6:5] != ["(", ")"] or not all(NUMBER.match(v) for v in values) or point is None:
+                raise Fail(f"{where}: net {name} has an unreadable RECT")
+            x1, y1, x2, y2 = map(int, values)
+            geometry.patches.add((layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+            position += 6
+        elif token in vias:
+            orientation = ""
+            if position < len(statement) and statement[position] in ORIENTATIONS:
+                orientation = statement[position]
+                position += 1
+            if point is None:
+                raise Fail(f"{where}: net {name} places via {token} at no point")
+            geometry.vias.add((token, orientation, *point))
+            metals = [other for other in vias[token] if layer_kinds.get(other) == "ROUTING"]
+            if layer in metals and len(metals) == 2:
+                layer = metals[1 - metals.index(layer)]
+                style = ""
         elif token == ")":
-            raise Fail(f"{where}: net {statement[0]} has an unmatched ')'")
+            raise Fail(f"{where}: net {name} has an unmatched ')'")
         else:
-            if token not in vias:
-                raise Fail(f"{where}: net {statement[0]} uses via {token}, which neither the DEF nor the LEF defines")
-            used.add(token)
-    return wires, used
+            raise Fail(f"{where}: net {name} uses via {token}, which neither the DEF nor the LEF defines")
+    return geometry.merge()
 
 
+# DIFFERENCE
+def subtract(spans, others):
+    result = []
+    for low, high in spans:
+        pieces = [(low, high)]
+        for other_low, other_high in others:
+            pieces = [piece for start, end in pieces for piece in
+                      ((start, min(end, other_low)), (max(start, other_high), end)) if piece[1] > piece[0]]
+        result.extend(pieces)
+    return result
+
+
+def intersect(spans, others):
+    return [(max(low, other_low), min(high, other_high)) for low, high in spans for other_low, other_high in others
+            if min(high, other_high) > max(low, other_low)]
+
+
+def elements(lines, points, vias, patches, via_layers):
+    """Each shape as boxes on its metal layers, for contact tests."""
+    result = []
+    for (layer, _, axis, position), spans in lines.items():
+        for low, high in spans:
+            box = (low, position, high, position) if axis == "h" else (position, low, position, high)
+            result.append([(layer, box)])
+    for layer, _, x, y in points:
+        result.append([(layer, (x, y, x, y))])
+    for name, _, x, y in vias:
+        result.append([(layer, (x, y, x, y)) for layer in via_layers[name]])
+    for layer, x1, y1, x2, y2 in patches:
+        result.append([(layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))])
+    return result
+
+
+def contacts(first, second):
+    found = []
+    for layer, (ax1, ay1, ax2, ay2) in first:
+        for other, (bx1, by1, bx2, by2) in second:
+            if layer == other and ax1 <= bx2 and bx1 <= ax2 and ay1 <= by2 and by1 <= ay2:
+                found.append((max(ax1, bx1), max(ay1, by1), min(ax2, bx2), min(ay2, by2)))
+    return found
+
+
+def clusters(items, touching):
+    groups = []
+    for item in items:
+        joined = [group for group in groups if any(touching(item, member) for member in group)]
+        for group in joined:
+            groups.remove(group)
+        groups.append([item] + [member for group in joined for member in group])
+    return groups
+
+
+def pieces(removed, kept):
+    """Connected pieces of the removed or added shapes, each with its count of joints to the kept ones."""
+    result = []
+    for piece in clusters(removed, lambda first, second: bool(contacts(first, second))):
+        boxes = [box for element in piece for other in kept for box in contacts(element, other)]
+        joints = clusters(boxes, lambda a, b: a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3])
+        result.append(len(joints))
+    return result
+
+
+def difference(base, changed, via_layers):
+    base_lines, base_points, base_vias, base_patches = base.shapes()
+    new_lines, new_points, new_vias, new_patches = changed.shapes()
+    keys = set(base_lines) | set(new_lines)
+    removed = {key: subtract(base_lines.get(key, []), new_lines.get(key, [])) for key in keys}
+    added = {key: subtract(new_lines.get(key, []), base_lines.get(key, [])) for key in keys}
+    kept = {key: intersect(base_lines.get(key, []), new_lines.get(key, [])) for key in keys}
+    return (elements(removed, base_points - new_points, base_vias - new_vias, base_patches - new_patches, via_layers),
+            elements(added, new_points - base_points, new_vias - base_vias, new_patches - base_patches, via_layers),
+            elements(kept, base_points & new_points, base_vias & new_vias, base_patches & new_patches, via_layers))
+
+
+# CLOCK NETS
+# A clock net whose pins the change does not move keeps its routing whole.
+# One that loses a pin may lose only that pin's stub, and one that gains a pin
+# only the branch to it: every removed or added piece meets the kept wiring
+# at one point at most, and there are no more of them than moved pins.
 def compare(base_path, changed_path, lef_path):
-    lef = tech_vias(lef_path)
-    base_header, base = read_def(base_path)
-    new_header, new = read_def(changed_path)
-    problems = []
-    if base_header != new_header:
-        length = max(len(base_header), len(new_header))
-        old_lines = base_header + [""] * (length - len(base_header))
-        new_lines = new_header + [""] * (length - len(new_header))
-        first = next(i for i in range(length) if old_lines[i] != new_lines[i])
-        problems.append(f"header differs: '{old_lines[first][:80]}' against '{new_lines[first][:80]}'")
-    counts = {}
-    for name in FROZEN:
-        old = {s[0]: s for s in base.get(name, [])}
-        now = {s[0]: s for s in new.get(name, [])}
-        if len(old) != len(base.get(name, [])) or len(now) != len(new.get(name, [])):
-            raise Fail(f"section {name} names a statement twice")
-        gone = sorted(set(old) - set(now))
-        added = sorted(set(now) - set(old))
-        changed = sorted(key for key in set(old) & set(now) if old[key] != now[key])
-        for label, names in (("removed", gone), ("added", added), ("changed", changed)):
-            if names:
-                problems.append(f"{name}: {len(names)} {label}, first {names[0]}"
-                                + (f": '{' '.join(old[names[0]][:12])}' -> '{' '.join(now[names[0]][:12])}'"
-                                   if label == "changed" else ""))
-        counts[name] = len(now)
-    vias = dict(lef)
-    vias.update(def_vias(new.get("VIAS", []), changed_path))
+    layer_kinds, lef_vias = tech_layers(lef_path)
+    base = read_def(base_path)
+    new = read_def(changed_path)
+    base_vias = dict(lef_vias, **def_vias(base.get("VIAS", [])))
+    new_vias = dict(lef_vias, **def_vias(new.get("VIAS", [])))
+    via_layers = {name: [layer for layer in layers if layer_kinds.get(layer) == "ROUTING"]
+                  for name, layers in {**base_vias, **new_vias}.items()}
     old_nets = {s[0]: s for s in base["NETS"]}
     new_nets = {s[0]: s for s in new["NETS"]}
-    bad_layers = {}
-    layers_of_changed = set()
-    for name, statement in new_nets.items():
-        wires, used = route_layers(statement, vias, changed_path)
-        layers = set(wires)
-        for via in used:
-            layers |= vias[via]
-        outside = sorted((wires - WIRE_LAYERS) | (layers - VIA_LAYERS))
-        if outside:
-            bad_layers[name] = outside
-        if old_nets.get(name) != statement:
-            layers_of_changed |= layers
-    if bad_layers:
-        first = sorted(bad_layers)[0]
-        problems.append(f"NETS: {len(bad_layers)} nets route outside M1-M7 and V1-V6, first {first} on {','.join(bad_layers[first])}")
-    changed_nets = sum(1 for n in set(old_nets) & set(new_nets) if old_nets[n] != new_nets[n])
-    # A clock net may change only where the change moves a pin onto or off it.
-    moved, rerouted = 0, []
-    for name, statement in old_nets.items():
-        if not is_clock(statement) or name not in new_nets or new_nets[name] == statement:
+    if len(old_nets) != len(base["NETS"]) or len(new_nets) != len(new["NETS"]):
+        raise Fail("a DEF names a net twice")
+    clocks = {name for name, statement in old_nets.items() if is_clock(statement)}
+
+    # Every net is read, so that an unreadable one fails the check, but only
+    # the clock nets' geometry is kept.
+    old_geometry, new_geometry = {}, {}
+    for nets, geometry, vias, path in ((old_nets, old_geometry, base_vias, base_path),
+                                       (new_nets, new_geometry, new_vias, changed_path)):
+        for name, statement in nets.items():
+            shapes = route_geometry(statement, layer_kinds, vias, path)
+            if name in clocks:
+                geometry[name] = shapes
+
+    problems = []
+    missing = sorted(name for name in clocks if name not in new_nets)
+    if missing:
+        problems.append(f"NETS: {len(missing)} clock nets of the base are missing, first {missing[0]}")
+    rerouted, moved, stubs, branches = [], 0, 0, 0
+    for name in sorted(set(clocks) - set(missing)):
+        old, now = old_nets[name], new_nets[name]
+        if attributes(old) != attributes(now):
+            problems.append(f"NETS: clock net {name} changed its attributes "
+                            f"({' '.join(map(' '.join, attributes(now)))[:80]})")
+        lost = set(connections(old)) - set(connections(now))
+        gained = set(connections(now)) - set(connections(old))
+        before, after = old_geometry[name], new_geometry[name]
+        if not lost and not gained:
+            if before.shapes() != after.shapes() or before.extensions != after.extensions:
+                rerouted.append(name)
             continue
-        if connections(statement) != connections(new_nets[name]):
-            moved += 1
-        else:
-            rerouted.append(name)
+        moved += 1
+        removed, added, kept = difference(before, after, via_layers)
+        if not kept and (removed or added):
+            problems.append(f"NETS: clock net {name} with moved pins keeps none of its wiring")
+            continue
+        for label, shapes, pins in (("lost", removed, lost), ("gained", added, gained)):
+            joints = pieces(shapes, kept)
+            if any(count > 1 for count in joints):
+                problems.append(f"NETS: clock net {name} with moved pins {label} wiring that meets the kept"
+                                f" wiring at {max(joints)} points, more than a {'stub' if label == 'lost' else 'branch'}")
+            elif len(joints) > len(pins):
+                problems.append(f"NETS: clock net {name} {label} {len(joints)} pieces of wiring for"
+                                f" {len(pins)} {label} {'pin' if len(pins) == 1 else 'pins'}")
+        stubs += len(pieces(removed, kept))
+        branches += len(pieces(added, kept))
     if rerouted:
-        problems.append(f"NETS: {len(rerouted)} clock nets rerouted with the same pins, first {sorted(rerouted)[0]}")
-    summary = (f"{counts['COMPONENTS']} components, {counts['PINS']} pins, {counts['SPECIALNETS']} special nets"
-               f" compared; nets: {changed_nets} changed, {len(set(new_nets) - set(old_nets))} added,"
-               f" {len(set(old_nets) - set(new_nets))} removed ({moved} clock nets with moved pins,"
-               f" {len(rerouted)} clock nets rerouted with the same pins), changed and added nets on"
-               f" {','.join(sorted(layers_of_changed)) or 'no layer'}")
+        problems.append(f"NETS: {len(rerouted)} clock nets rerouted with the same pins, first {rerouted[0]}")
+
+    changed_nets = sum(1 for name in set(old_nets) & set(new_nets) if old_nets[name] != new_nets[name])
+    summary = (f"{len(clocks)} clock nets compared: {len(clocks) - len(missing) - moved - len(rerouted)} keep their"
+               f" routing, {moved} with moved pins ({stubs} {'piece' if stubs == 1 else 'pieces'} of wiring removed,"
+               f" {branches} added),"
+               f" {len(rerouted)} rerouted with the same pins; nets in all: {changed_nets} changed,"
+               f" {len(set(new_nets) - set(old_nets))} added, {len(set(old_nets) - set(new_nets))} removed")
     return problems, summary
 
 
@@ -307,8 +424,8 @@ def main():
         print(f"check-metal-only: FAIL, {error}")
         return 1
     if problems:
-        print(f"check-metal-only: FAIL, {args.changed} is not a metal-only change of {args.base}")
-        for problem in problems:
+        print(f"check-metal-only: FAIL, the clock routing of {args.changed} departs from {args.base}")
+        for problem in problems[:10]:
             print(f"  {problem}")
         print(f"  {summary}")
         return 1

@@ -1,9 +1,42 @@
 set_thread_count $::env(THREADS)
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-if {![grt::have_routes]} {
-  puts "check-spare-access: FAIL, $::env(CHECK_DB) holds no global routes"
-  exit 1
+
+# ECO MAPPING
+# On a metal-only change's database, the spares that its mapping table
+# (ECO_MAPPING) uses must match the table and be routed already, and the
+# trial below runs through the other spares only.
+set table {}
+if {[info exists ::env(ECO_MAPPING)] && $::env(ECO_MAPPING) ne ""} {
+  set channel [open $::env(ECO_MAPPING)]
+  set header {}
+  foreach line [split [read $channel] \n] {
+    set line [string trimright $line \r]
+    if {[string trim $line] eq "" || [string index [string trimleft $line] 0] eq "#"} continue
+    set fields [lmap field [split $line \t] {string trim $field}]
+    if {![llength $header]} {
+      set header $fields
+    } elseif {[llength $fields] != 5 || [dict exists $table [lindex $fields 1]]} {
+      puts "check-spare-access: FAIL, cannot read the line '$line' of $::env(ECO_MAPPING)"
+      exit 1
+    } else {
+      lassign $fields gate name cell pins clock
+      dict set table $name [list $cell [lsearch -all -inline -not -exact [split $pins " "] ""] $clock]
+    }
+  }
+  close $channel
+  if {$header ne {gate instance cell pins clock} || ![dict size $table]} {
+    puts "check-spare-access: FAIL, $::env(ECO_MAPPING) has no mapping table"
+    exit 1
+  }
+}
+
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
 }
 
 # TRIAL CHANGE
@@ -13,13 +46,78 @@ if {![grt::have_routes]} {
 # or on a new net that the router must reach. Nothing is written back to
 # the database.
 set groups {}
+set used {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_g([0-9]+)_.*_([0-9]+)$} [$inst getName] -> group index]} {
     $inst setDoNotTouch 0
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    if {[dict exists $table [$inst getName]]} {
+      lappend used $inst
+    } elseif {![string match TIE* [[$inst getMaster] getName]]} {
       dict lappend groups $group [list $index $inst]
     }
   }
+}
+
+# USED SPARES
+set departed {}
+set table_nets {}
+dict for {name entry} $table {
+  if {[lsearch -exact [lmap inst $used {$inst getName}] $name] < 0} {
+    lappend departed "$name is no spare of this database"
+  }
+}
+foreach inst $used {
+  set name [$inst getName]
+  regexp {^spare_g([0-9]+)_} $name -> group
+  lassign [dict get $table $name] cell pins clock
+  set master [[$inst getMaster] getName]
+  if {$master ne $cell} {
+    lappend departed "$name is a $master, the table says $cell"
+  }
+  set listed {}
+  foreach pair $pins {
+    regexp {^([^=]+)=(.*)$} $pair -> pin net_name
+    dict set listed $pin $net_name
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    set scan [expr {[string match SDF* $master] && $pin in {SE SI}}]
+    if {[dict exists $listed $pin] && !$scan} {
+      if {$net eq "NULL" || $net ne [find_net $block [dict get $listed $pin]]} {
+        lappend departed "$name/$pin is on $net_name, the table says [dict get $listed $pin]"
+      } else {
+        dict set table_nets $net_name $net
+      }
+    } elseif {$pin eq "CLK"} {
+      if {$clock ne "-" && ($net eq "NULL" || $net ne [find_net $block $clock])} {
+        lappend departed "$name/CLK is on $net_name, the table's clock is $clock"
+      } elseif {$clock ne "-"} {
+        dict set table_nets $net_name $net
+      }
+    } elseif {[$iterm isInputSignal]} {
+      if {![string match spare_g${group}_tie_* $net_name]} {
+        lappend departed "$name/$pin is on $net_name, not tied within group $group"
+      }
+    } elseif {$net ne "NULL"} {
+      lappend departed "$name/$pin drives $net_name, which the table does not list"
+    }
+  }
+}
+if {[llength $departed]} {
+  puts "check-spare-access: FAIL, the used spares depart from [file tail $::env(ECO_MAPPING)]: [lrange $departed 0 4] ([llength $departed] in all)"
+  exit 1
+}
+set unrouted [lmap net [dict values $table_nets] {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+if {[llength $unrouted]} {
+  puts "check-spare-access: FAIL, [llength $unrouted] of [dict size $table_nets] nets of the used spares have no routing in $::env(CHECK_DB) ([lrange $unrouted 0 9])"
+  exit 1
+}
+if {![grt::have_routes]} {
+  puts "check-spare-access: FAIL, $::env(CHECK_DB) holds no global routes"
+  exit 1
 }
 foreach net [$block getNets] {
   if {[string match spare_* [$net getName]]} {
@@ -107,5 +205,11 @@ if {[llength $unrouted] || $markers} {
   puts "check-spare-access: FAIL, [llength $unrouted] of [expr {[llength $trial_nets] + [dict size $tie_nets]}] trial and tie nets unrouted, $markers route violations ([lrange $unrouted 0 9])"
   exit 1
 }
-puts "check-spare-access: PASS, [llength $trial_nets] trial nets through [dict size $groups] groups routed with 0 violations;\
+if {[llength $used]} {
+  puts "check-spare-access: PASS, [llength $trial_nets] trial nets through the unused spares of [dict size $groups] groups routed with 0 violations;\
+ the [llength $used] spares that [file tail $::env(ECO_MAPPING)] uses match it on [dict size $table_nets] routed nets;\
+ every one of $pins spare pins is routed, on a tie net, a trial net or a net of the table"
+} else {
+  puts "check-spare-access: PASS, [llength $trial_nets] trial nets through [dict size $groups] groups routed with 0 violations;\
  every one of $pins spare pins is routed, on a tie net or a trial net"
+}

@@ -1,0 +1,77 @@
+# RELEASE 1.4: METAL-ONLY ECO ON RELEASE 1.3'S DATABASE
+# The change starts from the kept database of release 1.3's masks (make
+# eco-base, which refuses any other), connects spares by eco/mapping.tsv and
+# eco/loads.tsv, routes only the nets that it connects, and ends with the
+# flow's own final steps in a folder of its own.
+ECO_BUILD   := $(BUILD)/eco1
+ECO_RESULT  := $(ECO_BUILD)/$(DESIGN)
+ECO_WORK    := $(ECO_RESULT)/work
+ECO_REPORTS := $(ECO_RESULT)/reports
+ECO_LOGS    := $(ECO_RESULT)/logs
+ECO_STAMPS  := $(ECO_RESULT)/stamps
+ECO_BASE    := $(ECO_BUILD)/base/final.def
+ECO_TOP_LAYER := M5
+ECO_SETTINGS_1 := ECO_TOP_LAYER THREADS
+ECO_ENV := $(FLOW_ENV) RESULT='$(ECO_RESULT)' REPORTS='$(ECO_REPORTS)' ECO_MAPPING=eco/mapping.tsv ECO_LOADS=eco/loads.tsv \
+  ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_REPORTS='$(ECO_REPORTS)'
+
+.PHONY: eco1 eco-mapping-plan
+
+eco1: $(ECO_RESULT)/final.gds
+
+$(ECO_STAMPS)/change: $(ECO_BASE) eco/mapping.tsv eco/loads.tsv \
+  $(addprefix $(FLOW_DIR)/,eco_patch.tcl eco_apply.tcl eco_def.py eco_stubs.py eco_route.py eco_splice.py eco_load.tcl) FORCE
+	$(call stamp,$(ECO_SETTINGS_1))
+
+# Each step logs to its own file; the scratch route is the slow one.
+$(ECO_RESULT)/11_eco.odb: $(ECO_STAMPS)/change
+	@mkdir -p $(ECO_WORK) $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "eco1: patching the netlist, log in $(ECO_LOGS)/eco_patch.log"
+	@$(ECO_ENV) ECO_BASE_DEF=$(ECO_BASE) ECO_PATCHED_DEF=$(ECO_WORK)/patched_raw.def ECO_CHANGED=$(ECO_WORK)/changed.txt \
+	  ECO_MOVED=$(ECO_WORK)/moved.tsv $(OPENROAD) $(FLOW_DIR)/eco_patch.tcl > $(ECO_LOGS)/eco_patch.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }
+	@grep -E '^eco_(apply|patch):' $(ECO_LOGS)/eco_patch.log
+	python3 $(FLOW_DIR)/eco_stubs.py $(TECH_LEF) $(ECO_WORK)/patched_raw.def $(ECO_WORK)/moved.tsv $(ECO_WORK)/patched.def
+	@{ cat $(ECO_WORK)/changed.txt; echo; awk -F'\t' '$$1 != "keep" {print $$2}' $(ECO_WORK)/moved.tsv; } | awk 'NF' | sort -u > $(ECO_WORK)/routed.txt
+	@echo "eco1: routing $$(wc -l < $(ECO_WORK)/routed.txt) nets with the rest held, log in $(ECO_LOGS)/eco_route.log"
+	@$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_WORK)/patched.def ECO_SCRATCH_DEF=$(ECO_WORK)/scratch.def \
+	  ECO_ROUTED_NETS=$(ECO_WORK)/routed.txt ECO_MOVED=$(ECO_WORK)/moved.tsv ECO_BRANCHES=$(ECO_WORK)/branches.tsv \
+	  /usr/bin/time -f '%e s, %M kB' -o $(ECO_LOGS)/eco_route.time \
+	  openroad -python -exit $(FLOW_DIR)/eco_route.py > $(ECO_LOGS)/eco_route.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/eco_route.log; exit 1; }
+	@grep -E '^eco_route:' $(ECO_LOGS)/eco_route.log
+	python3 $(FLOW_DIR)/eco_splice.py $(ECO_WORK)/patched.def $(ECO_WORK)/scratch.def $(ECO_WORK)/routed.txt \
+	  $(ECO_WORK)/branches.tsv $(ECO_WORK)/eco.def
+	@$(ECO_ENV) ECO_DEF=$(ECO_WORK)/eco.def ECO_DB=$@.tmp $(OPENROAD) $(FLOW_DIR)/eco_load.tcl > $(ECO_LOGS)/eco_load.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_load.log; exit 1; }
+	mv $@.tmp $@
+
+# FINAL STEPS
+# The flow's final stage and stream-out, run in the ECO's folder.
+$(ECO_STAMPS)/final: $(ECO_RESULT)/11_eco.odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,common.tcl final.tcl) FORCE
+	$(call stamp,)
+$(ECO_RESULT)/final.odb: $(ECO_STAMPS)/final
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco1 final: running, log in $(ECO_LOGS)/final.log"
+	@$(ECO_ENV) /usr/bin/time -f '%e s, %M kB' -o $(ECO_LOGS)/final.time $(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/final.tcl \
+	  > $(ECO_LOGS)/final.log 2>&1 || { tail -30 $(ECO_LOGS)/final.log; exit 1; }
+
+$(ECO_STAMPS)/gds: $(ECO_RESULT)/final.odb $(KLAYOUT_TECH) FORCE
+	$(call stamp,$(GDS_SETTINGS))
+$(ECO_RESULT)/final.gds: $(ECO_STAMPS)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(ECO_RESULT)/final.lyt --reference-dir $(ECO_RESULT) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(ECO_RESULT)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(ECO_RESULT)/final.tmp.gds -rd tech_file=$(ECO_RESULT)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	mv $(ECO_RESULT)/final.tmp.gds $@
+	@echo "eco1 gds: done, log in $(ECO_LOGS)/gds.log"
+
+# MAPPING PLAN
+# The tables are committed; this writes them again from the kept database.
+eco-mapping-plan: $(ECO_BASE)
+	@mkdir -p $(ECO_WORK)
+	$(FLOW_ENV) ECO_BASE_DEF=$(ECO_BASE) ECO_DUMP=$(ECO_WORK)/base_cells.tsv $(OPENROAD) eco/dump_base.tcl > $(ECO_WORK)/dump.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/dump.log; exit 1; }
+	python3 eco/plan_mapping.py $(ECO_WORK)/base_cells.tsv eco/mapping.tsv eco/loads.tsv
