@@ -20,7 +20,7 @@ include eco/eco.mk
 include eco/base.mk
 include eco/apply.mk
 
-.PHONY: help test ci lint bench signoff-bench signoff-early signoff check-floorplan picture
+.PHONY: help test ci lint bench signoff-bench signoff-early signoff eco-own-checks check-floorplan picture
 
 help:
 	@echo "make test        CI's test command: model tests, sign-off function groups, flow to spare insertion, metal-only check cases, early sign-off"
@@ -91,11 +91,35 @@ OWN_CHECKS ?= own-fourstate own-slvt own-outline own-pins own-stall own-scan-tim
   check-spare-access check-spare-access-fails
 SIGNOFF_OUT := $(BUILD)/signoff/mukdahan_fdr
 
+# Release 1.3 is rebuilt and signed off first. Release 1.4 then starts from
+# release 1.3's kept DEF, not from the rebuild, which is only compared with it.
+ECO_SIGNOFF     := signoff run signoff/mukdahan_fdr_eco1.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/mukdahan_fdr_eco1
+ECO_OWN_CHECKS  ?= own-fourstate own-slvt own-outline own-pins own-stall own-scan-timing own-scan-shift
+ECO_OWN_ENV      = OWN=$(BUILD)/own_eco1 OWN_ODB=$(ECO_RESULT)/final.odb OWN_NETLIST=$(ECO_RESULT)/final.v \
+  OWN_RTL='$(ECO_RTL_FILES)' OWN_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
+
 signoff:
 	$(MAKE) gds check-scan
 	status=0; \
 	$(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=$$?; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) eco-base-compare; \
+	$(MAKE) eco-synth eco1 || exit 1; \
+	$(ECO_SIGNOFF) -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS OF RELEASE 1.4
+# The checks above on the changed block, and those of the change itself.
+eco-own-checks:
+	status=0; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check $(ECO_OWN_ENV) || status=1; done; \
+	$(MAKE) check-metal-only BASE_DEF=$(ECO_BASE) CHANGED_DEF=$(ECO_RESULT)/final.def || status=1; \
+	$(MAKE) eco-check-spares || status=1; \
+	$(MAKE) eco-spare-checks-fails ECO_CHECK_DB=$(ECO_RESULT)/final.odb || status=1; \
+	$(MAKE) eco-bench-saturation NETLIST=$(ECO_RESULT)/final.v || status=1; \
+	$(MAKE) eco-bench-saturation-fails NETLIST=$(RESULT)/final.v || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE

@@ -11,16 +11,18 @@ ECO_LOGS    := $(ECO_RESULT)/logs
 ECO_STAMPS  := $(ECO_RESULT)/stamps
 ECO_BASE    := $(ECO_BUILD)/base/final.def
 ECO_TOP_LAYER := M5
-ECO_SETTINGS_1 := ECO_TOP_LAYER THREADS
+ECO_ROUNDS  := 1 2 3 4
+ECO_SETTINGS_1 := ECO_TOP_LAYER THREADS ECO_ROUNDS
 ECO_ENV := $(FLOW_ENV) RESULT='$(ECO_RESULT)' REPORTS='$(ECO_REPORTS)' ECO_MAPPING=eco/mapping.tsv ECO_LOADS=eco/loads.tsv \
   ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_REPORTS='$(ECO_REPORTS)'
 
-.PHONY: eco1 eco-mapping-plan
+.PHONY: eco1 eco-mapping-plan eco-check-spares
 
 eco1: $(ECO_RESULT)/final.gds
 
 $(ECO_STAMPS)/change: $(ECO_BASE) eco/mapping.tsv eco/loads.tsv \
-  $(addprefix $(FLOW_DIR)/,eco_patch.tcl eco_apply.tcl eco_def.py eco_stubs.py eco_route.py eco_splice.py eco_load.tcl) FORCE
+  $(addprefix $(FLOW_DIR)/,eco_patch.tcl eco_apply.tcl eco_def.py eco_stubs.py eco_route.py eco_splice.py eco_check.tcl \
+  eco_keepout.py eco_load.tcl) FORCE
 	$(call stamp,$(ECO_SETTINGS_1))
 
 # Each step logs to its own file; the scratch route is the slow one.
@@ -31,17 +33,30 @@ $(ECO_RESULT)/11_eco.odb: $(ECO_STAMPS)/change
 	  ECO_MOVED=$(ECO_WORK)/moved.tsv $(OPENROAD) $(FLOW_DIR)/eco_patch.tcl > $(ECO_LOGS)/eco_patch.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	@grep -E '^eco_(apply|patch):' $(ECO_LOGS)/eco_patch.log
-	python3 $(FLOW_DIR)/eco_stubs.py $(TECH_LEF) $(ECO_WORK)/patched_raw.def $(ECO_WORK)/moved.tsv $(ECO_WORK)/patched.def
-	@{ cat $(ECO_WORK)/changed.txt; echo; awk -F'\t' '$$1 != "keep" {print $$2}' $(ECO_WORK)/moved.tsv; } | awk 'NF' | sort -u > $(ECO_WORK)/routed.txt
+	python3 $(FLOW_DIR)/eco_stubs.py $(TECH_LEF) $(ECO_TOP_LAYER) $(ECO_WORK)/patched_raw.def $(ECO_WORK)/moved.tsv \
+	  $(ECO_WORK)/changed.txt $(ECO_WORK)/patched.def $(ECO_WORK)/routed.txt $(ECO_WORK)/grow.tsv
 	@echo "eco1: routing $$(wc -l < $(ECO_WORK)/routed.txt) nets with the rest held, log in $(ECO_LOGS)/eco_route.log"
-	@$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_WORK)/patched.def ECO_SCRATCH_DEF=$(ECO_WORK)/scratch.def \
-	  ECO_ROUTED_NETS=$(ECO_WORK)/routed.txt ECO_MOVED=$(ECO_WORK)/moved.tsv ECO_BRANCHES=$(ECO_WORK)/branches.tsv \
-	  /usr/bin/time -f '%e s, %M kB' -o $(ECO_LOGS)/eco_route.time \
-	  openroad -python -exit $(FLOW_DIR)/eco_route.py > $(ECO_LOGS)/eco_route.log 2>&1 \
-	  || { tail -30 $(ECO_LOGS)/eco_route.log; exit 1; }
-	@grep -E '^eco_route:' $(ECO_LOGS)/eco_route.log
-	python3 $(FLOW_DIR)/eco_splice.py $(ECO_WORK)/patched.def $(ECO_WORK)/scratch.def $(ECO_WORK)/routed.txt \
-	  $(ECO_WORK)/branches.tsv $(ECO_WORK)/eco.def
+	@rm -f $(ECO_WORK)/keepout.tsv; \
+	for round in $(ECO_ROUNDS); do \
+	  $(ECO_ENV) ECO_PATCHED_DEF=$(ECO_WORK)/patched.def ECO_SCRATCH_DEF=$(ECO_WORK)/scratch.def \
+	    ECO_ROUTED_NETS=$(ECO_WORK)/routed.txt ECO_GROW=$(ECO_WORK)/grow.tsv ECO_BRANCHES=$(ECO_WORK)/branches.tsv \
+	    ECO_KEEPOUT=$(ECO_WORK)/keepout.tsv /usr/bin/time -f '%e s, %M kB' -o $(ECO_LOGS)/eco_route_$$round.time \
+	    openroad -python -exit $(FLOW_DIR)/eco_route.py > $(ECO_LOGS)/eco_route_$$round.log 2>&1 \
+	    || { tail -30 $(ECO_LOGS)/eco_route_$$round.log; exit 1; }; \
+	  grep -E '^eco_route:' $(ECO_LOGS)/eco_route_$$round.log | grep -v 'keeps its wiring'; \
+	  python3 $(FLOW_DIR)/eco_splice.py $(ECO_WORK)/patched.def $(ECO_WORK)/scratch.def $(ECO_WORK)/routed.txt \
+	    $(ECO_WORK)/branches.tsv $(ECO_WORK)/eco.def > $(ECO_LOGS)/eco_splice_$$round.log || exit 1; \
+	  tail -1 $(ECO_LOGS)/eco_splice_$$round.log; \
+	  $(ECO_ENV) ECO_DEF=$(ECO_WORK)/eco.def ECO_ROUTED_NETS=$(ECO_WORK)/routed.txt ECO_DRC=$(ECO_REPORTS)/eco_check_$$round.rpt \
+	    $(OPENROAD) $(FLOW_DIR)/eco_check.tcl > $(ECO_LOGS)/eco_check_$$round.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco_check_$$round.log; exit 1; }; \
+	  if python3 $(FLOW_DIR)/eco_keepout.py $(ECO_REPORTS)/eco_check_$$round.rpt $(ECO_WORK)/routed.txt \
+	      $(ECO_WORK)/branches.tsv $(ECO_WORK)/keepout.tsv; then \
+	    echo "eco1: round $$round left no marker on the routed nets"; break; \
+	  elif [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
+	    echo "eco1: FAIL, markers on routed nets remain after round $$round ($(ECO_REPORTS)/eco_check_$$round.rpt)"; exit 1; \
+	  fi; \
+	done
 	@$(ECO_ENV) ECO_DEF=$(ECO_WORK)/eco.def ECO_DB=$@.tmp $(OPENROAD) $(FLOW_DIR)/eco_load.tcl > $(ECO_LOGS)/eco_load.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco_load.log; exit 1; }
 	mv $@.tmp $@
@@ -75,3 +90,13 @@ eco-mapping-plan: $(ECO_BASE)
 	$(FLOW_ENV) ECO_BASE_DEF=$(ECO_BASE) ECO_DUMP=$(ECO_WORK)/base_cells.tsv $(OPENROAD) eco/dump_base.tcl > $(ECO_WORK)/dump.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/dump.log; exit 1; }
 	python3 eco/plan_mapping.py $(ECO_WORK)/base_cells.tsv eco/mapping.tsv eco/loads.tsv
+
+# SPARE CHECKS ON THE CHANGED BLOCK
+# The base's floorplan and spare databases give the rules; the used spares
+# are held to the tables (make eco-spare-checks-fails shows each check
+# failing on a departure).
+eco-check-spares: $(ECO_RESULT)/final.odb $(RESULT)/2_floorplan.odb $(RESULT)/4_spares.odb
+	$(ECO_CHECK_ENV) ECO_MAPPING=eco/mapping.tsv ECO_LOADS=eco/loads.tsv CHECK_DB=$(ECO_RESULT)/final.odb \
+	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
+	$(FLOW_ENV) ECO_MAPPING=eco/mapping.tsv ECO_LOADS=eco/loads.tsv CHECK_DB=$(ECO_RESULT)/final.odb \
+	  $(OPENROAD) $(FLOW_DIR)/check_spare_access.tcl

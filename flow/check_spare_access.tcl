@@ -115,7 +115,10 @@ if {[llength $unrouted]} {
   puts "check-spare-access: FAIL, [llength $unrouted] of [dict size $table_nets] nets of the used spares have no routing in $::env(CHECK_DB) ([lrange $unrouted 0 9])"
   exit 1
 }
-if {![grt::have_routes]} {
+# A metal-only change is read back from its DEF, which holds no guides, so
+# its trial is routed globally in one piece. A flow database must have its own.
+set from_def [expr {![grt::have_routes] && [info exists ::env(ECO_MAPPING)]}]
+if {![grt::have_routes] && !$from_def} {
   puts "check-spare-access: FAIL, $::env(CHECK_DB) holds no global routes"
   exit 1
 }
@@ -141,7 +144,9 @@ proc tied_input {inst} {
 
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -start_incremental
+if {!$from_def} {
+  global_route -start_incremental
+}
 set trial_nets {}
 set tie_nets {}
 dict for {group cells} $groups {
@@ -170,7 +175,11 @@ foreach net [dict values $tie_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+if {$from_def} {
+  global_route
+} else {
+  global_route -end_incremental
+}
 
 # ROUTE
 set drc [file rootname $::env(CHECK_DB)]_spare_access_drc.rpt

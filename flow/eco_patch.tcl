@@ -20,11 +20,11 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] eco_apply.tcl]
 
 # CHANGED NETS
-# A net that gains or loses a pin is routed again, except a clock net, which
-# keeps its wiring: a moved clock pin leaves a stub to cut on its old net and
-# needs a branch on its new one.
+# Every pin that changes net, with its box, and every pin left on the
+# existing nets that it leaves or joins. The next step decides which nets
+# keep their wiring and which are routed again.
 set changed {}
-set moved {}
+set moves {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -32,11 +32,9 @@ foreach inst [$block getInsts] {
     set name [$iterm getName]
     set old [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
     if {$old eq [$net getName]} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      set box [$iterm getBBox]
-      lappend moved [list $old [$net getName] [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      continue
-    }
+    set box [$iterm getBBox]
+    lappend moves [list move $old [$net getName] [$inst getName] [[$iterm getMTerm] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     dict set changed [$net getName] 1
     if {$old ne ""} {
       dict set changed $old 1
@@ -48,16 +46,18 @@ set channel [open $::env(ECO_CHANGED) w]
 puts -nonewline $channel [join [lsort [dict keys $changed]] \n]
 close $channel
 
-# Moved clock pins, with every pin left on the old net, whose wiring the stub
-# cut must not pass
 set channel [open $::env(ECO_MOVED) w]
-foreach entry $moved {
+foreach entry $moves {
   puts $channel [join $entry \t]
-  foreach iterm [[$block findNet [lindex $entry 0]] getITerms] {
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    puts $channel [join [list keep [lindex $entry 0] [$iterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+    puts $channel [join [list keep $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
   }
 }
 close $channel
 write_def $::env(ECO_PATCHED_DEF)
-puts "eco_patch: [dict size $changed] nets to route, [llength $moved] clock pins moved"
+puts "eco_patch: [dict size $changed] nets changed, [llength $moves] pins moved"

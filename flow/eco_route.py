@@ -39,35 +39,35 @@ missing = [name for name in routed if block.findNet(name) is None]
 if missing:
     sys.exit(f"eco_route: nets to route not in the design: {missing[:5]}")
 
-# CLOCK BRANCHES
-# A clock net that gains a flop keeps its wiring. The new clock pins and the
-# nearest register's clock pin go on a net of their own for the route, and
-# its wiring is added to the clock net's in the splice (DR-12).
+# BRANCHES
+# A net that keeps its wiring and gains pins gets them on a net of its own
+# for the route, together with its nearest pin, and the splice adds that
+# wiring to the net's own (DR-11, DR-12).
 branches = {}
-with open(os.environ["ECO_MOVED"]) as handle:
+with open(os.environ["ECO_GROW"]) as handle:
     for line in handle:
         fields = line.rstrip("\n").split("\t")
-        if fields[0] and fields[0] != "keep":
-            branches.setdefault(fields[1], []).append(fields[2])
+        if fields[0]:
+            branches.setdefault(fields[0], []).append((fields[1], fields[2]))
 with open(os.environ["ECO_BRANCHES"], "w") as handle:
-    for clock_name, instances in sorted(branches.items()):
-        clock = block.findNet(clock_name)
-        pins = [block.findInst(instance).findITerm("CLK") for instance in instances]
+    for number, (name, joined) in enumerate(sorted(branches.items())):
+        net = block.findNet(name)
+        pins = [block.findInst(instance).findITerm(pin) for instance, pin in joined]
         points = [pin.getAvgXY()[1:] for pin in pins]
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
-        sinks = [pin for pin in clock.getITerms()
-                 if pin.isInputSignal() and pin.getInst().getName() not in instances]
-        sink = min(sinks, key=lambda pin: abs(pin.getAvgXY()[1] - x) + abs(pin.getAvgXY()[2] - y))
-        branch = odb.dbNet_create(block, "eco_branch_" + clock_name.replace("\\", "").replace("[", "_").replace("]", "_"))
-        branch.setSigType("CLOCK")
-        for pin in pins + [sink]:
+        others = [pin for pin in net.getITerms() if pin not in pins]
+        anchor = min(others, key=lambda pin: abs(pin.getAvgXY()[1] - x) + abs(pin.getAvgXY()[2] - y))
+        branch = odb.dbNet_create(block, "eco_branch_%d" % number)
+        branch.setSigType(net.getSigType())
+        for pin in pins + [anchor]:
             pin.disconnect()
             pin.connect(branch)
-        routed.discard(clock_name)
         routed.add(branch.getName())
-        handle.write(f"{clock_name}\t{branch.getName()}\t{sink.getInst().getName()}\n")
-        print(f"eco_route: {clock_name} gains {' '.join(instances)}, branch from {sink.getInst().getName()}")
+        anchor_name = anchor.getInst().getName() + "/" + anchor.getMTerm().getName()
+        handle.write(f"{name}\t{branch.getName()}\t{anchor_name}\n")
+        print(f"eco_route: {name} keeps its wiring and gains {' '.join(i + '/' + p for i, p in joined)}, "
+              f"branch from {anchor_name}")
 
 # HELD NETS
 geometry = eco_def.Geometry(os.environ["TECH_LEF"], source)
@@ -101,6 +101,18 @@ for name in sorted(routed):
     net = block.findNet(name)
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
+
+# KEEP-OUTS
+# Where the full check found a marker on a routed net, the next route keeps
+# out of it (make eco1 repeats the route until no marker is left).
+keepouts = 0
+if os.path.exists(os.environ.get("ECO_KEEPOUT", "")):
+    with open(os.environ["ECO_KEEPOUT"]) as handle:
+        for line in handle:
+            layer, x1, y1, x2, y2 = line.split()
+            odb.dbObstruction_create(block, db_tech.findLayer(layer), int(x1), int(y1), int(x2), int(y2))
+            keepouts += 1
+print(f"eco_route: {keepouts} keep-outs from earlier checks")
 
 # ROUTE
 design.evalTclString(f"set_routing_layers -signal M2-{top_layer} -clock M2-{top_layer}")

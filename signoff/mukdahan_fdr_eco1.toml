@@ -88,8 +88,8 @@ reason = "request, acknowledge, restart flag and idle status, each through its o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["counters_saturated"]
-reason = "COUNTER_SATURATED, a core register that changes only when a counter reaches all ones or a core reset clears the counters, through its own two-flop synchronizer (u_cdc.u_saturated_sync)"
+from = ["spare_g13_sdfhx1_0"]
+reason = "COUNTER_SATURATED, the core register counters_saturated (built on the spare flop spare_g13_sdfhx1_0) that changes only when a counter reaches all ones or a core reset clears the counters, through its own two-flop synchronizer (u_cdc.u_saturated_sync)"
 
 [[crossing]]
 scheme = "reset"
