@@ -380,3 +380,108 @@ reading of the control RTL.
        offsets and 4 phases and reads the word back. Before the fix 4 of 92
        writes ended OKAY with the old word kept.
      - passes
+
+Release 1.4 review
+==================
+
+The plan of release 1.4, the metal-only change of the specification's
+section Release 1.4, got the same review, which found the five cases below.
+It found these points sound:
+
+- The counters have no clock gate, so their own leaf runs whenever they
+  count.
+- Synchronizers without a reset match those of the other STATUS bits.
+- The locked testbench masks STATUS to bits 2 to 0.
+- At FF, hold between the two synchronizer flops leaves about 15 ps.
+- The crossing bound and the AHB read budget have ample room.
+- The 19 spare groups of the control area are enough for the change's 3
+  flops and about 50 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-11
+     - No check held the mask target. The plan routed the change on M1 to
+       M7, while its target allows only M1 to M5 and V1 to V4. Release 1.3's
+       trial change already put spare nets on M6 and V5, and the net from
+       the counters' new register to the fabric's synchronizer is one of the
+       longest of the change. With [frozen] holding only M8 and M9, and the
+       metal-only check accepting M7, a new M6 mask would pass every check.
+     - serious
+     - The change routes with M5 as its top layer, and the [frozen] layers
+       of its sign-off configuration are M6 to M9 and V5 to V8.
+     - frozen in the ECO's sign-off configuration
+       (``signoff/mukdahan_fdr_eco1.toml``), and the list of changed layers
+       in the ECO's run record
+     - failed in the first sign-off of the change (nine nets lost V5 and
+       M6 wiring when routed again); nets above M5 now keep their wiring,
+       not yet signed off
+   * - DR-12
+     - A clock net that gains or loses a pin is routed again whole. When a
+       synchronizer flop's clock pin moves onto an ``hclk`` leaf, the
+       scratch-session route takes that leaf as a changed net, rips up its
+       wiring to every sink and routes it again, and does the same to the
+       ``clk`` leaf that loses the pin. In release 1.3 the 157 ``hclk``
+       registers arrive within 3.7 ps of each other (77.4 to 81.1 ps at SS,
+       run 21), and no check compares the clock wiring of a net whose pins
+       have moved.
+     - serious
+     - Such a net keeps its wiring and gains only the branch to the new
+       pin, or loses only the stub to the old one. The metal-only check
+       holds this.
+     - a ``make check-metal-only`` case with a moved clock pin and a
+       rerouted trunk, which must fail, and the leaf arrivals before and
+       after in the ECO's run record
+     - the case fails the check as it should (``make test``); the first
+       change passed the check, and its ``hclk`` leaf of the STATUS
+       registers arrives at 86.6 to 87.9 ps at SS after it, against 85.4 to
+       86.5 ps before (the ECO's run record)
+   * - DR-13
+     - Software cannot tell a wrapping part from a saturating one. After
+       2^32 + 5 slips a release 1.3 part reads SLIPS_INSERTED = 5 with STATUS
+       bit 3 at 0. A release 1.4 part after five slips reads the same, and
+       ID does not differ.
+     - serious
+     - STATUS bit 4, COUNTERS_SATURATE, reads a constant 1 from release 1.4
+       on.
+     - the saturation testbench, which reads STATUS bit 4 after reset
+     - passes on the patched RTL and the change's netlists, and release 1.3
+       fails it on bit 4
+   * - DR-14
+     - A deposited count can be a state that the counter never reaches. The
+       part_full flags are registers that change only when their part
+       counts, so depositing 0xFFFF_FFF0 alone leaves them at 0. A detect
+       built from the flags, which is the cheap form for spares, then misses
+       saturation, and event 16 gives 0xFFFF_0000. A correct netlist fails
+       such a testbench, and release 1.3's fails it for the wrong reason.
+     - serious
+     - The RTL's saturated flag is written as it is mapped, from the flags,
+       the low part and the top part. The testbench deposits the flags with
+       the counts, or loads them through the scan chains.
+     - the saturation testbench, which deposits each count with its
+       part_full flags, and ``make eco-bench-saturation-fails``, in which it
+       must fail on release 1.3 at the wrap
+     - passes on the patched RTL and the change's netlists, and fails at the
+       wrap on release 1.3's RTL and final netlist
+   * - DR-15
+     - The spare checks fail on the changed database. A used NAND2 has no
+       input left on its tie, and the synchronizer flops are clocked by
+       ``hclk``. The spare access check and the spare items of the floorplan
+       and scan checks fail on every spare that the change uses, so
+       ``make signoff`` cannot pass.
+     - serious
+     - On the ECO's database these checks judge the unused spares as before
+       and hold each used spare to the mapping table. Release 1.3's database
+       keeps the full checks.
+     - each check's failing case on a used spare that departs from
+       ``eco/mapping.tsv``
+     - each case fails its check (``make test`` for the floorplan check);
+       the checks passed the used spares of the first change; the spare
+       access check was not run on it

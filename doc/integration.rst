@@ -26,6 +26,10 @@ scan enable, pin, grid and chain figures were written by
 ``make integration-figures`` into ``build/mukdahan_fdr/integration/`` in
 run 21's build folder.
 
+Release 1.4 is a metal-only change of release 1.3, and section Release 1.4
+gives what it changes for the chip. Its figures are in the README, each with
+the run that made it.
+
 Clocks
 ======
 
@@ -631,6 +635,46 @@ scratch copy of the routed block, in which each spare's output drives a tied
 input of the next spare in its group, and routes it. On run 21 it routed
 1,080 trial nets through the 90 groups with 0 violations, and every one of
 the 3,690 spare pins was routed, on a tie net or a trial net.
+
+Release 1.4
+===========
+
+Release 1.4 is built on release 1.3's routed database with the spare cells.
+It makes the four event counters saturate and adds two STATUS bits
+(specification, section Release 1.4).
+
+- The counters stop at 0xFFFF_FFFF instead of wrapping, and an event at a
+  saturated counter changes nothing. A core reset clears them, as before.
+- STATUS bit 3, COUNTER_SATURATED, is 1 while any counter is at
+  0xFFFF_FFFF, and falls only when a core reset clears the counters. It lags
+  the counters as the other STATUS bits lag the core (interface notes,
+  section Counter saturation in STATUS).
+- STATUS bit 4, COUNTERS_SATURATE, reads 1. Release 1.3 and earlier read 0
+  there and their counters wrap at 2^32, and ID is the same in both. Software
+  that runs on parts of both releases reads bit 4 to learn whether a count
+  can have wrapped.
+
+Only the masks of M1 to M5 and V1 to V4 change. Every mask from V5 and M6 up
+is release 1.3's, and so are the base layers, the cells, the outline, the
+ports with their pins and the supply pins on M8 and M9. The block's
+footprint and pins are therefore those of release 1.3. The hand-off views of
+release 1.4 are built from the ECO's database. Note that ``ahb_hrdata[3]``
+and ``ahb_hrdata[4]`` gain spare gates after the read multiplexer, so their
+clock-to-output in the timing models is not release 1.3's.
+
+The spare flops that the change uses (counters_saturated and the two flops
+of its synchronizer) keep SE and SI tied low, so they stay off the scan
+chains, as the unused spares do. Test pattern generation must treat them as
+non-scan flops. The synchronizer's flops have their clock pins moved to
+``hclk`` leaves, and counters_saturated is clocked by a leaf of ``clk``
+without a clock gate.
+
+The change adds one crossing. ``u_core_ctrl.counters_saturated`` on ``clk``
+reaches ``hclk`` through ``u_cdc.u_saturated_sync``, a two-flop synchronizer
+with no reset, like the other STATUS bits. The constraints bound it to
+888 ps with no hold check, as every path between the two clocks. In the
+netlist of release 1.4 its flops keep the names of the spares that build
+them, and ``eco/mapping.tsv`` gives the register that each one builds.
 
 LANES
 =====

@@ -570,6 +570,10 @@ transfers are taken and IDLE and BUSY get a zero-wait OKAY. Only word accesses
 Register map
 ------------
 
+The map is that of release 1.4. Release 1.3 and earlier have the same map and
+the same ID, but their STATUS bits 3 and 4 read 0 and their counters wrap at
+2^32.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 20 8 16 46
@@ -593,7 +597,8 @@ Register map
      - STATUS
      - RO
      - live
-     - bit 0 CORE_RESET, bit 1 CORE_IDLE, bit 2 BUSY, other bits read 0
+     - bit 0 CORE_RESET, bit 1 CORE_IDLE, bit 2 BUSY, bit 3
+       COUNTER_SATURATED, bit 4 COUNTERS_SATURATE, other bits read 0
    * - 0x00C
      - DRIFT
      - RW
@@ -630,16 +635,26 @@ Register map
      - 0 (core)
      - accepted bins whose ``te_bin_last`` disagreed with the count
 
-The four counters are 32 bits wide, wrap, and are cleared only by a core
-reset. Each counts one edge after its event. A step at edge s shows in the
-slip counters after edge s + 1. A beat dropped at edge t, or a bin taken at
-edge t with the wrong ``te_bin_last``, shows after edge t + 1. A read returns a
-snapshot that the core takes at the edge at which it answers the read. The
-snapshot holds the value before that edge, so an increment at the same edge
-shows only in the next read. Every other offset is unmapped.
+Every other offset is unmapped.
 
-STATUS bits are synchronized from the core, so they lag it by a few ``hclk``
-cycles.
+The four counters are 32 bits wide and saturate at 0xFFFF_FFFF. An event at a
+saturated counter changes nothing, and the other counters keep counting. Only
+a core reset clears them. Each counts one edge after its event. A step at edge
+s shows in the slip counters after edge s + 1. A beat dropped at edge t, or a
+bin taken at edge t with the wrong ``te_bin_last``, shows after edge t + 1.
+
+A read returns a snapshot that the core takes at the edge at which it answers
+the read. The snapshot holds the value before that edge, so an increment at
+the same edge shows only in the next read. A read answered at the edge at
+which a counter reaches 0xFFFF_FFFF therefore returns 0xFFFF_FFFE, and every
+later read returns 0xFFFF_FFFF until a core reset.
+
+In release 1.3 and earlier the counters wrap from 0xFFFF_FFFF to 0, so a
+count read there is the number of events modulo 2^32. Such a part reads 0 in
+STATUS bit 4, and software that finds bit 4 at 0 must allow for the wrap.
+
+STATUS bits 0 to 3 are synchronized from the core, so they lag it by a few
+``hclk`` cycles. Bit 4 is a constant.
 
 - CORE_RESET is 1 while the core is in reset. A core reset of a few ``clk``
   cycles can be too short to show here.
@@ -650,6 +665,66 @@ cycles.
   a CTRL or DRIFT write or a fabric reset), and while the synchronized restart
   flag is 1 (after a core reset). The channel is not idle while a request is
   out and during the 16-cycle hold of section Fabric reset.
+- COUNTER_SATURATED is 1 while any of the four counters is at 0xFFFF_FFFF.
+  It rises after the event that takes a counter there, stays at 1 through
+  further events, and falls only when a core reset clears the counters
+  (section Counter saturation in STATUS).
+- COUNTERS_SATURATE reads 1 in every STATUS read from release 1.4 on, also
+  while the core is in reset, and tells software that the counters saturate.
+  Release 1.3 and earlier read 0 here. Without this bit, a release 1.3 part
+  whose counter has wrapped to 5 reads exactly as a release 1.4 part after
+  five events.
+
+Counter saturation in STATUS
+----------------------------
+
+COUNTER_SATURATED comes from a register of its own in the core,
+counters_saturated, the OR of the four counters' saturated flags. It crosses to ``hclk`` through a two-flop synchronizer with no reset,
+as the other STATUS bits do. When the event that takes a counter to
+0xFFFF_FFFF is at ``clk`` edge t, counted as in section Register map, the path
+is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - What changes
+   * - ``clk`` t
+     - the event's increment register (the step's slip flag, the overflow
+       pulse or the framing error flag)
+   * - ``clk`` t + 1
+     - the counter, now 0xFFFF_FFFF, and its saturated flag
+   * - ``clk`` t + 2
+     - counters_saturated
+   * - ``hclk`` h
+     - first flop of the synchronizer
+   * - ``hclk`` h + 1
+     - second flop, which drives STATUS bit 3
+   * - ``hclk`` h + 2
+     - end of the data phase of the first STATUS read that returns bit 3 at 1
+
+Edge h is the first rising ``hclk`` edge after ``clk`` edge t + 2 if the new
+value reaches the first flop in time for it, and otherwise the next one. A
+STATUS read whose data phase ends at the fourth rising ``hclk`` edge after
+``clk`` edge t + 2, or later, therefore returns bit 3 at 1. One that ends at
+the third may still return 0, and one that ends earlier returns the old
+value. At the functional periods that is at most 2 x 888 ps + 4 x 2.5 ns,
+about 11.8 ns, after edge t.
+
+A STATUS read that follows a counter read which returned 0xFFFF_FFFF always
+returns bit 3 at 1. That snapshot is taken at edge t + 2 or later, and the
+answer crosses its own synchronizer and needs two more ``hclk`` edges to
+reach the bus.
+
+Bit 3 falls by the same path. A core reset clears the counters at the first
+edge at which it takes effect (edge 2 of section Core reset), and
+counters_saturated falls at the next ``clk`` edge, which takes the place of
+edge t + 2 above. Bit 3 therefore falls one ``clk`` edge after CORE_RESET
+rises in the core, and a STATUS read can show both at 1. A core reset too
+short to show in CORE_RESET still clears bit 3. After power-up, bit 3 is
+defined once the first core reset has cleared the counters and this path has
+passed.
 
 Responses
 ---------
@@ -841,9 +916,9 @@ Transform engine reset).
 A reset of the core alone clears the core's copies of CTRL.ENABLE and DRIFT,
 the accumulator, the pending correction, the ring pointers, the delay FIFO, the
 stall, every pipeline valid, both link stages, the crossing-bus valids, the
-four counters and the core side of the control channel except its ack. It
-sets the core's restart flag. The tables and the fabric registers are not
-touched.
+four counters (and so STATUS.COUNTER_SATURATED) and the core side of the
+control channel except its ack. It sets the core's restart flag. The tables
+and the fabric registers are not touched.
 
 - While the core is in reset, ``te_bin_ready``, ``te_smp_valid``, ``eq_valid``
   and ``xbo_valid`` are 0 and beats on ``fe``, ``tc`` and ``xbi`` are ignored.

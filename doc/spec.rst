@@ -40,7 +40,8 @@ Function
   lanes, with cosine and sine from four single-port 256 x 32 quarter-wave
   tables that software loads.
 - The control port is 32-bit AHB-Lite on the fabric clock. It carries the
-  enable, the drift rate, table loads and four event counters.
+  enable, the drift rate, table loads and four event counters, which
+  saturate from release 1.4 on (section Release 1.4).
 
 Throughput is one block per 64 cycles in each direction, which is 3.375 GS/s
 of input.
@@ -245,14 +246,11 @@ Clocks, resets and modes
 
 - The clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty
   8 ps on both.
-- Every crossing goes through ``fdr_sync`` or the handshake. Core to fabric,
-  the restart flag, the core's reset state, CORE_IDLE and the acknowledge are
-  synchronized. Fabric to core, the request is synchronized, and the command
-  registers are read only while the synchronized request is high, during which
-  they are stable. The answer is read only while the synchronized acknowledge
-  is high. The acknowledge and its synchronizer have no reset, so that a
-  reset of either side cannot pair a request with the wrong answer. Every
-  crossing path gets a maximum delay of 888 ps with its hold check removed.
+- Every crossing goes through ``fdr_sync`` or the handshake, as the
+  crossing table below lists. The acknowledge and its synchronizer have no
+  reset, so that a reset of either side cannot pair a request with the wrong
+  answer. Every crossing path gets a maximum delay of 888 ps with its hold
+  check removed.
 - ``rst_n`` is asynchronous and active low. ``fdr_reset_sync`` (two flops)
   synchronizes it, and every core register with a reset uses the synchronized
   reset synchronously. The core enters reset two ``clk`` edges after
@@ -269,6 +267,52 @@ Clocks, resets and modes
   reaches a few dozen gate enables instead of thousands of flop enables. The
   synchronized core reset forces every gate enable on, so that a reset clears
   the stage valids even while the block is stalled.
+
+The synchronizers have no reset, so those into ``hclk`` show the core's real
+levels right after a fabric reset.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - Source
+     - From
+     - To
+     - Crossing
+   * - ``rst_n``
+     - port, asynchronous
+     - ``clk``
+     - ``u_reset_sync``, two flops
+   * - request (``u_cdc.req``)
+     - ``hclk``
+     - ``clk``
+     - ``u_cdc.u_req_sync``
+   * - command registers (``u_cdc.command_op``, ``command_enable``,
+       ``command_data``, ``command_index``, ``command_lane``,
+       ``command_all``)
+     - ``hclk``
+     - ``clk``
+     - no synchronizer. They hold still while the request is high, and the
+       core reads them only while its synchronized request is high.
+   * - acknowledge (``u_cdc.ack``)
+     - ``clk``
+     - ``hclk``
+     - ``u_cdc.u_ack_sync``
+   * - answer (``u_cdc.answer_word``, ``u_cdc.answer_refused``)
+     - ``clk``
+     - ``hclk``
+     - no synchronizer. It is written as the acknowledge rises, and the
+       fabric reads it only while its synchronized acknowledge is high.
+   * - restart flag, reset state and CORE_IDLE (``u_core_ctrl.restart``,
+       ``u_core_ctrl.core_in_reset``, ``u_core_ctrl.core_idle_flag``)
+     - ``clk``
+     - ``hclk``
+     - ``u_cdc.u_status_sync``, three bits
+   * - COUNTER_SATURATED (``u_core_ctrl.counters_saturated``), from release
+       1.4
+     - ``clk``
+     - ``hclk``
+     - ``u_cdc.u_saturated_sync``
 
 .. list-table::
    :header-rows: 1
@@ -755,6 +799,165 @@ Sign-off levels
 
 The block is signed off as one flat level. No other level's timing or IR drop
 is added to it, so the project has no flat-timing script across a hierarchy.
+
+Release 1.4
+===========
+
+Release 1.4 makes the four event counters saturate and adds two STATUS bits.
+It is built as a metal-only change of release 1.3. What software sees is
+given in the interface notes, sections Register map and Counter saturation in
+STATUS.
+
+Saturating counters
+-------------------
+
+Release 1.3's counters wrap at 2^32, so a counter that software reads rarely
+can show a small count after a flood of events, and software cannot tell
+when a count is no longer exact. In release 1.4:
+
+- Each counter stops at 0xFFFF_FFFF, and an event at a saturated counter
+  changes nothing. A core reset still clears the counters.
+- STATUS bit 3, COUNTER_SATURATED, is 1 while any counter is at
+  0xFFFF_FFFF, and falls only when a core reset clears them.
+- STATUS bit 4, COUNTERS_SATURATE, is a constant 1. Releases 1.3 and earlier
+  read 0 there, and ID is the same in both, so this bit is how software tells
+  a wrapping part from a saturating one.
+
+Each counter is four 8-bit parts, and its registered part_full flags say
+which of the lower three parts are all ones. Each counter also has a
+registered saturated flag. It is set by the step from 0xFFFF_FFFE (an
+increment while the low part is 0xFE, flags 1 and 2 are set and the top part
+is 0xFF), held until a core reset, and it gates the increment of every part.
+The increment is gated straight from this register because the counters'
+own carry logic leaves little time after the increment register. A detect
+taken from the flags and the top part through the spares' gates missed
+setup by 34 ps at SS in the first ECO routes (section Metal-only ECO). We
+write the flag in the RTL in the form that the spares build, so that the
+netlist and the RTL compare register by register. The OR of the four flags
+is registered on ``clk`` without a reset (counters_saturated), which falls
+one edge after a core reset clears the flags. The counters have no clock
+gate, so their leaves run whenever they count. The register crosses to
+``hclk`` through ``u_cdc.u_saturated_sync``, a two-flop ``fdr_sync``
+without reset like the other STATUS synchronizers. In the fabric, bits 3 and
+4 are ORed into the read data of a STATUS read after the read multiplexer.
+
+Note that a testbench that deposits a count must deposit the matching
+part_full flags with it, or load both through the scan chains. A count of
+0xFFFF_FFF0 with the flags at 0 is a state that the counter never reaches.
+The step from 0xFFFF_FFFE then sets no saturated flag, and event 16 gives
+0xFFFF_0000.
+
+Metal-only ECO
+--------------
+
+Release 1.4 is built on the routed database of release 1.3's masks (run 21,
+commit 21c8930) with its spare cells (section Spares). Only the masks of M1 to M5
+and V1 to V4 may change. M6 to M9 and V5 to V8 keep release 1.3's masks,
+which is tighter than the general rule of section Spares.
+
+- The RTL of release 1.3 stays as it is, so that make still rebuilds that
+  database. The new function, and any change to the model, vectors or
+  testbench, is a patch in ``eco/`` that make applies to a copy. The patched
+  copy is linted and synthesized, and that netlist is the reference for
+  equivalence.
+- The ECO stage starts from release 1.3's final database and refuses to
+  start unless the start DEF has the kept checksum. It writes a database
+  folder of its own. The README says which database the release was built
+  from.
+- ``eco/mapping.tsv`` maps every new gate and flop to a spare instance, with
+  its nets, and gives the leaf that each moved clock pin joins.
+  ``eco/loads.tsv`` lists the existing pins that move to a new net. A script
+  applies both. No cell is added, removed, moved, resized or swapped, no fill
+  or decap is touched, and no antenna diode is added, so the router fixes
+  antenna violations by layer changes.
+- counters_saturated is built on a spare flop clocked by the counters' own
+  leaf or an ungated leaf of ``clk``. The two synchronizer flops move to
+  ``hclk`` leaves near the fabric's STATUS registers. A hold miss between
+  them at FF can be repaired only with a spare buffer, or a pair of spare
+  inverters, in the path. Every spare flop that the change uses keeps SE and
+  SI on their ties, so it stays off the scan chains.
+- The change routes only the nets that it connects, with M5 as their top
+  layer. These are the new nets, the tie nets that lose a pin and the nets
+  whose loads move. A clock net that gains or loses a flop's pin keeps its
+  wiring, and gains only the branch to the new pin or loses only the stub to
+  the old one. Every other net keeps its routing.
+- The GDS, SPEF and reports come from the flow's own final steps on the
+  changed database.
+
+The change has a sign-off configuration of its own,
+``signoff/mukdahan_fdr_eco1.toml``, with the locked limits unchanged. Its
+[frozen] table starts from release 1.3's final database. It keeps the base
+layers, placement, ports, pins, pin order, outline and clock tree, and holds
+M6 to M9 and V5 to V8. The clock tree's exceptions are the spare flops whose
+clock pin moves, each with its reason. ``make check-metal-only`` judges the
+clock nets' routing, which frozen does not. On the ECO's database, the spare
+checks judge the unused spares as before and hold each used spare to the
+mapping table.
+
+The specification's targets stay as they are. The change has these targets
+of its own, and the README gives each result with the run that made it.
+
+.. list-table:: Targets of release 1.4
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Target
+     - Goal
+     - Result
+   * - function
+     - the three changes pass their tests on the patched RTL and on the ECO's
+       final netlist, and equiv and rtl pass against the patched RTL
+     - see the README
+   * - cells
+     - frozen passes, with cells_added, cells_removed, cells_resized and
+       cells_moved all 0
+     - see the README
+   * - clock tree
+     - the exceptions of clock_tree list only the flops whose clock pin moves
+     - see the README
+   * - metal-only check
+     - ``make check-metal-only`` passes on the final DEF against release
+       1.3's
+     - see the README
+   * - masks
+     - only M1 to M5 and V1 to V4 change, with the changed masks and the new
+       wire length per layer reported
+     - see the README
+   * - nets
+     - only the nets that the change connects change their routing, and
+       nets_rerouted equals their count. A moved clock pin counts with its
+       branch or stub alone.
+     - see the README
+   * - setup, func at SS
+     - at least +20 ps
+     - see the README
+   * - hold at FF, func and shift
+     - at least +5 ps
+     - see the README
+   * - clock-pin slew at TT
+     - at most 55 ps
+     - see the README
+   * - slew, capacitance and fanout
+     - no violation
+     - see the README
+   * - logic power, spares included
+     - at most 21.20 mW
+     - see the README
+   * - new paths
+     - worst setup and hold slack reported at SS and FF
+     - see the README
+   * - base
+     - the ECO starts from the database whose final DEF has run 21's
+       checksum, or the README says why not
+     - see the README
+   * - repeatability
+     - the ECO stage, run twice on the same base in two folders, writes the
+       same final DEF
+     - see the README
+   * - sign-off
+     - SIGNOFF PASS with the lock compared on the ECO's configuration and on
+       release 1.3's, and every own check passes
+     - see the README
 
 Known risks
 ===========

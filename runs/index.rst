@@ -262,3 +262,14 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 38,698 and 1,260 spares
      - 5,414 and 140 spares
      - run19
+   * - eco1 trial 8 (release 1.4, development)
+     - 94ab977 on release 1.3's kept DEF
+     - ECO to GDS; sign-off FAIL (crossings, frozen, routing, drc, record), 25 checks passed
+     - 22.4
+     - 0
+     - +8.9 (FF)
+     - not global-routed (scratch route of 235 nets)
+     - 45 corner-spacing markers on M2 and M3
+     - 38,698 and 1,260 spares, 112 of them used
+     - 5,414 and 140 spares
+     - eco1

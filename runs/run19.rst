@@ -218,5 +218,186 @@ and the final netlist are the same as well. The GDS files have the same
 size and 5,236,935 records each, and differ in the library's BGNLIB record
 and 143 BGNSTR records, which hold the modification dates that the stream
 writer takes from the clock, and in no other record. So ``make`` rebuilt
-release 1.3's routed database exactly at 8 threads; another thread count
-was not tried.
+release 1.3's routed database exactly in these two environments at 8
+threads; other environments follow below.
+
+Rebuilds in other environments
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The two builds above agree, but a clean ``make signoff`` of 21c8930 in
+another folder, with an empty home folder and 8 threads, did not. Its clock
+tree stage mirrored 10,446 cells where run 21 mirrored 10,447, and its final
+DEF has sha256 ``e3cda315e37d1656...``. That build still gave SIGNOFF PASS.
+
+We ran the clock tree stage alone from copies of run 21's stitched database
+(``7_stitch.odb``, sha256 ``f30f4874...``) through the make rule's own
+recipe. Every run used 8 threads, and they ran one at a time. The source is a
+tar of 21c8930 in ``FOLDER/src`` with ``build`` linked to ``FOLDER/build``::
+
+    cd FOLDER/src
+    env -i HOME=H PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin \
+      FLOW_HOME=/opt/orfs/flow LANG=C.UTF-8 TERM=xterm make THREADS=8 \
+      --eval 'cts-only: ; $(call run_stage,$(TWO_CORNERS) $(OPENROAD) $(FLOW_DIR)/cts.tcl,cts)' cts-only
+
+The environment of each openroad process was read from ``/proc``.
+Address-space randomization was on (``randomize_va_space`` 2, personality 0).
+
+.. list-table:: Clock tree stage from run 21's stitched database, 8 threads
+   :header-rows: 1
+   :widths: 34 16 14 12 24
+
+   * - environment of openroad
+     - HOME (characters)
+     - PWD (characters)
+     - mirrored
+     - ``8_cts.odb`` sha256
+   * - run 21 (``release21``)
+     - 32, inferred
+     -
+     - 10,447
+     - ``2dfb04f5...``
+   * - folder ``a``, twice
+     - 41
+     - 40
+     - 10,447
+     - ``2dfb04f5...`` both
+   * - longer folder, twice
+     - 74
+     - 73
+     - 10,446
+     - ``3b613e13...`` both
+   * - folder ``a``, one more variable of 66 bytes
+     - 41
+     - 40
+     - 10,447
+     - ``2dfb04f5...``
+   * - folder ``b``, home ``home_b``
+     - 41
+     - 40
+     - 10,447
+     - ``2dfb04f5...``
+   * - folder ``a``, long home
+     - 74
+     - 40
+     - 10,446
+     - ``3b613e13...``
+   * - folder ``a``, long home, under strace
+     - 74
+     - 40
+     - 10,446
+     - ``3b613e13...``
+   * - longer folder, short home
+     - 41
+     - 73
+     - 10,447
+     - ``2dfb04f5...``
+   * - longer folder, HOME a missing folder
+     - 32
+     - 73
+     - 10,447
+     - ``2dfb04f5...``
+   * - folder ``a``, HOME ``/nope``
+     - 5
+     - 40
+     - 10,446
+     - ``3b613e13...``
+   * - folder ``a``, HOME another missing folder
+     - 74
+     - 40
+     - 10,446
+     - ``3b613e13...``
+   * - cleared environment, HOME and PATH pinned, folder ``a``
+     - 32
+     - 40
+     - 10,446
+     - ``3b613e13...``
+   * - the same, longer folder
+     - 32
+     - 73
+     - 10,447
+     - ``2dfb04f5...``
+
+``2dfb04f5...`` is run 21's and the rebuild's ``8_cts.odb``, and
+``3b613e13...`` is that of run 19's trial. The two differ in one cell. Every
+line of the stage's log before the mirroring is the same in both, the 111
+delay buffers and 613 hold buffers included. From the written DEFs::
+
+    < - _53823_ XNOR2x2_ASAP7_75t_R + PLACED ( 41148 13770 ) S ;
+    > - _53823_ XNOR2x2_ASAP7_75t_R + PLACED ( 41148 13770 ) FS ;
+
+What we found:
+
+- The stage repeats exactly in one environment, so the result is not
+  random between runs.
+- It changes with the environment of the openroad process, and not with the
+  build folder as such. With the rest of make's environment as it was, the
+  home folder's path decided it. Neither a longer working folder nor an
+  extra variable changed it. Once the environment was cleared and HOME and
+  PATH pinned, the working folder decided it instead, through the PWD that
+  the ``openroad`` launcher script sets. We found no simple rule.
+- openroad opens nothing in the home folder (``strace -f -e trace=%file``
+  of the stage), so only the string reaches the tool. The public source of
+  ``optimize_mirroring`` visits nets of equal length in the order of a hash
+  map keyed by the nets' addresses, which would tie the result to the
+  process's memory layout. We did not check the source of the installed
+  build.
+
+A full build with the home folder of openroad pinned to 32 characters, as
+long as run 21's, was also tried. This was a scratch copy of 21c8930 whose
+``flow/flow.mk`` had
+``OPENROAD := env HOME=/nonexistent/openroad/home/fixed openroad -no_init -no_splash -exit``,
+with ``make final THREADS=8``, a folder of another length and a 74-character
+home folder (51 min 44 s). Its ``1_synth.v`` to ``5_repair.odb`` and its
+``7_stitch.odb`` equal run 21's. The detailed placement stage mirrored
+12,343 cells against 12,342, and the stitch stage then wrote the same
+database again. The clock tree stage mirrored 10,446, and the final DEF is
+the other user's exactly::
+
+    e3cda315e37d1656df17658db7bd4d7945fc74210b1d9c27588a6093b21dbe97  final.def
+    final: WNS 25.4 ps, TNS 0.0 ps, worst hold 7.2 ps, 38700 cells, 5415.2 um2 of cells
+      slow: worst setup 25.4 ps worst hold 31.0 ps
+      fast: worst setup 215.7 ps worst hold 7.2 ps
+
+So that build differs from run 21 only by the mirroring of ``_53823_``.
+Neither change that we tried rebuilds run 21 in every folder: not the pinned
+home folder (full build) and not the cleared environment with pinned HOME
+and PATH (clock tree stage). No stage of the flow is changed.
+
+Release 1.3's routed database is therefore kept in the repository as a
+tape-out database would be. ``eco/base/final.def.xz`` is run 21's
+``final.def`` packed with ``xz -9`` (3,760,288 bytes, from 40,532,245;
+``gzip -9`` gave 5,532,056). ``eco/base/checksum.txt`` gives its sha256
+(``2604b814...a45e4``), commit 21c8930 and run 21. The ECO starts from
+this kept copy, and ``make`` still rebuilds release 1.3 from its commit for
+that release's own sign-off.
+
+.. list-table:: Targets of the kept base
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - target
+     - action
+     - time
+   * - ``eco-base``
+     - unpacks the kept DEF to ``build/eco1/base/final.def``, and fails and
+       removes that file unless its sha256 is the kept one
+     - 1.6 s
+   * - ``eco-base-guard-fails``
+     - changes one byte of the kept DEF and passes only if ``eco-base``
+       refuses it with its checksum message and leaves no start DEF
+     - 3.3 s
+   * - ``eco-base-compare``
+     - prints the kept and the rebuilt sha256 (``REBUILT_DEF``, by default
+       ``build/mukdahan_fdr/final.def``) and whether they are equal, and
+       never fails
+     - under 1 s
+
+``eco-base-guard-fails`` itself failed when the record was given the changed
+DEF's checksum. ``eco-base`` failed on a missing packed file and on a record
+without a sha256. ``eco-base-compare`` reported the second build of the
+release as equal and the pinned-home build as different.
+
+Not checked: another machine, another thread count, the source of the
+installed OpenROAD, and sign-off of the ``e3cda315`` DEF here (its figures
+above are the flow's own; the sign-off figures are the other user's).
+

@@ -76,6 +76,24 @@ Release 1.3 has targets of its own beside the specification's. Sizes count the s
 | cell area without the spares | at most 5,330 um2 | 5,302.0 um2 | 5,313.7 um2 | 5,318.8 um2 | 5,314.8 um2 (sign-off's 5,455.2 less 140.4), met |
 | sign-off | SIGNOFF PASS with the lock compared and every own check | pass | pass; own-checks-fail after its case fix | pass, every own check | pass, lock compared, every own check; --release 29 passed, met |
 
+The figures of release 1.4 come from the development build of commit 94ab977 (runs/eco1.rst, trial 8), at 4 threads, with its sign-off run without --record. They are not a release.
+
+| release 1.4 target | goal | trial 8 (94ab977) |
+|---|---|---|
+| function | the three changes pass their tests on the patched RTL and the ECO's netlist; equiv and rtl pass | saturation bench passes on the patched RTL, its synthesized netlist and the ECO's final netlist, and fails at the wrap on release 1.3's RTL and final netlist; equiv and rtl pass, met |
+| frozen | cells added, removed, resized and moved all 0; clock_tree excepts only the moved flops | placement, base_layers and clock_tree pass with 3 excepted flops; layers M6 and V5 failed on 9 nets (fixed in 68f0d6c, not yet signed off), missed |
+| check-metal-only | passes on the final DEF against release 1.3's | pass: 640 clock nets, 635 keep their routing, 5 with moved pins lose only a stub or gain only a branch |
+| masks | only M1 to M5 and V1 to V4 change | new wiring on M2 to M5 only (scratch route); 9 nets lost V5/M6 wiring, missed in trial 8 |
+| nets | only the nets that the change connects change their routing | 238 nets changed (112 new), nothing else rerouted; no sign-off figure (frozen failed first) |
+| setup, func at SS | at least +20 ps | +22.4 ps, met |
+| hold at FF | at least +5 ps | +8.9 ps, met |
+| clock-pin slew at TT | at most 55 ps | electrical passed; figure not taken |
+| electrical | no violation | none, met |
+| logic power | at most 21.20 mW | not measured (sign-off total 73.46 mW against run 21's 73.5 mW) |
+| base | ECO starts from run 21's final DEF | yes, eco/base (sha256 2604b814...), met |
+| repeatability | the ECO stage twice in two folders writes the same final DEF | not run |
+| sign-off | SIGNOFF PASS on the ECO configuration and on release 1.3's, every own check | not signed off: crossings, frozen, routing, drc, record failed, missed |
+
 In run 21 the spares take 0.116 mW of logic power, all of it in the spare flops' clock pins; no clock buffer drives only spares, and most spare flops hang on a gated leaf (runs/power_run21.rst). In run 18 they took 0.381 mW, because the tree builder gave the scattered spare flops short branches of their own, and the flow's branch balancing padded them to the mean arrival with 26 delay buffers (+0.253 mW) beside 12 more tree buffers. The clock tree stage now takes the spare flops off the clock while it builds and balances the tree, so that the tree has release 1.2's 111 delay buffers and 181 tree buffers, and then hangs each spare flop on the nearest leaf of `clk` that clocks registers, gated or not, at most 6.9 um away. At SS the spare flops then arrive at 220.7 to 252.8 ps, within the registers' 218.5 to 252.9 ps. A tied clock pin was not an option, because the timer and sign-off read it as an unclocked register. The protected cones keep 1,740 cells out of the recovery at a cost of at most 0.0054 mW, which is what swapping all their LVT and SLVT cells to RVT saved in a scratch copy of run 18. Logic power rose from 20.91 to 21.05 mW against release 1.2.
 
 runs/power_run11.rst, runs/power_run12.rst, runs/power_run15.rst, runs/power_run18.rst and runs/power_run21.rst break the logic power down by class, by unit and by threshold (`make power-breakdown`, runs 11, 12, 15, 18 and 21); those of runs 18 and 21 also list each SRAM and the spares. From release 1.1 to run 12 the clock network fell from 8.67 to 5.49 mW and the hold buffers from 1.55 to 0.11 mW. Run 13 added 77 hold buffers and 0.02 mW. In runs 14 and 15 the post-route ECO moved about 7,100 cells to RVT and down-sized about 580, which cut cell leakage at SS from 256.6 to 106.5 uW (the ECO's own figure, run 15) and logic power at TT by 0.45 mW, mostly in the flops.
@@ -83,6 +101,8 @@ runs/power_run11.rst, runs/power_run12.rst, runs/power_run15.rst, runs/power_run
 The SRAMs have typical-only timing and power views, so every figure on a path or a supply that touches them is an estimate.
 
 ## Status
+
+Release 1.4 (saturating counters, STATUS bits 3 and 4, as a metal-only change on release 1.3's masks) is **open and not signed off**. Its change is in eco/ and `make eco1` builds it from release 1.3's kept routed DEF; no clean `make signoff` of it has run. Sign-off of the development build of commit 94ab977 (trial 8 in runs/eco1.rst) passed 25 checks, equivalence, the RTL match, gate simulation, timing (setup +22.4 ps at SS, hold +8.9 ps), IR drop and mutants among them, and failed crossings, frozen, routing, drc and record. Commit 68f0d6c fixes the crossing entry and keeps the wiring of the nets that reach above M5 (the frozen failure); the corner-spacing markers between new and held wires remain (Open). The table of release 1.4's targets below gives the figures of that build.
 
 Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock compared, every own check passes, and it meets every target of the specification and of its own job. `signoff run --release` on its build gave SIGNOFF PASS (29 checks passed), so release 1.3 is **signed off**. Release 1.2 (run 15, a40aacc) and release 1.1 (fb94e19) stay buildable from their commits. The closure from run 5 is recorded in runs/run5.rst to runs/run14.rst and in the run table (runs/index.rst). The figures in this README come from run 21 unless a column or a sentence names another run. The commits after release 1.3 change no stage of the flow: they add documents and the metal-only check (runs/metal_only.rst), which was run on run 21's database.
 
@@ -100,14 +120,18 @@ Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock comp
 - Spare cells for metal-only changes (specification, section Spares; runs/run16.rst): a stage after global placement places 90 two-row groups of 14 RVT cells (a scan flop on `clk`, two inverters, two NAND2, two NOR2, AOI22, OAI22, XOR2, AND2, BUFx4, TIEHI and TIELO) by a greedy cover of the registers, closer in the control, accumulator, reader and bin control units and three to each lane. They are FIRM, the gates and ties dont_touch, and the ECO skips them. The floorplan check holds count, mix, area share, reach, ties and places at the spare stage and on the final database, and five cases each fail it. `make check-spare-access` routes a trial change through every group on a scratch copy of the routed database, and fails on a group under obstructions.
 - Cones kept out of the post-route recovery: the stall register's fan-out (499 cells in run 21), the delay broadcast into and out of the shared r1_mu registers (1,014) and the cones behind the AHB outputs (227, registers included). own-stall holds the stall register and the broadcast to 60 ps at SS (+152.9 and +136.4 ps in run 21). `ahb_hreadyout`'s clock-to-output at SS and 1.44 fF is 346.8 ps in run 21, as in run 18 (405.1 ps in run 15); its rise came from the recovery's swaps (runs/run16.rst).
 - Spare flops off the clock tree (runs/run19.rst): the clock tree stage builds and balances the tree without them and then hangs each on the nearest leaf of `clk` that clocks registers, so that the spares add no clock buffer and arrive with the registers. Release 1.3's logic power fell from 21.40 mW (run 18) to 21.05 mW (run 21).
-- A check for metal-only changes (specification, section Spares; runs/metal_only.rst): `make check-metal-only` compares a changed block's DEF with the DEF that it starts from, and fails unless the cells, ports, outline, rows and power grid are unchanged, every signal net routes on M1 to M7 and V1 to V6, and every clock net whose pins the change does not move keeps its routing. Its 25 cases run in `make test`, and 22 of them fail it. On run 21's database it passed the rebuild's final DEF (no change).
-- Rebuild of release 1.3's database: a second `make gds` of the release commit in another empty folder at 8 threads (runs/run19.rst, section Rebuild).
+- A check for metal-only changes (specification, section Spares; runs/metal_only.rst): `make check-metal-only` compares a changed block's DEF with the DEF that it starts from. It keeps only what sign-off's frozen check does not judge: every clock net whose pins the change does not move keeps its routing, and a clock net with a moved pin loses only that pin's stub or gains only a branch to it (DR-12). Cells, ports, outline, rows and the layers above M5 are left to frozen (placement, base_layers, ports, pins, pin_order, outline, layers). Its 20 cases run in `make test`, and 15 of them fail it. It passed release 1.4's trial 8 against release 1.3's DEF.
+- Release 1.3's routed database is kept in eco/base (run 21's final DEF, xz, with its sha256, commit and run), and the metal-only ECO starts from that copy. `make eco-base` unpacks it and refuses any DEF with another checksum, `make eco-base-guard-fails` shows it refusing a DEF with one byte changed, and `make eco-base-compare` reports whether a rebuild of release 1.3 gives the same DEF.
+- Release 1.4's change (runs/eco1.rst): the patched RTL and testbench as patches in eco/ (`make eco-rtl`, `eco-lint`, `eco-synth`), the mapping tables eco/mapping.tsv and eco/loads.tsv with their generator (`make eco-mapping-plan`), the script that applies them (flow/eco_apply.tcl, with a small case and six refused tables in `make test`), and the stage `make eco1`: every net that the change does not connect is held as special wiring in a scratch session, the changed nets are routed up to M5, nets with wiring above M5 and clock nets keep their wiring and lose only stubs or gain only branches, and the result is spliced into the patched DEF and finished by the flow's final stage and stream-out. The spare checks hold the used spares to the mapping table on the changed block and judge the unused ones as before, each with a failing case. The saturation bench deposits counts with their part_full flags and fails at the wrap on release 1.3.
 - Hand-off views, built by `make views` from the routed database of run 21 (release 1.3), run 15 (release 1.2) and run 11 (release 1.1), in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
 
 ### Open
 - A spare flop hangs on the leaf nearest to it, which is behind a clock gate for most of them, so it is clocked only while that gate is open. A metal-only change that needs a free-running clock must move the clock pin to an ungated leaf (specification, section Spares). Sign-off's worst clock-pin slew at TT, 41.4 ps in run 21, is on a spare flop and on a register of the same leaf.
-- The clock tree stage did not repeat exactly between two builds of the same stitched database: a trial and run 21 mirrored 10,446 and 10,447 cells in the tree stage's detailed placement, and their global routes differed by 0.1 ps of setup and 0.9 ps of hold (runs/run19.rst). Two clean builds of 21c8930 wrote the same final DEF.
-- The routed trial change of `make check-spare-access` on run 21's database fails the metal-only check: the detailed router moved M2 and M3 jogs of three clock nets whose pins the trial does not move (0.47 and 0.36 um in two of them), beside the 1,080 new nets on M1 to M6. Setting the clock nets' wiring to FIXED before the route did not stop it. A real change must keep the router off the clock nets, or time those nets again, and how to do so was not found (runs/metal_only.rst). The metal-only check reads the DEF, not the GDS.
+- make rebuilds release 1.3's routed database exactly only in some environments. The mirroring in the clock tree stage changes with the environment that OpenROAD runs in (the home folder's path, and with a cleared environment the working folder's), and one cell (`_53823_`) then flips. Run 21 and a second build agree. A build with another home folder mirrored 10,446 cells against 10,447 and wrote another final DEF (e3cda315e37d1656...), which passed sign-off in that build. Pinning the home folder, or clearing the environment, did not give run 21's database in every folder (runs/run19.rst, section Rebuilds in other environments). Release 1.4 therefore starts from the kept DEF.
+- Release 1.4 is not signed off. In trial 8 the scratch route left 45 corner-spacing markers on M2 and M3 between new wires and held ones (23 in the DRC deck), because the router does not apply corner spacing to the special wiring that holds the other nets. The stage now checks the spliced block with the router's own check and routes again with keep-outs on the markers, but in its first run the keep-outs left 27 violations that the router could not clear, and the run was stopped. The fix of the M6 and V5 failure (nets above M5 keep their wiring) has not yet been through sign-off. check-spare-access on the changed block, the own checks on it, the power breakdown, the views, the repeat of the stage in a second folder and the --release run were not run.
+- frozen holds the masks from V5 and M6 up. The power grid's shapes on M1 to M5 and V1 to V4 and the blockages are held by no check since check-metal-only dropped its grid comparison; the ECO does not write them, since the grid is special wiring that the stage only reads.
+- The saturated flags, counters_saturated and its synchronizer are on spare flops, which are on no scan chain, so scan can neither set nor observe them. The gates that feed only those flags can be tested only functionally.
+- In sign-off's mutants on the patched RTL, the top-part compare of the saturation step (`part[3] == 8'hff` stuck at 0) survives, as does the carry into the top part: neither is reachable by a port-only run in the time budget. `make eco-bench-saturation` catches both, outside sign-off.
 - The post-route ECO no longer undoes recovery moves for hold. On run 17's block every pass was undone because hold on a few scan-in paths fell with no moved cell left near them, and the cause was not found; hold is repaired once more after the recovery instead (runs/run16.rst).
 - Release 1.3's smallest margins are hold at FF (+8.9 ps), where the post-route ECO repairs to 8 ps, and setup at SS (+23.9 ps, a crossing bus output), where its leakage recovery stops at 30 ps on the ECO's own extraction. The recovery still spends slack that other paths did not need; the fabric clock's worst setup went from 760 ps in run 13 to 652 ps.
 - The worst data slew at SS is 269 ps against 320 ps (run 21). The ECO holds slews to 272 ps while it moves cells, estimated on the parasitics of the route before its own, so the routed figure can end above it (277 ps in run 15).
@@ -131,7 +155,7 @@ The plan's 48,000 cells assumed more logic per lane. At LANES = 4, the most that
 
 ## Tools
 
-The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, xvfb-run for `make picture`, and the installed `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, xz, xvfb-run for `make picture`, and the installed `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
@@ -139,8 +163,10 @@ The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, 
 make test          # the test command (CI): lint, model tests, sign-off lock, design, bench,
                    # coverage and mutants, two syntheses compared, the flow through global
                    # placement and the spares, the floorplan check and its failing cases, the metal-only
-                   # check's cases, early sign-off
-make signoff       # the flow to GDS, the whole sign-off (--record), and the own checks
+                   # check's cases, release 1.4's lint, saturation bench, mapping cases and base guard,
+                   # early sign-off
+make signoff       # release 1.3 to GDS, its sign-off (--record) and own checks, then release 1.4's
+                   # ECO, its sign-off (--record) and own checks
 make views         # hand-off views from the routed database, each read back once
 make integration-figures  # clock, scan_en, grid, pin and chain figures of the integration notes
 make spares        # the flow through global placement and the spare groups
@@ -149,6 +175,9 @@ make check-spare-access  # a routed trial change through every spare group, and 
 make check-metal-only BASE_DEF=F CHANGED_DEF=F  # a changed DEF against its base, for a metal-only change
 make eco           # the post-route ECO: hold and setup repair, leakage and area recovery
 make check-synth-repeat  # two syntheses with new home folders must write the same netlist
+make eco-base      # release 1.3's kept routed DEF, refused unless its checksum is the kept one
+make eco1          # release 1.4: the metal-only change on the kept DEF, to final.odb and GDS in build/eco1
+make eco-bench-saturation [NETLIST=F]  # the saturation bench on the patched RTL or a netlist
 make power-breakdown  # sign-off's TT logic power by cell class and by unit
 make picture       # a layout picture of a database (PICTURE_STAGE, PICTURE_LAYERS, PICTURE_HIGHLIGHT)
 make bench-lanes2  # the testbench's twelve runs at LANES = 2
@@ -165,7 +194,8 @@ tb/run_bench.sh    # the top-level testbench alone, with Verilator
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, macro models, unit benches |
 | model/ | reference model, its tests and the vector generator |
-| tests/cases/ | generated vectors, floorplan cases and metal-only check cases that the project writes |
+| tests/cases/ | generated vectors, floorplan cases, metal-only check cases and ECO mapping cases that the project writes |
+| eco/ | release 1.4: RTL and testbench patches, the mapping tables and their generator, the kept release 1.3 DEF and its checksum, make rules |
 | constraints/ | SDC for the func and shift modes and for the flow |
 | flow/ | Yosys and OpenROAD scripts, one a stage, and flow.mk |
 | signoff/ | sign-off configuration and the locked limits |
