@@ -51,7 +51,7 @@ $(ECO_RESULT)/11_eco.odb: $(ECO_STAMPS)/change
 	    $(OPENROAD) $(FLOW_DIR)/eco_check.tcl > $(ECO_LOGS)/eco_check_$$round.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/eco_check_$$round.log; exit 1; }; \
 	  if python3 $(FLOW_DIR)/eco_keepout.py $(ECO_REPORTS)/eco_check_$$round.rpt $(ECO_WORK)/routed.txt \
-	      $(ECO_WORK)/branches.tsv $(ECO_WORK)/keepout.tsv; then \
+	      $(ECO_WORK)/branches.tsv $(ECO_WORK)/keepout.tsv $(ECO_WORK)/patched.def $(TECH_LEF) $(ECO_TOP_LAYER); then \
 	    echo "eco1: round $$round left no marker on the routed nets"; break; \
 	  elif [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
 	    echo "eco1: FAIL, markers on routed nets remain after round $$round ($(ECO_REPORTS)/eco_check_$$round.rpt)"; exit 1; \

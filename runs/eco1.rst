@@ -187,7 +187,11 @@ Each marker pairs a routed net with a held one. The stage's own check found
 the same 45 markers on the spliced block of the next build. With a keep-out
 of 36 nm round each marker, the second route left 27 violations after 28
 iterations and was stopped; the keep-outs sit where the new wires reach
-their pins. A different cure is needed (Open in the README).
+their pins. The next build routed the held signal nets of the markers
+again (35 nets) and kept keep-outs only against clock nets (9); its second
+route stood at 9 violations after 11 iterations, at those keep-outs, and
+was stopped. It would also have changed the routing of nets that the change
+does not connect. A different cure is needed (Open in the README).
 
 Not run
 -------

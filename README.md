@@ -128,7 +128,7 @@ Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock comp
 ### Open
 - A spare flop hangs on the leaf nearest to it, which is behind a clock gate for most of them, so it is clocked only while that gate is open. A metal-only change that needs a free-running clock must move the clock pin to an ungated leaf (specification, section Spares). Sign-off's worst clock-pin slew at TT, 41.4 ps in run 21, is on a spare flop and on a register of the same leaf.
 - make rebuilds release 1.3's routed database exactly only in some environments. The mirroring in the clock tree stage changes with the environment that OpenROAD runs in (the home folder's path, and with a cleared environment the working folder's), and one cell (`_53823_`) then flips. Run 21 and a second build agree. A build with another home folder mirrored 10,446 cells against 10,447 and wrote another final DEF (e3cda315e37d1656...), which passed sign-off in that build. Pinning the home folder, or clearing the environment, did not give run 21's database in every folder (runs/run19.rst, section Rebuilds in other environments). Release 1.4 therefore starts from the kept DEF.
-- Release 1.4 is not signed off. In trial 8 the scratch route left 45 corner-spacing markers on M2 and M3 between new wires and held ones (23 in the DRC deck), because the router does not apply corner spacing to the special wiring that holds the other nets. The stage now checks the spliced block with the router's own check and routes again with keep-outs on the markers, but in its first run the keep-outs left 27 violations that the router could not clear, and the run was stopped. The fix of the M6 and V5 failure (nets above M5 keep their wiring) has not yet been through sign-off. check-spare-access on the changed block, the own checks on it, the power breakdown, the views, the repeat of the stage in a second folder and the --release run were not run.
+- Release 1.4 is not signed off. In trial 8 the scratch route left 45 corner-spacing markers on M2 and M3 between new wires and held ones (23 in the DRC deck), because the router does not apply corner spacing to the special wiring that holds the other nets. The stage now checks the spliced block with the router's own check round the routed nets and routes again. A keep-out on each marker (68f0d6c) left 27 violations that the router could not clear. Routing the held signal nets of the markers again, with keep-outs only against clock nets (the last commit), left 9 violations at the keep-outs in the second round, and the run was stopped; it would also reroute about 35 nets that the change does not connect, which the job's net target does not allow. The fix of the M6 and V5 failure (nets above M5 keep their wiring) has not yet been through sign-off. check-spare-access on the changed block, the own checks on it, the power breakdown, the views, the repeat of the stage in a second folder and the --release run were not run.
 - frozen holds the masks from V5 and M6 up. The power grid's shapes on M1 to M5 and V1 to V4 and the blockages are held by no check since check-metal-only dropped its grid comparison; the ECO does not write them, since the grid is special wiring that the stage only reads.
 - The saturated flags, counters_saturated and its synchronizer are on spare flops, which are on no scan chain, so scan can neither set nor observe them. The gates that feed only those flags can be tested only functionally.
 - In sign-off's mutants on the patched RTL, the top-part compare of the saturation step (`part[3] == 8'hff` stuck at 0) survives, as does the carry into the top part: neither is reachable by a port-only run in the time budget. `make eco-bench-saturation` catches both, outside sign-off.
