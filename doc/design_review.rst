@@ -93,8 +93,8 @@ First review
      - serious
      - Clearing ENABLE stops block starts. A table access needs ENABLE 0 and
        the delay FIFO, R1 to R9 and the ``eq`` link stage empty, else it ends
-       in ERROR. ``te_bin_ready`` is low while a table command is in the
-       core.
+       in ERROR. ``te_bin_ready`` is low while the core executes a table
+       command.
      - ``+test=table_load``: ENABLE cleared with two blocks held in the
        testbench's engine model. Table writes and reads end in ERROR until
        the blocks have drained, and the blocks come out with the old table,

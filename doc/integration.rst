@@ -159,14 +159,16 @@ The interface notes, section Resets, give the cycle-by-cycle behaviour.
   fabric registers are kept. A table access or counter read over AHB-Lite
   ends in ERROR while STATUS.CORE_RESET is 1.
 - Fabric reset alone. CTRL, DRIFT and TABLE_ADDR return to 0, and the fabric
-  sends a configuration with ENABLE at 0, so the core finishes the block in
-  progress and stops. The counters, the accumulator and the tables in the core
-  are kept. Plain registers answer from the first cycle, and core accesses get
-  wait states for the first 16 ``hclk`` cycles.
+  sends a configuration with CTRL and DRIFT as they are then. Unless software
+  has written them since the reset, ENABLE is 0 in it, so the core finishes
+  the block in progress and stops (interface notes, section Fabric reset).
+  The counters, the accumulator and the tables in the core are kept. Plain
+  registers answer from the first cycle, and core accesses get wait states for
+  the first 16 ``hclk`` cycles.
 
 Note that a core reset also stops the crossing bus. ``xbo_valid`` is low
 while the core is in reset, and the other polarization's beats on ``xbi`` in
-that time are lost, as are those taken in the two cycles before the reset
+that time are lost, as is the beat taken at the last edge before the reset
 takes effect. The cross-polarization canceller therefore sees a gap whenever
 this chain is reset.
 

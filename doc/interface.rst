@@ -10,7 +10,8 @@ block from west to east. Software controls the block over AHB-Lite on the south
 edge.
 
 Every figure here is for LANES = 4, the planned build, in which the buses that
-carry samples or bins are 32 x LANES = 128 bits wide.
+carry samples or bins are 32 x LANES = 128 bits wide. Section Framer gives the
+ring rules for LANES = 2 as well.
 
 Ports
 =====
@@ -334,13 +335,13 @@ Bins on te_bin and eq
 ---------------------
 
 The transform engine returns 64 beats of bins for each block, in the order in
-which it took the blocks. ``te_bin_ready`` is high only while the core is out
-of reset, stall_q is 0, the delay FIFO holds a delay and no table command is
-in the core. So no bin is taken in a stalled cycle, in reset, or without a
-delay to pair with. The block counts the beats itself. On each accepted
-``te_bin`` beat, if ``te_bin_last`` differs from (beat count = 63), the
-FRAMING_ERRORS counter counts one. The count is not changed by ``te_bin_last``,
-so a framing error never moves the block boundary.
+which it took the blocks. ``te_bin_ready`` is high exactly while the core is
+out of reset, stall_q is 0, the delay FIFO holds a delay and the core is not
+executing a table command. So no bin is taken in a stalled cycle, in reset,
+or without a delay to pair with. The block counts the beats itself. On each
+accepted ``te_bin`` beat, if ``te_bin_last`` differs from (beat count = 63),
+the FRAMING_ERRORS counter counts one. The count is not changed by
+``te_bin_last``, so a framing error never moves the block boundary.
 
 ``eq`` carries the rotated bins beat for beat, with ``eq_last`` high on beat 63
 of each block by the block's own count.
@@ -378,15 +379,18 @@ Framer
 
 - ``fe_valid`` and ``fe_data`` are registered at edge t.
 - At edge t + 1 the registered beat is written if enable_run and
-  w + 8 - p <= 1024, with w and p before edge t + 1. w then grows by 4.
+  w + 2 x LANES - p <= 1024 (w + 8 - p at LANES = 4), with w and p before
+  edge t + 1. w then grows by LANES.
 - If enable_run holds but the limit fails, the beat is dropped, w stays, and
   OVERFLOW_BEATS counts one.
 - If enable_run is false, the beat is discarded and nothing counts it.
 - A stall never holds a write.
 
-Sample n (modulo 1,024) lies in lane n mod 4 of the ring, in beat
-b = (n mod 1024) / 4, word b / 2 and half b mod 2 (half 0 is bits [31:0] of the
-64-bit word). The limit keeps every write out of the word that holds sample p.
+Sample n (modulo 1,024) lies in lane n mod LANES of the ring, in beat
+b = (n mod 1024) / LANES, word b / 2 and half b mod 2 (half 0 is bits [31:0] of
+the 64-bit word). The limit keeps every write out of the word that holds sample
+p. The ring depth and the start condition of 264 samples are the same at
+LANES = 2.
 
 Enable and discard
 ------------------
@@ -516,6 +520,7 @@ at the edge where a block's beat 63 is taken on ``te_bin``.
     phi = floor((ks * mu + 2^29) / 2^30) mod 1024
 
 - The table address is ``phi[7:0]`` and the quadrant q is ``phi[9:8]``.
+  Lane j of each beat is rotated with the table of lane j.
 - A table word is ``{cos[31:16], sin[15:0]}``, 16-bit signed fractions in units
   of 2^-15. Entry i holds the cosine and sine of 2 pi i / 1024 for i from 0 to
   255. The rotator uses the words as loaded. Note that 1.0 has no code, so the
@@ -565,7 +570,8 @@ Control
 The slave is 32-bit AHB-Lite on ``hclk``. It takes a transfer when
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high, so NONSEQ and SEQ
 transfers are taken and IDLE and BUSY get a zero-wait OKAY. Only word accesses
-(``ahb_hsize`` = 3'b010, ``ahb_haddr[1:0]`` = 0) are legal.
+(``ahb_hsize`` = 3'b010, ``ahb_haddr[1:0]`` = 0) are legal. Outside its own
+data phases the slave drives ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY.
 
 Register map
 ------------
@@ -653,13 +659,19 @@ In release 1.3 and earlier the counters wrap from 0xFFFF_FFFF to 0, so a
 count read there is the number of events modulo 2^32. Such a part reads 0 in
 STATUS bit 4, and software that finds bit 4 at 0 must allow for the wrap.
 
-STATUS bits 0 to 3 are synchronized from the core, so they lag it by a few
-``hclk`` cycles. Bit 4 is a constant.
+STATUS bits 0 to 2 take the path of bit 3 in section Counter saturation in
+STATUS. Each comes from a ``clk`` register in the core (core_in_reset,
+core_idle_flag, and the restart flag that BUSY includes beside its fabric
+terms) and passes a two-flop ``hclk`` synchronizer with no reset, so a STATUS
+read whose data phase ends at ``hclk`` edge e returns what the first flop
+sampled at edge e - 2. core_in_reset is 1 after every ``clk`` edge at which the
+core is reset, and core_idle_flag follows the idle condition within two
+``clk`` edges. Bit 4 is a constant.
 
 - CORE_RESET is 1 while the core is in reset. A core reset of a few ``clk``
   cycles can be too short to show here.
-- CORE_IDLE is 1 when the core's enable is 0 and the delay FIFO, R1 to R9 and
-  the ``eq`` link stage are empty.
+- CORE_IDLE is 1 when the core is out of reset, its enable is 0 and the delay
+  FIFO, R1 to R9 and the ``eq`` link stage are empty.
 - BUSY is 1 while the channel into the core is not idle, while the
   synchronized acknowledge is 1, while a configuration waits to be sent (after
   a CTRL or DRIFT write or a fabric reset), and while the synchronized restart
@@ -756,8 +768,8 @@ Responses
 ERROR is the usual two-cycle response: ``ahb_hreadyout`` = 0 with
 ``ahb_hresp`` = 1, then ``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1. Wait
 states have ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 0. ``ahb_hrdata`` is 0
-for writes and errors, and read data is valid in the cycle that ends the
-transfer with OKAY. A read in the transfer right after a write returns the
+in every cycle except the one that ends a read with OKAY, which carries the
+read data. A read in the transfer right after a write returns the
 written value.
 
 The number of wait states of a core access is not fixed. It depends on the
@@ -765,7 +777,10 @@ phase of the two clocks, on a configuration that has to go first, on the
 acknowledge of the previous access, and after a fabric reset on the hold
 described in section Fabric reset. The core executes any command within 8
 ``clk`` cycles once it sees the request. The control unit testbench, at the
-functional periods and over a range of clock phases, gives these counts.
+functional periods and over a range of clock phases, gives these counts, except
+the 7 of a table write right after another table access: there the wait for
+the previous acknowledge to fall depends on the phase, as for the read, and
+the bench's phases give only 6.
 
 .. list-table::
    :header-rows: 1
@@ -782,7 +797,7 @@ functional periods and over a range of clock phases, gives these counts.
    * - TABLE_DATA read right after another table access
      - 7 to 8
    * - TABLE_DATA write right after another table access
-     - 6
+     - 6 to 7
    * - first TABLE_DATA access after ``hresetn`` rises
      - up to 29
 
@@ -803,7 +818,8 @@ Table access
   ERROR and changes no table.
 - At LANES = 2, a TABLE_DATA read, or a write with ALL at 0, to LANE 2 or 3
   ends in ERROR. A write with ALL at 1 goes to both lanes.
-- While a table command is in the core, ``te_bin_ready`` is low.
+- While the core executes a table command, ``te_bin_ready`` is low. A
+  refused command leaves it as it is.
 - The tables have no reset. They keep their contents through both resets and
   must be loaded after power-up before the block is enabled.
 
@@ -823,7 +839,7 @@ low. The fabric raises the next req only once its synchronized ack reads 0.
 Seen from the bus the channel behaves as follows.
 
 - A CTRL or DRIFT write changes the register at the end of its data phase, and
-  a STATUS read in the next transfer returns BUSY = 1.
+  a STATUS read in the transfer right after it returns BUSY = 1.
 - The fabric then sends one configuration that carries CTRL.ENABLE and DRIFT
   as they are when it is sent. A write that lands while one is in flight
   causes one more after it. Two back-to-back writes can therefore reach the
@@ -898,8 +914,10 @@ two edges after it rises. ``rst_n`` must be low for at least two rising
 ``clk`` edges.
 
 - Entry: if ``rst_n`` falls before edge 0, the core's registers are reset at
-  every edge from edge 2 on. Beats on ``fe``, ``tc``, ``xbi`` and ``te_bin``
-  at edges 0 and 1 are taken as usual and are then lost with the reset.
+  every edge from edge 2 on. Beats on ``fe``, ``tc`` and ``te_bin`` at edges
+  0 and 1, and the ``xbi`` beat of edge 1, are taken as usual and are then lost
+  with the reset. The ``xbi`` beat of edge 0 still leaves on ``xbo`` after
+  edge 1.
   ``te_bin_ready`` is low after edge 1, so no bin is taken at edge 2 or
   later. ``te_smp_valid``, ``eq_valid`` and ``xbo_valid`` are low after edge
   2, so a sink can still take a beat at edge 2.
@@ -949,8 +967,10 @@ are not reset.
 - Before it raises a request, the fabric holds the request low for 16 ``hclk``
   cycles after ``hresetn`` rises and then waits until the synchronized
   acknowledge reads 0. A core access in this time gets wait states.
-- The first request is the configuration with ENABLE = 0 and DRIFT = 0, so the
-  core finishes the block in progress and then stops, as for a CTRL write.
+- The first request is a configuration with CTRL and DRIFT as they are when
+  it is sent. Unless software has written them since the reset, that is
+  ENABLE = 0 and DRIFT = 0, so the core finishes the block in progress and
+  then stops, as for a CTRL write.
 - A command that the reset interrupts is executed by the core if the core
   has decoded it, and dropped otherwise (section Configuration and commands).
   A TABLE_DATA write cut off this way may or may not have been written.
@@ -998,7 +1018,7 @@ Where requests meet
    * - Table port of each lane
      - AHB table access and ``te_bin`` bins
      - Table accesses run only when the core is idle, else ERROR. ``te_bin_ready``
-       is low while a table command is in the core, so they never meet.
+       is low while the core executes a table command, so they never meet.
    * - Ring word, wrap side
      - Framer write and reader read
      - The limit w + 8 - p <= 1024 keeps every write out of the word that holds

@@ -258,8 +258,8 @@ Clocks, resets and modes
 - ``hresetn`` is released synchronously to ``hclk``. The AHB slave and the
   register file use it directly as a synchronous reset, timed as an AHB input,
   so that a transfer in the first cycle after reset is taken. It does not
-  reach the core. After a fabric reset the core learns of it from the
-  configuration with ENABLE = 0 that the fabric sends first.
+  reach the core, which sees a fabric reset only in the first configuration
+  that the fabric sends after it (interface notes, section Fabric reset).
 - No flop has an asynchronous reset, because no ASAP7 scan flop has one.
 - Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``fdr_clock_gate``,
   with SE tied to ``scan_en``. Datapath stages take their clock from a gate

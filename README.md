@@ -140,6 +140,7 @@ Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock comp
 - Three control mutants survive in run 11's sign-off count. The carry of OVERFLOW_BEATS into bit 24 needs 2^24 drops, 16.8 million cycles, beyond the bench's time budget; `make bench-carries` reaches it outside sign-off and fails on a copy of the RTL with that mutation. The table-busy term of te_bin_ready is redundant, because a table command starts only with the core disabled and the delay FIFO empty, and the FIFO stays empty until the command ends. The core's IDLE command copy is equivalent, because the command registers are loaded before the core sees the request and hold until the next one. No test can tell these two apart from the design, and the bench already has the twelve runs that sign-off allows.
 - The stall register without its reset (mutant 10) differs from the design only in the cycle after a reset of one cycle, while every valid bit of the datapath and the delay FIFO are already clear, so te_bin_ready and every push are low in both. Sign-off proved it equivalent in runs 9 and 11, and it did not survive in runs 13, 14, 18, 20 and 21 or in the --release run on run 15's build, while in run 10 and in run 15's `make signoff` it counted as a survivor (29 of 30), with the same RTL.
 - The command lane register is caught only by the slow_core run, with the core clock at 4.3 ns, slower than the fabric clock. The specification states no clock ratio; at the stated periods AHB-Lite's wait states and the two-edge copy hide the mutant.
+- The control unit testbench (tb/unit/run_control.sh) gives 6 wait states for every TABLE_DATA write right after another table access at the clock phases it runs; the 7 that the interface notes give for other phases appears in none of its runs.
 - LANES = 2 is simulated outside sign-off, against the model's LANES = 2 vectors, and the block is not implemented at two lanes.
 - The smallest margins of release 1.1 are hold at FF (+5.6 ps, a lane's r4 to r5 registers, just above the ECO's 5 ps margin) and the clock-pin slew at TT (57.8 ps against 60 ps, lane 3's r2 registers). Run 10 had 11.0 ps and 48.3 ps from the same RTL and settings. Run 12's clock-pin slew at TT is 39.0 ps.
 - The ring model returns the old word on a same-word read and write; the start condition of 264 samples keeps the two apart, and no run checks ring addresses directly.
