@@ -99,15 +99,36 @@ ECO_OWN_CHECKS  ?= own-fourstate own-slvt own-outline own-pins own-stall own-sca
 ECO_OWN_ENV      = OWN=$(BUILD)/own_eco1 OWN_ODB=$(ECO_RESULT)/final.odb OWN_NETLIST=$(ECO_RESULT)/final.v \
   OWN_RTL='$(ECO_RTL_FILES)' OWN_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
 
+# Every step runs whatever the verdict of the one before, except where a step
+# needs a result that failed; the end lists each verdict, and the status is
+# 0 only when every one passed.
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+
 signoff:
-	$(MAKE) gds check-scan
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); : > $(SIGNOFF_SUMMARY)
+	@verdict() { echo "$$1: $$2" >> $(SIGNOFF_SUMMARY); [ "$$2" = PASS ]; }; \
 	status=0; \
-	$(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=$$?; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	$(MAKE) eco-base-compare; \
-	$(MAKE) eco-synth eco1 || exit 1; \
-	$(ECO_SIGNOFF) -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || status=$$?; \
-	$(MAKE) eco-own-checks || status=1; \
+	if $(MAKE) gds check-scan; then \
+	  verdict "release 1.3: flow to GDS and check-scan" PASS; \
+	  $(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_OUT); code=$$?; \
+	  [ $$code = 0 ] && verdict "release 1.3: signoff run" PASS || verdict "release 1.3: signoff run" "FAIL (status $$code)" || status=1; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check && verdict "release 1.3: $$check" PASS || verdict "release 1.3: $$check" FAIL || status=1; \
+	  done; \
+	  $(MAKE) eco-base-compare; \
+	else \
+	  verdict "release 1.3: flow to GDS and check-scan" "FAIL, its sign-off and own checks not run" || status=1; \
+	fi; \
+	if $(MAKE) eco-synth eco1; then \
+	  verdict "release 1.4: eco1" PASS; \
+	  $(ECO_SIGNOFF) -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT); code=$$?; \
+	  [ $$code = 0 ] && verdict "release 1.4: signoff run" PASS || verdict "release 1.4: signoff run" "FAIL (status $$code)" || status=1; \
+	  $(MAKE) eco-own-checks && verdict "release 1.4: eco-own-checks" PASS || verdict "release 1.4: eco-own-checks" FAIL || status=1; \
+	else \
+	  verdict "release 1.4: eco1" "FAIL, its sign-off and own checks not run" || status=1; \
+	fi; \
+	echo "make signoff: verdicts ($(SIGNOFF_SUMMARY))"; sed 's/^/  /' $(SIGNOFF_SUMMARY); \
+	echo "make signoff: $$( [ $$status = 0 ] && echo PASS, every step passed || echo FAIL, see the verdicts above)"; \
 	exit $$status
 
 # OWN CHECKS OF RELEASE 1.4

@@ -211,7 +211,8 @@ if {[info exists ::env(TRIAL_DEF)] && $::env(TRIAL_DEF) ne ""} {
   write_def $::env(TRIAL_DEF)
 }
 if {[llength $unrouted] || $markers} {
-  puts "check-spare-access: FAIL, [llength $unrouted] of [expr {[llength $trial_nets] + [dict size $tie_nets]}] trial and tie nets unrouted, $markers route violations ([lrange $unrouted 0 9])"
+  set listed [expr {[llength $unrouted] ? " ([lrange $unrouted 0 9])" : ""}]
+  puts "check-spare-access: FAIL, [llength $unrouted] of [expr {[llength $trial_nets] + [dict size $tie_nets]}] trial and tie nets unrouted$listed, $markers route violations ($drc)"
   exit 1
 }
 if {[llength $used]} {

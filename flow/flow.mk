@@ -337,7 +337,8 @@ check-spare-access-fails: $(RESULT)/final.odb
 	elif ! grep -q 'check-spare-access: FAIL, [0-9]* of' $(LOGS)/spare_access_blocked.log; then \
 	  tail -5 $(LOGS)/spare_access_blocked.log; echo "tests/cases/spare_access_blocked.tcl: the check failed another way"; exit 1; \
 	else \
-	  grep 'check-spare-access: FAIL' $(LOGS)/spare_access_blocked.log; echo "tests/cases/spare_access_blocked.tcl: rejected as it should be"; \
+	  echo "check-spare-access-fails: PASS, the check rejected the obstructed group of tests/cases/spare_access_blocked.tcl:" \
+	    "$$(grep -h 'check-spare-access: FAIL' $(LOGS)/spare_access_blocked.log | sed 's/^check-spare-access: FAIL, //')"; \
 	fi
 
 # METAL-ONLY CHANGES
