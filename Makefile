@@ -79,6 +79,7 @@ ci:
 	$(MAKE) eco-bench-saturation-fails
 	$(MAKE) eco-apply-cases
 	$(MAKE) eco-spare-check-cases
+	$(MAKE) eco-keepout-cases
 	$(MAKE) eco-base
 	$(MAKE) eco-base-guard-fails
 	$(MAKE) signoff-early

@@ -21,7 +21,7 @@ ECO_ENV := $(FLOW_ENV) RESULT='$(ECO_RESULT)' REPORTS='$(ECO_REPORTS)' ECO_MAPPI
 eco1: $(ECO_RESULT)/final.gds
 
 $(ECO_STAMPS)/change: $(ECO_BASE) eco/mapping.tsv eco/loads.tsv \
-  $(addprefix $(FLOW_DIR)/,eco_patch.tcl eco_apply.tcl eco_def.py eco_stubs.py eco_route.py eco_splice.py eco_check.tcl \
+  $(addprefix $(FLOW_DIR)/,eco_patch.tcl eco_apply.tcl eco_def.py eco_stubs.py eco_route.py eco_repair.py eco_splice.py eco_check.tcl \
   eco_keepout.py eco_load.tcl) FORCE
 	$(call stamp,$(ECO_SETTINGS_1))
 
@@ -38,23 +38,34 @@ $(ECO_RESULT)/11_eco.odb: $(ECO_STAMPS)/change
 	@echo "eco1: routing $$(wc -l < $(ECO_WORK)/routed.txt) nets with the rest held, log in $(ECO_LOGS)/eco_route.log"
 	@rm -f $(ECO_WORK)/keepout.tsv; \
 	for round in $(ECO_ROUNDS); do \
-	  $(ECO_ENV) ECO_PATCHED_DEF=$(ECO_WORK)/patched.def ECO_SCRATCH_DEF=$(ECO_WORK)/scratch.def \
+	  $(ECO_ENV) ECO_PATCHED_DEF=$(ECO_WORK)/patched.def ECO_SCRATCH_DEF=$(ECO_WORK)/first.def \
 	    ECO_ROUTED_NETS=$(ECO_WORK)/routed.txt ECO_GROW=$(ECO_WORK)/grow.tsv ECO_BRANCHES=$(ECO_WORK)/branches.tsv \
 	    ECO_KEEPOUT=$(ECO_WORK)/keepout.tsv /usr/bin/time -f '%e s, %M kB' -o $(ECO_LOGS)/eco_route_$$round.time \
 	    openroad -python -exit $(FLOW_DIR)/eco_route.py > $(ECO_LOGS)/eco_route_$$round.log 2>&1 \
 	    || { tail -30 $(ECO_LOGS)/eco_route_$$round.log; exit 1; }; \
 	  grep -E '^eco_route:' $(ECO_LOGS)/eco_route_$$round.log | grep -v 'keeps its wiring'; \
+	  $(ECO_ENV) ECO_FIRST_DEF=$(ECO_WORK)/first.def ECO_FIRST_GUIDES=$(ECO_WORK)/first.guide ECO_PATCHED_DEF=$(ECO_WORK)/patched.def ECO_SCRATCH_DEF=$(ECO_WORK)/scratch.def \
+	    ECO_ROUTED_NETS=$(ECO_WORK)/routed.txt ECO_BRANCHES=$(ECO_WORK)/branches.tsv \
+	    /usr/bin/time -f '%e s, %M kB' -o $(ECO_LOGS)/eco_repair_$$round.time \
+	    openroad -python -exit $(FLOW_DIR)/eco_repair.py > $(ECO_LOGS)/eco_repair_$$round.log 2>&1 \
+	    || { tail -30 $(ECO_LOGS)/eco_repair_$$round.log; exit 1; }; \
+	  grep -E '^eco_repair:' $(ECO_LOGS)/eco_repair_$$round.log; \
 	  python3 $(FLOW_DIR)/eco_splice.py $(ECO_WORK)/patched.def $(ECO_WORK)/scratch.def $(ECO_WORK)/routed.txt \
 	    $(ECO_WORK)/branches.tsv $(ECO_WORK)/eco.def > $(ECO_LOGS)/eco_splice_$$round.log || exit 1; \
 	  tail -1 $(ECO_LOGS)/eco_splice_$$round.log; \
 	  $(ECO_ENV) ECO_DEF=$(ECO_WORK)/eco.def ECO_ROUTED_NETS=$(ECO_WORK)/routed.txt ECO_DRC=$(ECO_REPORTS)/eco_check_$$round.rpt \
 	    $(OPENROAD) $(FLOW_DIR)/eco_check.tcl > $(ECO_LOGS)/eco_check_$$round.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/eco_check_$$round.log; exit 1; }; \
-	  if python3 $(FLOW_DIR)/eco_keepout.py $(ECO_REPORTS)/eco_check_$$round.rpt $(ECO_WORK)/routed.txt \
-	      $(ECO_WORK)/branches.tsv $(ECO_WORK)/keepout.tsv $(ECO_WORK)/patched.def $(TECH_LEF) $(ECO_TOP_LAYER); then \
+	  python3 $(FLOW_DIR)/eco_keepout.py $(ECO_REPORTS)/eco_check_$$round.rpt $(ECO_WORK)/routed.txt \
+	    $(ECO_WORK)/branches.tsv $(ECO_WORK)/keepout.tsv > $(ECO_LOGS)/eco_keepout_$$round.log; left=$$?; \
+	  grep -v '^eco_keepout:   ' $(ECO_LOGS)/eco_keepout_$$round.log; \
+	  if [ $$left = 0 ]; then \
 	    echo "eco1: round $$round left no marker on the routed nets"; break; \
+	  elif [ $$left != 1 ]; then \
+	    echo "eco1: FAIL, the markers of round $$round could not be read"; exit 1; \
 	  elif [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
-	    echo "eco1: FAIL, markers on routed nets remain after round $$round ($(ECO_REPORTS)/eco_check_$$round.rpt)"; exit 1; \
+	    count=$$(sed -n 's/^eco_keepout: .* markers in the checked area, \([0-9]*\) on routed nets.*/\1/p' $(ECO_LOGS)/eco_keepout_$$round.log); \
+	    echo "eco1: FAIL, $${count:-an unread number of} markers on routed nets remain after round $$round ($(ECO_REPORTS)/eco_check_$$round.rpt)"; exit 1; \
 	  fi; \
 	done
 	@$(ECO_ENV) ECO_DEF=$(ECO_WORK)/eco.def ECO_DB=$@.tmp $(OPENROAD) $(FLOW_DIR)/eco_load.tcl > $(ECO_LOGS)/eco_load.log 2>&1 \
@@ -100,3 +111,22 @@ eco-check-spares: $(ECO_RESULT)/final.odb $(RESULT)/2_floorplan.odb $(RESULT)/4_
 	  $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 	$(FLOW_ENV) ECO_MAPPING=eco/mapping.tsv ECO_LOADS=eco/loads.tsv CHECK_DB=$(ECO_RESULT)/final.odb \
 	  $(OPENROAD) $(FLOW_DIR)/check_spare_access.tcl
+
+# KEEP-OUT STEP CASES
+# Each report in tests/cases/eco_keepout must give its exit status: 0 with no
+# marker on a routed net, 1 with one (a keep-out each), 2 when a marker
+# cannot be read or the report is missing.
+ECO_KEEPOUT_CASES := tests/cases/eco_keepout
+.PHONY: eco-keepout-cases
+eco-keepout-cases:
+	@mkdir -p $(BUILD)/eco_keepout_cases
+	@for case in held_only:0 on_routed:1 on_parent:1 unreadable:2 missing:2; do \
+	  name=$${case%:*}; want=$${case#*:}; out=$(BUILD)/eco_keepout_cases/$$name.tsv; rm -f $$out; \
+	  python3 $(FLOW_DIR)/eco_keepout.py $(ECO_KEEPOUT_CASES)/$$name.rpt $(ECO_KEEPOUT_CASES)/routed.txt \
+	    $(ECO_KEEPOUT_CASES)/branches.tsv $$out > $(BUILD)/eco_keepout_cases/$$name.log 2>&1; got=$$?; \
+	  if [ $$got != $$want ]; then cat $(BUILD)/eco_keepout_cases/$$name.log; \
+	    echo "eco-keepout-cases: FAIL, $$name.rpt gave exit status $$got, not $$want"; exit 1; fi; \
+	  if [ $$want = 1 ] && [ "$$(wc -l < $$out)" != 1 ]; then \
+	    echo "eco-keepout-cases: FAIL, $$name.rpt wrote $$(wc -l < $$out) keep-outs, not 1"; exit 1; fi; \
+	  echo "eco-keepout-cases: $$name.rpt gave exit status $$got as it should ($$(tail -1 $(BUILD)/eco_keepout_cases/$$name.log))"; \
+	done

@@ -9,9 +9,10 @@ if {[$block getGCellGrid] eq "NULL"} {
   odb::dbGCellGrid_create $block
 }
 
-# The router's own check over the nets that the change routed. The scratch
-# route sees the held wiring as special wiring, and its corner spacing is
-# judged only here, with every net regular again.
+# The router's own check over the nets that the change routed. The second
+# routing session holds the other nets as special wiring, against which the
+# router does not judge corner spacing; it is judged here, with every net
+# regular again.
 set channel [open $::env(ECO_ROUTED_NETS)]
 set names [split [string trim [read $channel]] \n]
 close $channel

@@ -275,13 +275,26 @@ def remove_stub(text, geometry, pin_box, keep_points):
     for index, (first, second, piece) in enumerate(edges):
         if index not in removed:
             kept.setdefault(piece[1], []).append((first, second))
-    removed_nodes = {node for index in removed for node in edges[index][:2]} - \
-        {node for index, edge in enumerate(edges) if index not in removed for node in edge[:2]}
+    # A patch stays only where it still touches kept wiring of its layer: a
+    # kept via landing or a kept wire. A patch left beside a cut via would
+    # stand alone, below the minimum area.
+    kept_edges = [edge for index, edge in enumerate(edges) if index not in removed]
+
+    def touches(node):
+        for first, second, piece in kept_edges:
+            if node in (first, second):
+                return True
+            if piece[0] == "wire" and node[0] == first[0] and \
+                    min(first[1], second[1]) <= node[1] <= max(first[1], second[1]) and \
+                    min(first[2], second[2]) <= node[2] <= max(first[2], second[2]):
+                return True
+        return False
+
     output = []
     for number, fragment in enumerate(fragments):
         piece = pieces[number]
         if piece[0] == "patch":
-            if (piece[2],) + tuple(piece[3]) not in removed_nodes:
+            if touches((piece[2],) + tuple(piece[3])):
                 output.append(" ".join(fragment))
         elif piece[0] == "via":
             if number in kept:

@@ -1,9 +1,12 @@
-"""Scratch routing session of the metal-only ECO (openroad -python).
+"""First routing session of the metal-only ECO (openroad -python).
 
-Every net that the change does not connect is held: its wiring becomes
-special wiring, which the router neither moves nor rips up. The changed nets
-are then routed with M5 as their top layer, and the session's DEF is only a
-source of their wiring for the splice.
+Every net that the change does not connect is held. A net that keeps its
+wiring and gains a branch is held as special wiring; every other held net is
+read with its wiring marked FIXED, which the router keeps, while every
+spacing rule applies between its shapes and the new wires. The changed nets
+are routed with M5 as their top layer for the router's first two
+iterations; eco_repair.py repairs what they leave. The session writes its
+DEF and the global route's guides for that second session.
 """
 
 import os
@@ -27,14 +30,42 @@ tech = Tech()
 tech.readLef(os.environ["TECH_LEF"])
 for lef in (os.environ["CELL_LEFS"] + " " + os.environ["MACRO_LEFS"]).split():
     tech.readLef(lef)
+with open(routed_list) as handle:
+    routed = {line.strip() for line in handle if line.strip()}
+parents = set()
+with open(os.environ["ECO_GROW"]) as handle:
+    for line in handle:
+        fields = line.rstrip("\n").split("\t")
+        if fields[0]:
+            parents.add(fields[0])
+
+# HELD NETS AS FIXED WIRING
+# Every regular net that the change does not connect, and that gains no
+# branch, is read with its wiring marked FIXED: the router keeps a net whose
+# wiring is FIXED and never rips it up, while its shapes stay those of a
+# regular net, so that every spacing rule of the router, corner spacing
+# included, applies between them and the new wires.
+lines, start, end, spans = eco_def.read_nets(source)
+fixed = 0
+for name, (first, last) in spans.items():
+    if name in routed or name in parents:
+        continue
+    for index in range(first, last):
+        if "+ ROUTED " in lines[index]:
+            lines[index] = lines[index].replace("+ ROUTED ", "+ FIXED ", 1)
+            fixed += 1
+            break
+held_source = os.path.join(os.path.dirname(scratch), "held_fixed.def")
+with open(held_source, "w") as handle:
+    handle.write("\n".join(lines))
+print(f"eco_route: {fixed} nets read with FIXED wiring")
+
 design = Design(tech)
-design.readDef(source)
+design.readDef(held_source)
 block = design.getBlock()
 db_tech = block.getTech()
 design.evalTclString(f"set_thread_count {threads}")
 
-with open(routed_list) as handle:
-    routed = {line.strip() for line in handle if line.strip()}
 missing = [name for name in routed if block.findNet(name) is None]
 if missing:
     sys.exit(f"eco_route: nets to route not in the design: {missing[:5]}")
@@ -70,13 +101,15 @@ with open(os.environ["ECO_BRANCHES"], "w") as handle:
               f"branch from {anchor_name}")
 
 # HELD NETS
+# A net that gains a branch is held as special wiring instead, since its
+# branch is routed on a net of its own that takes one of its pins.
 geometry = eco_def.Geometry(os.environ["TECH_LEF"], source)
 lines, start, end, spans = eco_def.read_nets(source)
 held = 0
 boxes = 0
 for net in block.getNets():
     name = net.getName()
-    if net.isSpecial() or name in routed:
+    if net.isSpecial() or name in routed or name not in parents:
         continue
     wire = net.getWire()
     if wire is None:
@@ -117,9 +150,13 @@ print(f"eco_route: {keepouts} keep-outs from earlier checks")
 # ROUTE
 design.evalTclString(f"set_routing_layers -signal M2-{top_layer} -clock M2-{top_layer}")
 design.evalTclString("global_route -verbose")
+# The second session routes with these guides.
+design.evalTclString(f"write_guides {os.path.splitext(scratch)[0]}.guide")
+# Two iterations only (0 and 1): the router's later ones rip up nets round
+# a marker, FIXED or not, and stop on the pins of FIXED nets, for which it
+# made no access points. eco_repair.py repairs what is left.
 design.evalTclString(
-    f"detailed_route "
-    f"-output_drc {reports}/eco_route_drc.rpt -droute_end_iter 30 -verbose 1")
+    f"detailed_route -output_drc {reports}/eco_route_drc.rpt -droute_end_iter 1 -verbose 1")
 design.evalTclString(f"check_antennas -report_file {reports}/eco_route_antennas.rpt")
 odb.write_def(block, scratch)
 unrouted = [name for name in sorted(routed) if block.findNet(name).getWire() is None
