@@ -7,8 +7,9 @@ metal-only change on the routed block of release 1.3 (run 21), from the
 kept copy of its final DEF in eco/base (sha256 ``2604b814...``), with the 90
 spare groups of section Spares. ``make eco1`` runs it; the figures below
 come from the development builds of this record, on the commit that adds it
-and its predecessors, at 4 threads. No clean ``make signoff`` of release 1.4
-has been run yet.
+and its predecessors, at 4 threads, and section Two routing sessions from
+the build of commit 67d793e at 6 threads. No clean ``make signoff`` of
+release 1.4 has been run to its end.
 
 Mapping
 -------
@@ -192,6 +193,79 @@ again (35 nets) and kept keep-outs only against clock nets (9); its second
 route stood at 9 violations after 11 iterations, at those keep-outs, and
 was stopped. It would also have changed the routing of nets that the change
 does not connect. A different cure is needed (Open in the README).
+
+Two routing sessions
+--------------------
+
+The stage of commit 67d793e routes the changed nets in two sessions in each
+round and checks the spliced block after them. The figures are from ``make
+eco-synth eco1`` of that commit in an empty build folder at 6 threads,
+started from release 1.3's kept DEF.
+
+- First session (flow/eco_route.py): the 36,116 held nets that gain no
+  branch are read with their wiring marked FIXED, which the router keeps;
+  the 10 nets that keep their wiring and gain a branch are held as special
+  wiring (760 shapes). The router routes the 224 changed nets and the 10
+  branches for its first two iterations only: 733 violations after the
+  first, 15 after the second (1,077 s, 14.9 GB). Its later iterations rip
+  up nets round a marker whether their wiring is FIXED or not, and stopped
+  on a pin of a FIXED net without access points (``DRT-1231`` on
+  ``u_core_ctrl.g_counter[3].part_full[1]$_SDFFE_PN0P_/SI`` at the third
+  iteration of a development build that let them run).
+- Second session (flow/eco_repair.py): the first session's DEF and its
+  global route guides (``write_guides`` and ``read_guides``), with every
+  held net as special wiring (687,566 shapes). The router keeps the changed
+  nets' wiring for three iterations and reroutes them round markers
+  afterwards: 106 violations at the first iteration (81 of them end-of-line
+  keep-out), 1 after the 30th (411 s, 5.0 GB).
+- Check (flow/eco_check.tcl) on the spliced block round the routed nets:
+  76 markers, of which 68 are on nets that the change does not touch and
+  are found by the same check on release 1.3's kept DEF too, and 8 touch a
+  routed net: 7 corner spacing and 1 short::
+
+      Corner Spacing on M3 at 53.4780 28.5410: _01221_ g_lane[2].u_lane.g_stage_gate[9].u_gate.gclk_1
+      Corner Spacing on M3 at 55.3500 52.1690: eco_counter3_ends_n scan_enable_leaf_61_out
+      Corner Spacing on M4 at 55.6420 52.3440: _05685_ scan_enable_leaf_61_out
+      Corner Spacing on M3 at 59.4900 33.3100: _27566_ eco_counter0_low_bit0
+      Corner Spacing on M3 at 67.2660 20.0390: _08245_ eco_counter0_saturated
+      Corner Spacing on M3 at 70.1460 46.0720: _01230_ _11304_
+      Corner Spacing on M2 at 91.5260 35.4960: _01205_ _01206_
+      Short on M2 at 91.3630 35.5500: _00930_ _27635_
+
+  The router reported none of the corner-spacing markers in either
+  session, and the first session did not report the end-of-line keep-outs
+  that the second one did: with the held wiring FIXED or special, the router
+  does not judge every rule between it and the new wires. Trial 8's single
+  session left 45 markers.
+- The last two markers are at spare group 7, where the branches of
+  ``_00930_`` and ``_01205_`` land on pins A and B of one cell,
+  ``_38920_``, beside the vias of their own parent nets.
+- Each marker on a routed net gets a keep-out for the next round; no net
+  that the change does not connect is routed again. Round results, markers on
+  routed nets after each round: 8, 5, 10 and 4. The stage ended with its
+  FAIL line after 89 min 53 s. The 4 of round 4 are all at spare group 7::
+
+      Corner Spacing on M2 at 91.4720 35.4960: _00930_ _01205_
+      Corner Spacing on M3 at 91.5300 35.5070: _01205_ _01206_
+      Short on M2 at 91.4890 35.4420: _00930_ _01205_
+      Short on M3 at 91.5120 35.4640: _01205_ _02875_
+
+Found on the way, in development builds of the same sessions:
+
+- Stub removal left two patches of ``net2487`` standing alone beside cut
+  vias (M2 at 58.761 32.211 um and M3 at 59.121 29.619 um): two Min Area
+  markers, and a corner-spacing and an end-of-line marker against
+  ``eco_counter1_step_n`` at the first. A patch now stays only where it
+  touches kept wiring of its layer; on the stage's inputs only those two
+  patches change. Without that fix, the round-1 check left 11 markers on
+  routed nets, and rounds 2 and 3 with keep-outs 7 and then a second
+  session that ended at 8 violations.
+- A second session read from the first session's database crashed in the
+  router's write-back of access points; one with ``global_route`` had no
+  guides, since the global router leaves nets that already have wiring.
+- A second session with the held nets as regular wiring without guides
+  started at 13 violations and stopped at its third iteration on the same
+  ``DRT-1231`` as above.
 
 Not run
 -------

@@ -262,6 +262,17 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 38,698 and 1,260 spares
      - 5,414 and 140 spares
      - run19
+   * - 22
+     - 1524a40 flow, clean checkout on a new machine
+     - release 1.3 rebuilt to GDS; sign-off PASS with the lock compared, every own check of make signoff passes; final DEF differs from run 21's
+     - 25.4
+     - 0
+     - +7.2
+     - 0
+     - 0 router markers; drc 0 beyond stock
+     - 38,700 and 1,260 spares
+     - 5,415 and 140 spares
+     - run22
    * - eco1 trial 8 (release 1.4, development)
      - 94ab977 on release 1.3's kept DEF
      - ECO to GDS; sign-off FAIL (crossings, frozen, routing, drc, record), 25 checks passed
@@ -272,4 +283,15 @@ tree exists. Area is standard-cell area without the macros (2,528 um2).
      - 45 corner-spacing markers on M2 and M3
      - 38,698 and 1,260 spares, 112 of them used
      - 5,414 and 140 spares
+     - eco1
+   * - eco1 stage (release 1.4, two routing sessions)
+     - 67d793e on release 1.3's kept DEF, 6 threads
+     - ECO stage FAIL after four rounds; no final stage, no sign-off
+     - not reached
+     - not reached
+     - not reached
+     - not global-routed (234 nets routed in two sessions)
+     - 4 markers on routed nets after round 4 (8, 5, 10, 4), all at spare group 7
+     - not reached
+     - not reached
      - eco1

@@ -76,23 +76,23 @@ Release 1.3 has targets of its own beside the specification's. Sizes count the s
 | cell area without the spares | at most 5,330 um2 | 5,302.0 um2 | 5,313.7 um2 | 5,318.8 um2 | 5,314.8 um2 (sign-off's 5,455.2 less 140.4), met |
 | sign-off | SIGNOFF PASS with the lock compared and every own check | pass | pass; own-checks-fail after its case fix | pass, every own check | pass, lock compared, every own check; --release 29 passed, met |
 
-The figures of release 1.4 come from the development build of commit 94ab977 (runs/eco1.rst, trial 8), at 4 threads, with its sign-off run without --record. They are not a release.
+The figures of release 1.4 come from the development build of commit 94ab977 (runs/eco1.rst, trial 8), at 4 threads, with its sign-off run without --record, and from the build of commit 67d793e's stage at 6 threads, which stopped in the stage (runs/eco1.rst, section Two routing sessions). They are not a release.
 
-| release 1.4 target | goal | trial 8 (94ab977) |
-|---|---|---|
-| function | the three changes pass their tests on the patched RTL and the ECO's netlist; equiv and rtl pass | saturation bench passes on the patched RTL, its synthesized netlist and the ECO's final netlist, and fails at the wrap on release 1.3's RTL and final netlist; equiv and rtl pass, met |
-| frozen | cells added, removed, resized and moved all 0; clock_tree excepts only the moved flops | placement, base_layers and clock_tree pass with 3 excepted flops; layers M6 and V5 failed on 9 nets (fixed in 68f0d6c, not yet signed off), missed |
-| check-metal-only | passes on the final DEF against release 1.3's | pass: 640 clock nets, 635 keep their routing, 5 with moved pins lose only a stub or gain only a branch |
-| masks | only M1 to M5 and V1 to V4 change | new wiring on M2 to M5 only (scratch route); 9 nets lost V5/M6 wiring, missed in trial 8 |
-| nets | only the nets that the change connects change their routing | 238 nets changed (112 new), nothing else rerouted; no sign-off figure (frozen failed first) |
-| setup, func at SS | at least +20 ps | +22.4 ps, met |
-| hold at FF | at least +5 ps | +8.9 ps, met |
-| clock-pin slew at TT | at most 55 ps | electrical passed; figure not taken |
-| electrical | no violation | none, met |
-| logic power | at most 21.20 mW | not measured (sign-off total 73.46 mW against run 21's 73.5 mW) |
-| base | ECO starts from run 21's final DEF | yes, eco/base (sha256 2604b814...), met |
-| repeatability | the ECO stage twice in two folders writes the same final DEF | not run |
-| sign-off | SIGNOFF PASS on the ECO configuration and on release 1.3's, every own check | not signed off: crossings, frozen, routing, drc, record failed, missed |
+| release 1.4 target | goal | trial 8 (94ab977) | stage of 67d793e |
+|---|---|---|---|
+| function | the three changes pass their tests on the patched RTL and the ECO's netlist; equiv and rtl pass | saturation bench passes on the patched RTL, its synthesized netlist and the ECO's final netlist, and fails at the wrap on release 1.3's RTL and final netlist; equiv and rtl pass, met | not reached |
+| frozen | cells added, removed, resized and moved all 0; clock_tree excepts only the moved flops | placement, base_layers and clock_tree pass with 3 excepted flops; layers M6 and V5 failed on 9 nets (fixed in 68f0d6c, not yet signed off), missed | not reached |
+| check-metal-only | passes on the final DEF against release 1.3's | pass: 640 clock nets, 635 keep their routing, 5 with moved pins lose only a stub or gain only a branch | not reached |
+| masks | only M1 to M5 and V1 to V4 change | new wiring on M2 to M5 only (scratch route); 9 nets lost V5/M6 wiring, missed in trial 8 | not reached; the route keeps M5 as its top layer |
+| nets | only the nets that the change connects change their routing | 238 nets changed (112 new), nothing else rerouted; no sign-off figure (frozen failed first) | the route takes only the 224 changed nets and 10 branches, and the splice takes every other net unchanged from the patched DEF; no figure, since the stage stopped |
+| setup, func at SS | at least +20 ps | +22.4 ps, met | not reached |
+| hold at FF | at least +5 ps | +8.9 ps, met | not reached |
+| clock-pin slew at TT | at most 55 ps | electrical passed; figure not taken | not reached |
+| electrical | no violation | none, met | not reached |
+| logic power | at most 21.20 mW | not measured (sign-off total 73.46 mW against run 21's 73.5 mW) | not reached |
+| base | ECO starts from run 21's final DEF | yes, eco/base (sha256 2604b814...), met | yes, the same kept DEF, met |
+| repeatability | the ECO stage twice in two folders writes the same final DEF | not run | not run |
+| sign-off | SIGNOFF PASS on the ECO configuration and on release 1.3's, every own check | not signed off: crossings, frozen, routing, drc, record failed, missed | not signed off: eco1 FAIL, 4 markers on routed nets after round 4, missed |
 
 In run 21 the spares take 0.116 mW of logic power, all of it in the spare flops' clock pins; no clock buffer drives only spares, and most spare flops hang on a gated leaf (runs/power_run21.rst). In run 18 they took 0.381 mW, because the tree builder gave the scattered spare flops short branches of their own, and the flow's branch balancing padded them to the mean arrival with 26 delay buffers (+0.253 mW) beside 12 more tree buffers. The clock tree stage now takes the spare flops off the clock while it builds and balances the tree, so that the tree has release 1.2's 111 delay buffers and 181 tree buffers, and then hangs each spare flop on the nearest leaf of `clk` that clocks registers, gated or not, at most 6.9 um away. At SS the spare flops then arrive at 220.7 to 252.8 ps, within the registers' 218.5 to 252.9 ps. A tied clock pin was not an option, because the timer and sign-off read it as an unclocked register. The protected cones keep 1,740 cells out of the recovery at a cost of at most 0.0054 mW, which is what swapping all their LVT and SLVT cells to RVT saved in a scratch copy of run 18. Logic power rose from 20.91 to 21.05 mW against release 1.2.
 
@@ -102,9 +102,9 @@ The SRAMs have typical-only timing and power views, so every figure on a path or
 
 ## Status
 
-Release 1.4 (saturating counters, STATUS bits 3 and 4, as a metal-only change on release 1.3's masks) is **open and not signed off**. Its change is in eco/ and `make eco1` builds it from release 1.3's kept routed DEF; no clean `make signoff` of it has run. Sign-off of the development build of commit 94ab977 (trial 8 in runs/eco1.rst) passed 25 checks, equivalence, the RTL match, gate simulation, timing (setup +22.4 ps at SS, hold +8.9 ps), IR drop and mutants among them, and failed crossings, frozen, routing, drc and record. Commit 68f0d6c fixes the crossing entry and keeps the wiring of the nets that reach above M5 (the frozen failure); the corner-spacing markers between new and held wires remain (Open). The table of release 1.4's targets below gives the figures of that build.
+Release 1.4 (saturating counters, STATUS bits 3 and 4, as a metal-only change on release 1.3's masks) is **open and not signed off**. Its change is in eco/ and `make eco1` builds it from release 1.3's kept routed DEF. `make eco1` fails: after its four rounds the stage's own check still finds 4 markers on routed nets, all at spare group 7 (build of commit 67d793e at 6 threads, runs/eco1.rst, section Two routing sessions), so `make signoff` lists `release 1.4: eco1` as FAIL, runs neither release 1.4's sign-off nor its own checks, and exits with status 1. Every release 1.3 step passed in run 22, which ran them one at a time; `make signoff` as one command has not been run since its verdict list was added. Sign-off of the development build of commit 94ab977 (trial 8 in runs/eco1.rst) passed 25 checks, equivalence, the RTL match, gate simulation, timing (setup +22.4 ps at SS, hold +8.9 ps), IR drop and mutants among them, and failed crossings, frozen, routing, drc and record. Commit 68f0d6c fixes the crossing entry and keeps the wiring of the nets that reach above M5 (the frozen failure); neither has been through sign-off since. The table of release 1.4's targets below gives the figures of both builds.
 
-Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock compared, every own check passes, and it meets every target of the specification and of its own job. `signoff run --release` on its build gave SIGNOFF PASS (29 checks passed), so release 1.3 is **signed off**. Release 1.2 (run 15, a40aacc) and release 1.1 (fb94e19) stay buildable from their commits. The closure from run 5 is recorded in runs/run5.rst to runs/run14.rst and in the run table (runs/index.rst). The figures in this README come from run 21 unless a column or a sentence names another run. The commits after release 1.3 change no stage of the flow: they add documents and the metal-only check (runs/metal_only.rst), which was run on run 21's database.
+Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock compared, every own check passes, and it meets every target of the specification and of its own job. `signoff run --release` on its build gave SIGNOFF PASS (29 checks passed), so release 1.3 is **signed off**. Release 1.2 (run 15, a40aacc) and release 1.1 (fb94e19) stay buildable from their commits. The closure from run 5 is recorded in runs/run5.rst to runs/run14.rst and in the run table (runs/index.rst). The figures in this README come from run 21 unless a column or a sentence names another run. The commits after release 1.3 change no stage of release 1.3's flow: they add documents, the metal-only check (runs/metal_only.rst), which was run on run 21's database, release 1.4's stage and the verdict list of `make signoff`. On a new machine, run 22 rebuilt release 1.3 from a clean checkout of 1524a40 and ran every release 1.3 step of `make signoff` on it, one make command at a time: SIGNOFF PASS (28 checks passed, the lock among them), every own check passed, check-spare-access routed its 1,080 trial nets with 0 violations and its failing case was rejected. Its final DEF is not run 21's, as in other environments before (runs/run22.rst).
 
 ### Closed
 - Specification, interface notes, integration notes and the review table (doc/).
@@ -122,13 +122,13 @@ Release 1.3 is run 21 (commit 21c8930). It gives SIGNOFF PASS with the lock comp
 - Spare flops off the clock tree (runs/run19.rst): the clock tree stage builds and balances the tree without them and then hangs each on the nearest leaf of `clk` that clocks registers, so that the spares add no clock buffer and arrive with the registers. Release 1.3's logic power fell from 21.40 mW (run 18) to 21.05 mW (run 21).
 - A check for metal-only changes (specification, section Spares; runs/metal_only.rst): `make check-metal-only` compares a changed block's DEF with the DEF that it starts from. It keeps only what sign-off's frozen check does not judge: every clock net whose pins the change does not move keeps its routing, and a clock net with a moved pin loses only that pin's stub or gains only a branch to it (DR-12). Cells, ports, outline, rows and the layers above M5 are left to frozen (placement, base_layers, ports, pins, pin_order, outline, layers). Its 20 cases run in `make test`, and 15 of them fail it. It passed release 1.4's trial 8 against release 1.3's DEF.
 - Release 1.3's routed database is kept in eco/base (run 21's final DEF, xz, with its sha256, commit and run), and the metal-only ECO starts from that copy. `make eco-base` unpacks it and refuses any DEF with another checksum, `make eco-base-guard-fails` shows it refusing a DEF with one byte changed, and `make eco-base-compare` reports whether a rebuild of release 1.3 gives the same DEF.
-- Release 1.4's change (runs/eco1.rst): the patched RTL and testbench as patches in eco/ (`make eco-rtl`, `eco-lint`, `eco-synth`), the mapping tables eco/mapping.tsv and eco/loads.tsv with their generator (`make eco-mapping-plan`), the script that applies them (flow/eco_apply.tcl, with a small case and six refused tables in `make test`), and the stage `make eco1`: every net that the change does not connect is held as special wiring in a scratch session, the changed nets are routed up to M5, nets with wiring above M5 and clock nets keep their wiring and lose only stubs or gain only branches, and the result is spliced into the patched DEF and finished by the flow's final stage and stream-out. The spare checks hold the used spares to the mapping table on the changed block and judge the unused ones as before, each with a failing case. The saturation bench deposits counts with their part_full flags and fails at the wrap on release 1.3.
+- Release 1.4's change (runs/eco1.rst): the patched RTL and testbench as patches in eco/ (`make eco-rtl`, `eco-lint`, `eco-synth`), the mapping tables eco/mapping.tsv and eco/loads.tsv with their generator (`make eco-mapping-plan`), the script that applies them (flow/eco_apply.tcl, with a small case and six refused tables in `make test`), and the stage `make eco1`: every net that the change does not connect is held, as FIXED wiring in a first routing session of two router iterations and as special wiring in a second one that repairs what the first left, the changed nets are routed up to M5, nets with wiring above M5 and clock nets keep their wiring and lose only stubs or gain only branches, the result is spliced into the patched DEF, checked with the router's own check round the routed nets and routed again with keep-outs at the markers, up to four rounds, and finished by the flow's final stage and stream-out. It does not finish yet (Open). The spare checks hold the used spares to the mapping table on the changed block and judge the unused ones as before, each with a failing case. The saturation bench deposits counts with their part_full flags and fails at the wrap on release 1.3.
 - Hand-off views, built by `make views` from the routed database of run 21 (release 1.3), run 15 (release 1.2) and run 11 (release 1.1), in build/mukdahan_fdr/views/: mukdahan_fdr.gds, mukdahan_fdr.lef, mukdahan_fdr_SS.lib, mukdahan_fdr_TT.lib, mukdahan_fdr_FF.lib, mukdahan_fdr.v, mukdahan_fdr_lvs.v, mukdahan_fdr.spef, mukdahan_fdr_func.sdc, mukdahan_fdr_shift.sdc and model_check.rpt. Each was read back by the tool that consumes it (KLayout, OpenROAD, Yosys, OpenSTA).
 
 ### Open
 - A spare flop hangs on the leaf nearest to it, which is behind a clock gate for most of them, so it is clocked only while that gate is open. A metal-only change that needs a free-running clock must move the clock pin to an ungated leaf (specification, section Spares). Sign-off's worst clock-pin slew at TT, 41.4 ps in run 21, is on a spare flop and on a register of the same leaf.
-- make rebuilds release 1.3's routed database exactly only in some environments. The mirroring in the clock tree stage changes with the environment that OpenROAD runs in (the home folder's path, and with a cleared environment the working folder's), and one cell (`_53823_`) then flips. Run 21 and a second build agree. A build with another home folder mirrored 10,446 cells against 10,447 and wrote another final DEF (e3cda315e37d1656...), which passed sign-off in that build. Pinning the home folder, or clearing the environment, did not give run 21's database in every folder (runs/run19.rst, section Rebuilds in other environments). Release 1.4 therefore starts from the kept DEF.
-- Release 1.4 is not signed off. In trial 8 the scratch route left 45 corner-spacing markers on M2 and M3 between new wires and held ones (23 in the DRC deck), because the router does not apply corner spacing to the special wiring that holds the other nets. The stage now checks the spliced block with the router's own check round the routed nets and routes again. A keep-out on each marker (68f0d6c) left 27 violations that the router could not clear. Routing the held signal nets of the markers again, with keep-outs only against clock nets (the last commit), left 9 violations at the keep-outs in the second round, and the run was stopped; it would also reroute about 35 nets that the change does not connect, which the job's net target does not allow. The fix of the M6 and V5 failure (nets above M5 keep their wiring) has not yet been through sign-off. check-spare-access on the changed block, the own checks on it, the power breakdown, the views, the repeat of the stage in a second folder and the --release run were not run.
+- make rebuilds release 1.3's routed database exactly only in some environments. The mirroring in the clock tree stage changes with the environment that OpenROAD runs in (the home folder's path, and with a cleared environment the working folder's), and one cell (`_53823_`) then flips. Run 21 and a second build agree. A build with another home folder mirrored 10,446 cells against 10,447 and wrote another final DEF (e3cda315e37d1656...), which passed sign-off in that build; run 22, on a new machine with the home folder /root, wrote the same DEF and passed sign-off too. Pinning the home folder, or clearing the environment, did not give run 21's database in every folder (runs/run19.rst, section Rebuilds in other environments). Release 1.4 therefore starts from the kept DEF.
+- Release 1.4 is not signed off, and `make eco1` fails: 4 markers on routed nets after four rounds, all at spare group 7 (build of commit 67d793e at 6 threads; runs/eco1.rst, section Two routing sessions). The router does not report every rule between the new wires and the wiring that holds the other nets: in these builds it reported none of the corner-spacing markers against FIXED or special wiring that the stage's check then found, and the first session did not report the end-of-line keep-out markers that the second found at its start. The stage's check on the spliced block finds what it misses; in the first round that was 7 corner-spacing markers and 1 short on routed nets, against trial 8's 45, and with keep-outs at the markers the next rounds left 5, 10 and 4. The last 4 (two corner-spacing markers and two shorts on M2 and M3) sit at spare group 7, where the branches of two nets that keep their wiring land on adjacent pins of one cell beside their own vias. The router cannot run past its second iteration with FIXED wiring: it rips such wiring up round a marker and stopped on a pin of a FIXED net without access points (DRT-1231), as it did with the held nets as regular wiring without guides. No net that the change does not connect is routed again, so the job's net target holds by construction. The fix of the M6 and V5 failure (nets above M5 keep their wiring) has not been through sign-off. check-spare-access on the changed block, the own checks on it, the power breakdown, the views, the repeat of the stage in a second folder and the --release run were not run.
 - frozen holds the masks from V5 and M6 up. The power grid's shapes on M1 to M5 and V1 to V4 and the blockages are held by no check since check-metal-only dropped its grid comparison; the ECO does not write them, since the grid is special wiring that the stage only reads.
 - The saturated flags, counters_saturated and its synchronizer are on spare flops, which are on no scan chain, so scan can neither set nor observe them. The gates that feed only those flags can be tested only functionally.
 - In sign-off's mutants on the patched RTL, the top-part compare of the saturation step (`part[3] == 8'hff` stuck at 0) survives, as does the carry into the top part: neither is reachable by a port-only run in the time budget. `make eco-bench-saturation` catches both, outside sign-off.
@@ -164,10 +164,12 @@ The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, 
 make test          # the test command (CI): lint, model tests, sign-off lock, design, bench,
                    # coverage and mutants, two syntheses compared, the flow through global
                    # placement and the spares, the floorplan check and its failing cases, the metal-only
-                   # check's cases, release 1.4's lint, saturation bench, mapping cases and base guard,
+                   # check's cases, release 1.4's lint, saturation bench, mapping cases, keep-out step
+                   # cases and base guard,
                    # early sign-off
 make signoff       # release 1.3 to GDS, its sign-off (--record) and own checks, then release 1.4's
-                   # ECO, its sign-off (--record) and own checks
+                   # ECO, its sign-off (--record) and own checks; each step runs unless it needs a
+                   # result that failed, and the end lists every verdict (build/signoff/summary.txt)
 make views         # hand-off views from the routed database, each read back once
 make integration-figures  # clock, scan_en, grid, pin and chain figures of the integration notes
 make spares        # the flow through global placement and the spare groups
